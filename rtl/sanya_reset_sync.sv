@@ -1,0 +1,25 @@
+// Reset synchronizer: asserts at once, releases on the second clock edge.
+module sanya_reset_sync (
+  input  logic clk,
+  input  logic rst_n,        // asynchronous, active low
+  input  logic test_mode,
+  output logic sync_rst_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // The pin drives the reset directly in test mode, so scan controls it.
+  assign sync_rst_n = test_mode ? rst_n : stage2;
+
+endmodule
