@@ -241,7 +241,7 @@ Micro-op timeline
 
 A micro-op selected in cycle *N* appears on ``issue_*`` in *N*\ +1. If it has latency *L* of 1 to 3 and a valid destination, its tag is broadcast inside its tile in cycle *N*\ +\ *L*\ -1, is on ``result_*`` of the tile in *N*\ +\ *L*, in the spine register and on ``tag_out_*`` in *N*\ +\ *L*\ +1, and is compared by the other tiles in that cycle. A dependent in the same tile can therefore be selected in *N*\ +\ *L* and a dependent in another tile in *N*\ +\ *L*\ +2. For *L* = 1 these are the required consecutive cycles in one tile and three cycles between tiles.
 
-A load (*L* = 0) broadcasts nothing. Its tag is driven on ``tag_in_*`` in some later cycle *Y*, is registered at the east edge at the end of *Y*, sits in the spine register during *Y*\ +2, and a dependent can be selected in *Y*\ +2.
+A load (*L* = 0) broadcasts nothing. Its tag is driven on ``tag_in_*`` in some later cycle *Y*, is registered at the east edge at the end of *Y*, sits in the spine register during *Y*\ +2, where the tiles compare it, and a dependent can be selected in *Y*\ +3.
 
 Dispatch and credits
 --------------------
@@ -414,12 +414,12 @@ The local broadcast of cycle *N* is the tag of the micro-op granted in *N* when 
 Issue and result
 ~~~~~~~~~~~~~~~~
 
-At the end of the grant cycle the granted entry's payload is written into the issue registers with ``issue_valid`` set, and the entry is freed. ``result_valid`` and ``result_tag`` are written at the end of every cycle with the local broadcast of the cycle. ``issue_valid`` of a tile is also its free signal to the top's count.
+At the end of the grant cycle the granted entry's payload is written into the issue registers with ``issue_valid`` set, and the entry is freed. ``result_valid`` is written at the end of every cycle with the valid bit of the local broadcast of the cycle, and ``result_tag`` with its tag when that bit is 1. ``issue_valid`` of a tile is also its free signal to the top's count.
 
 Tag spine
 ---------
 
-The spine register bank holds ten buses and is written at the end of every cycle. Port bus *p* takes ``result_*`` of tile *p*. Load bus *l* takes the east-edge register of ``tag_in_*`` lane *l*, which is itself written from the pins at the end of every cycle. ``tag_out_*`` of port *p* is port bus *p* of the spine register. The spine register feeds the tiles' spine inputs, the scoreboard sets and the D1 snoop.
+The spine register bank holds ten buses. Their valid bits are written at the end of every cycle and their tags when the incoming valid bit is 1. Port bus *p* takes ``result_*`` of tile *p*. Load bus *l* takes the east-edge register of ``tag_in_*`` lane *l*, which is itself written from the pins in the same way. ``tag_out_*`` of port *p* is port bus *p* of the spine register. The spine register feeds the tiles' spine inputs, the scoreboard sets and the D1 snoop.
 
 Ring
 ----
@@ -541,6 +541,8 @@ Conflicts
      - the consumer's source is not ready and gives no affinity; the producer's broadcast is seen by the stored entry
    * - clear and set of one scoreboard tag in one cycle
      - cleared
+   * - two lanes of one group with the same destination tag (a breach of the rules for rename)
+     - the scoreboard records the younger lane's target
    * - two writes into one tile in one cycle
      - lowest two free entries, take 0 in the lower
    * - a grant and a write in one cycle

@@ -8,6 +8,8 @@ package sanya_pkg;
   localparam int OPCODE_W = 12;
   localparam int LATENCY_W = 2;
   localparam int TYPE_W = 2;
+  localparam int SOURCES = 3;                         // src1, src2, flags
+  localparam int RESULT_SLOTS = 3;                    // broadcast one, two or three cycles after select
 
   // WIDTHS OF THE BLOCK
   localparam int LANES = 6;
@@ -29,5 +31,6 @@ package sanya_pkg;
   localparam int HOP_W = 4;
   localparam int RING_ADDR_W = 4;
   localparam int RING_DATA_W = 16;
+  localparam int OCCUPANCY_W = 6;                     // tile STATUS[5:0]
 
 endpackage

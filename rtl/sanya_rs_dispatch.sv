@@ -1,0 +1,64 @@
+// Dispatch input registers placed next to the west pins.
+module sanya_rs_dispatch
+  import sanya_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,              // synchronous to clk, active low
+
+  // PINS
+  input  logic [LANES-1:0]            dispatch_valid,
+  input  logic [LANES*TYPE_W-1:0]     dispatch_type,
+  input  logic [LANES-1:0]            dispatch_src1_valid,
+  input  logic [LANES*TAG_W-1:0]      dispatch_src1_tag,
+  input  logic [LANES-1:0]            dispatch_src2_valid,
+  input  logic [LANES*TAG_W-1:0]      dispatch_src2_tag,
+  input  logic [LANES-1:0]            dispatch_flags_valid,
+  input  logic [LANES*TAG_W-1:0]      dispatch_flags_tag,
+  input  logic [LANES-1:0]            dispatch_dst_valid,
+  input  logic [LANES*TAG_W-1:0]      dispatch_dst_tag,
+  input  logic [LANES*ROB_W-1:0]      dispatch_rob,
+  input  logic [LANES*OPCODE_W-1:0]   dispatch_opcode,
+  input  logic [LANES*LATENCY_W-1:0]  dispatch_latency,
+
+  // D0 REGISTERS
+  output logic [LANES-1:0]            d0_valid,
+  output logic [LANES*TYPE_W-1:0]     d0_type,
+  output logic [LANES-1:0]            d0_src1_valid,
+  output logic [LANES*TAG_W-1:0]      d0_src1_tag,
+  output logic [LANES-1:0]            d0_src2_valid,
+  output logic [LANES*TAG_W-1:0]      d0_src2_tag,
+  output logic [LANES-1:0]            d0_flags_valid,
+  output logic [LANES*TAG_W-1:0]      d0_flags_tag,
+  output logic [LANES-1:0]            d0_dst_valid,
+  output logic [LANES*TAG_W-1:0]      d0_dst_tag,
+  output logic [LANES*ROB_W-1:0]      d0_rob,
+  output logic [LANES*OPCODE_W-1:0]   d0_opcode,
+  output logic [LANES*LATENCY_W-1:0]  d0_latency
+);
+
+  // LANE VALID
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d0_valid <= '0;
+    end else begin
+      d0_valid <= dispatch_valid;
+    end
+  end
+
+  // PAYLOAD
+  always_ff @(posedge clk) begin
+    d0_type <= dispatch_type;
+    d0_src1_valid <= dispatch_src1_valid;
+    d0_src1_tag <= dispatch_src1_tag;
+    d0_src2_valid <= dispatch_src2_valid;
+    d0_src2_tag <= dispatch_src2_tag;
+    d0_flags_valid <= dispatch_flags_valid;
+    d0_flags_tag <= dispatch_flags_tag;
+    d0_dst_valid <= dispatch_dst_valid;
+    d0_dst_tag <= dispatch_dst_tag;
+    d0_rob <= dispatch_rob;
+    d0_opcode <= dispatch_opcode;
+    d0_latency <= dispatch_latency;
+  end
+
+endmodule

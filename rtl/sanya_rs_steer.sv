@@ -1,0 +1,226 @@
+// D1 steering: source ready, affinity, balance and room counting for the six lanes.
+module sanya_rs_steer
+  import sanya_pkg::*;
+(
+  // D0 LANES
+  input  logic [LANES-1:0]            d0_valid,
+  input  logic [LANES*TYPE_W-1:0]     d0_type,
+  input  logic [LANES-1:0]            d0_src1_valid,
+  input  logic [LANES*TAG_W-1:0]      d0_src1_tag,
+  input  logic [LANES-1:0]            d0_src2_valid,
+  input  logic [LANES*TAG_W-1:0]      d0_src2_tag,
+  input  logic [LANES-1:0]            d0_flags_valid,
+  input  logic [LANES*TAG_W-1:0]      d0_flags_tag,
+  input  logic [LANES-1:0]            d0_dst_valid,
+  input  logic [LANES*TAG_W-1:0]      d0_dst_tag,
+
+  // SCOREBOARD READ
+  output logic [3*LANES*TAG_W-1:0]    read_tag,           // port 3i + s reads source s of lane i
+  input  logic [3*LANES-1:0]          read_ready,
+  input  logic [3*LANES*TILE_W-1:0]   read_producer,
+
+  // SPINE REGISTER
+  input  logic [TILES+LOAD_BUSES-1:0]         spine_valid,
+  input  logic [(TILES+LOAD_BUSES)*TAG_W-1:0] spine_tag,
+
+  // TILE STATE
+  input  logic                        affinity,
+  input  logic [TILES-1:0]            in_steering,
+  input  logic [TILES-1:0]            room_one,           // free count above 0
+  input  logic [TILES-1:0]            room_two,           // free count above 1
+  input  logic [TILES/2*5-1:0]        pair_lead,          // per pair, F(2k) - F(2k+1) >= d for d = -2 to 2
+
+  // RESULTS
+  output logic [LANES-1:0]            src1_ready,
+  output logic [LANES-1:0]            src2_ready,
+  output logic [LANES-1:0]            flags_ready,
+  output logic [LANES*TILE_W-1:0]     lane_target,
+  output logic [TILES*2-1:0]          take_valid,
+  output logic [TILES*2*3-1:0]        take_lane
+);
+
+  localparam int BUSES = TILES + LOAD_BUSES;
+  localparam int PAIRS = TILES / 2;
+  localparam int SPREAD = 5;
+  localparam int LANE_W = 3;
+  localparam int STATES = 9;                                  // delivery state (x, y) is x * 3 + y
+
+  logic [LANES-1:0][SOURCES-1:0]              source_valid;
+  logic [LANES-1:0][SOURCES-1:0][TAG_W-1:0]   source_tag;
+  logic [LANES-1:0][SOURCES-1:0]              same_group;
+  logic [LANES-1:0][SOURCES-1:0]              snoop_hit;
+  logic [LANES-1:0][SOURCES-1:0]              source_ready;
+
+  logic [LANES-1:0]                           prefer_valid;
+  logic [LANES-1:0][TILE_W-1:0]               prefer_tile;
+  logic [LANES-1:0][PAIRS-1:0]                prefer_first;   // producer is tile 2k
+  logic [LANES-1:0][PAIRS-1:0]                prefer_second;  // producer is tile 2k+1
+
+  logic [PAIRS-1:0][2:0]                      room_first;     // by lanes already delivered to tile 2k
+  logic [PAIRS-1:0][2:0]                      room_second;    // by lanes already delivered to tile 2k+1
+  logic [PAIRS-1:0][2:0]                      eligible_first;
+  logic [PAIRS-1:0][2:0]                      eligible_second;
+  logic [PAIRS-1:0][STATES-1:0]               balance_first;
+  logic [LANES-1:0][PAIRS-1:0]                active;
+  logic [LANES-1:0][PAIRS-1:0][STATES-1:0]    choose_first;
+  logic [LANES-1:0][PAIRS-1:0][STATES-1:0]    deliver_first;
+  logic [LANES-1:0][PAIRS-1:0][STATES-1:0]    deliver_second;
+  logic [LANES:0][PAIRS-1:0][STATES-1:0]      state;          // one-hot, before lane i
+  logic [LANES-1:0][TILES-1:0][1:0]           take_event;
+
+  // SOURCES
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      source_valid[i] = {d0_flags_valid[i], d0_src2_valid[i], d0_src1_valid[i]};
+      source_tag[i][0] = d0_src1_tag[i*TAG_W +: TAG_W];
+      source_tag[i][1] = d0_src2_tag[i*TAG_W +: TAG_W];
+      source_tag[i][2] = d0_flags_tag[i*TAG_W +: TAG_W];
+      for (int s = 0; s < SOURCES; s++) begin
+        read_tag[(i*SOURCES+s)*TAG_W +: TAG_W] = source_tag[i][s];
+      end
+    end
+  end
+
+  // SAME-GROUP CHECK AND SNOOP
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      for (int s = 0; s < SOURCES; s++) begin
+        same_group[i][s] = 1'b0;
+        for (int j = 0; j < i; j++) begin
+          same_group[i][s] = same_group[i][s] | (d0_valid[j] & d0_dst_valid[j] & (d0_dst_tag[j*TAG_W +: TAG_W] == source_tag[i][s]));
+        end
+        snoop_hit[i][s] = 1'b0;
+        for (int b = 0; b < BUSES; b++) begin
+          snoop_hit[i][s] = snoop_hit[i][s] | (spine_valid[b] & (spine_tag[b*TAG_W +: TAG_W] == source_tag[i][s]));
+        end
+      end
+    end
+  end
+
+  // SOURCE READY
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      for (int s = 0; s < SOURCES; s++) begin
+        source_ready[i][s] = ~source_valid[i][s] | (~same_group[i][s] & (read_ready[i*SOURCES+s] | snoop_hit[i][s]));
+      end
+      src1_ready[i] = source_ready[i][0];
+      src2_ready[i] = source_ready[i][1];
+      flags_ready[i] = source_ready[i][2];
+    end
+  end
+
+  // AFFINITY
+  // Only the first waiting source counts, and a same-group producer gives no affinity.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      prefer_valid[i] = 1'b0;
+      prefer_tile[i] = '0;
+      if (!source_ready[i][0]) begin
+        prefer_valid[i] = affinity & ~same_group[i][0];
+        prefer_tile[i] = read_producer[(i*SOURCES+0)*TILE_W +: TILE_W];
+      end else if (!source_ready[i][1]) begin
+        prefer_valid[i] = affinity & ~same_group[i][1];
+        prefer_tile[i] = read_producer[(i*SOURCES+1)*TILE_W +: TILE_W];
+      end else if (!source_ready[i][2]) begin
+        prefer_valid[i] = affinity & ~same_group[i][2];
+        prefer_tile[i] = read_producer[(i*SOURCES+2)*TILE_W +: TILE_W];
+      end
+      for (int k = 0; k < PAIRS; k++) begin
+        prefer_first[i][k] = prefer_valid[i] & (prefer_tile[i] == TILE_W'(2*k));
+        prefer_second[i][k] = prefer_valid[i] & (prefer_tile[i] == TILE_W'(2*k+1));
+      end
+    end
+  end
+
+  // ROOM AND BALANCE PER STATE
+  // Every decision is formed from the count registers for each of the nine delivery states of a pair, with x lanes
+  // already delivered to tile 2k and y to tile 2k+1. Only the affinity bits arrive late.
+  always_comb begin
+    for (int k = 0; k < PAIRS; k++) begin
+      room_first[k] = {1'b0, room_two[2*k], room_one[2*k]};
+      room_second[k] = {1'b0, room_two[2*k+1], room_one[2*k+1]};
+      eligible_first[k] = room_first[k] & {3{in_steering[2*k]}};
+      eligible_second[k] = room_second[k] & {3{in_steering[2*k+1]}};
+      for (int x = 0; x < 3; x++) begin
+        for (int y = 0; y < 3; y++) begin
+          if (eligible_first[k][x] != eligible_second[k][y]) begin
+            balance_first[k][x*3+y] = eligible_first[k][x];
+          end else begin
+            balance_first[k][x*3+y] = pair_lead[k*SPREAD+x-y+2];
+          end
+        end
+      end
+    end
+  end
+
+  // LANE DECISIONS PER STATE
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      for (int k = 0; k < PAIRS; k++) begin
+        active[i][k] = d0_valid[i] & (d0_type[i*TYPE_W +: TYPE_W] == TYPE_W'(k));
+        for (int x = 0; x < 3; x++) begin
+          for (int y = 0; y < 3; y++) begin
+            choose_first[i][k][x*3+y] = (prefer_first[i][k] & eligible_first[k][x])
+                                      | (~(prefer_second[i][k] & eligible_second[k][y]) & balance_first[k][x*3+y]);
+            deliver_first[i][k][x*3+y] = active[i][k] & choose_first[i][k][x*3+y] & room_first[k][x];
+            deliver_second[i][k][x*3+y] = active[i][k] & ~choose_first[i][k][x*3+y] & room_second[k][y];
+          end
+        end
+      end
+    end
+  end
+
+  // LANE ORDER
+  // The one-hot state of each pair passes from lane to lane through a single AND-OR level, which keeps the serial
+  // part of the cycle short.
+  assign state[0] = {PAIRS{STATES'(1)}};
+
+  for (genvar i = 0; i < LANES; i++) begin : gen_lane
+    for (genvar k = 0; k < PAIRS; k++) begin : gen_pair
+      for (genvar x = 0; x < 3; x++) begin : gen_first
+        for (genvar y = 0; y < 3; y++) begin : gen_second
+          localparam int BELOW_X = (x > 0) ? x - 1 : 0;
+          localparam int BELOW_Y = (y > 0) ? y - 1 : 0;
+          assign state[i+1][k][x*3+y] = (state[i][k][x*3+y] & ~deliver_first[i][k][x*3+y] & ~deliver_second[i][k][x*3+y])
+                                      | ((x > 0) & state[i][k][BELOW_X*3+y] & deliver_first[i][k][BELOW_X*3+y])
+                                      | ((y > 0) & state[i][k][x*3+BELOW_Y] & deliver_second[i][k][x*3+BELOW_Y]);
+        end
+      end
+    end
+  end
+
+  // TAKES AND TARGETS
+  always_comb begin
+    take_event = '0;
+    lane_target = '0;
+    for (int i = 0; i < LANES; i++) begin
+      for (int k = 0; k < PAIRS; k++) begin
+        for (int x = 0; x < 3; x++) begin
+          for (int y = 0; y < 3; y++) begin
+            if (x < 2) begin
+              take_event[i][2*k][x] = take_event[i][2*k][x] | (state[i][k][x*3+y] & deliver_first[i][k][x*3+y]);
+            end
+            if (y < 2) begin
+              take_event[i][2*k+1][y] = take_event[i][2*k+1][y] | (state[i][k][x*3+y] & deliver_second[i][k][x*3+y]);
+            end
+          end
+        end
+        if (d0_type[i*TYPE_W +: TYPE_W] == TYPE_W'(k)) begin
+          lane_target[i*TILE_W +: TILE_W] = {TYPE_W'(k), ~(|(state[i][k] & choose_first[i][k]))};
+        end
+      end
+    end
+
+    take_valid = '0;
+    take_lane = '0;
+    for (int t = 0; t < TILES; t++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int i = 0; i < LANES; i++) begin
+          take_valid[2*t+slot] = take_valid[2*t+slot] | take_event[i][t][slot];
+          take_lane[(2*t+slot)*LANE_W +: LANE_W] = take_lane[(2*t+slot)*LANE_W +: LANE_W] | ({LANE_W{take_event[i][t][slot]}} & LANE_W'(i));
+        end
+      end
+    end
+  end
+
+endmodule
