@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and got only the requirements and the plan. A second review of the plan came later. Each row below is a fault shown with a concrete case, the change it led to, and the bench run or layout run that covers it. Bench runs are named by their ``+test`` argument.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - Credit held back at four free entries. Rename registers the credit, so a group is steered several cycles after the credit it used, and three groups of two reach a tile with four free entries.
+     - serious
+     - The threshold was raised to six, and then to eight by row 13.
+     - ``credit``: a lone tile fills to exactly 24 entries at the longest rename lag, with no micro-op lost
+     - fixed
+   * - 2
+     - Two lanes of one group, both consumers of producers in a tile with one free entry, each see room and the count wraps.
+     - serious
+     - Room counts the earlier lanes of the group that chose the tile, and a tile takes at most two lanes per cycle.
+     - ``credit``: two consumers of one producer in one group, producer tile at one free entry
+     - fixed
+   * - 3
+     - A reused entry keeps a stale age bit. Two ready entries then each see the other as older and no grant is ever made.
+     - serious
+     - Writing entry *j* clears column *j* in every row and sets row *j* from the valid vector.
+     - ``wakeup``: entry reuse with two entries woken by one load tag, both issue in consecutive cycles; a deadlock would end the run at the watchdog
+     - fixed
+   * - 4
+     - A load broadcast at a fixed latency wakes its consumers before a miss returns.
+     - serious
+     - Latency 0 marks a load. It takes no slot and drives no port tag, and only ``tag_in_*`` sets its register ready.
+     - ``wakeup``: late load return, consumer must not issue before it
+     - fixed
+   * - 5
+     - Slot masking lets a stream of younger two-cycle micro-ops starve an older single-cycle one, and a three-cycle result takes the slot that a back-to-back dependent needs.
+     - minor
+     - Select refuses the grant when the oldest ready entry's slot is taken, so nothing issues and the slots drain within three cycles. The exception to the one-tile latency is stated in the specification.
+     - ``latency``: mixed latencies on one port, oldest-first order and the exception
+     - fixed
+   * - 6
+     - Disabling a tile in mid-traffic loses the micro-ops already steered to it, and a ring reset alone does the same.
+     - serious
+     - The enable acts only at the top. The credit drops at once, the tile leaves steering later, and the tile accepts every steered write.
+     - ``enable``: disable and re-enable in mid-traffic; ``ring_reset``: ring reset alone in mid-traffic
+     - fixed
+   * - 7
+     - A ring access to a core-domain register cannot finish within one ring stage, and never finishes while the core is in reset.
+     - serious
+     - Every node answers from ring-domain state. Controls cross as single bits through synchronizers, status is copied by a free-running handshake, and a core-in-reset flag can be read.
+     - ``ring``: back-to-back accesses and accesses during a core reset; ``core_reset``, ``ring_reset``: an access in the first cycle after each reset; sign-off crossings check
+     - fixed in RTL; crossings check runs with the first full sign-off
+   * - 8
+     - Spine tag register to tile ready flip-flop used 350 + 730 = 1,080 ps of a 1,078 ps cycle before skew, derate and scan mux.
+     - serious
+     - Split 320 ps outside the tile and 580 ps inside, leaving about 180 ps.
+     - Placed timing of both levels at the slow corner; flat timing across the levels
+     - open until the flat timing run
+   * - 9
+     - The issue outputs kept 3 ps: 1,111 - 445 - 33 = 633 ps against 300 + 330 ps planned.
+     - serious
+     - 150 ps from the tile clock pin to its output and 330 ps of spine, leaving about 150 ps.
+     - Top-level timing of ``issue_*`` at the slow corner; flat timing
+     - open until the top is routed
+   * - 10
+     - The outline was sized before cell-area growth, so the routed tile would sit at 56 to 65%.
+     - serious
+     - Outline from the scan netlist's cell area times 1.24 over 0.52, computed by the floorplan script.
+     - Floorplan check in CI on the placed tile; routed utilization
+     - fixed
+   * - 11
+     - The IR split gave the margin to the tile, while the top alone reads about 1.6 to 2.1% with a checkerboard on a 50 um grid.
+     - serious
+     - Top 2.0% and tile 0.4% at the virus power, 2.4% together, which is 3% at 1.25 times. The bump feed and the M8 and M9 straps are sized from the first power run.
+     - Sign-off IR check at both levels; own per-instance IR script at 1.25 times
+     - open until the first power run
+   * - 12
+     - The scoreboard alone, with 72 selections of 256 to 1, exceeds the top's estimate of 17,000 cells.
+     - minor
+     - Top estimated at about 28,000 cells and given about 75 um of the west spine.
+     - First synthesis of the top
+     - fixed
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 13
+     - With the threshold at six, a credit seen in cycle 0 still lets a group through that is steered in cycle 3, so cycles 0 to 3 steer eight micro-ops into six entries. Disabling a tile has the same error, because its last group arrives as it leaves steering.
+     - serious
+     - The loop is written out at the pins: dispatch in cycle *c* may rely on the credit of *c*\ -1 or *c*\ -2 and is steered in *c*\ +1. The threshold is eight free entries and a disabled tile stays in steering four more cycles.
+     - ``credit`` at rename lag 2; ``enable`` at random lags
+     - fixed
+   * - 14
+     - The reset value of the ring-domain tile enables was not given. Resetting them to disabled stops dispatch after a ring reset alone, and a core could never start without software.
+     - serious
+     - The ring-domain enables and the affinity control reset to 1. The core-domain copies are 0 during a core reset until the synchronizers deliver the ring value.
+     - ``ring_reset``: ring reset alone in mid-traffic, credits return; ``core_reset``
+     - fixed
+   * - 15
+     - The outline of 131 um by 44 um is about 20% smaller than the plan's own formula gives for 2,900 um\ :sup:`2`, so the routed cells would fill 63% of it and four tiles would not fit a 560 um die.
+     - serious
+     - The outline comes from the formula, about 144 um by 48 um, and the die and spine lengths were recomputed from it.
+     - Floorplan check in CI; routed utilization
+     - fixed
