@@ -20,7 +20,7 @@ package sanya_pkg;
   localparam int SCAN_CHAINS = 2;                     // [0] clk, [1] ring_clk
 
   // ENTRIES PER TILE
-  localparam int ENTRIES = 24;
+  localparam int ENTRIES = 27;
   localparam int COUNT_W = $clog2(ENTRIES + 1);
 
   // CREDIT LOOP

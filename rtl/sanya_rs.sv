@@ -84,15 +84,21 @@ module sanya_rs
   logic [LANES*ROB_W-1:0]             d0_rob;
   logic [LANES*OPCODE_W-1:0]          d0_opcode;
   logic [LANES*LATENCY_W-1:0]         d0_latency;
+  logic [LANES-1:0]                   d0_src1_snoop;
+  logic [LANES-1:0]                   d0_src2_snoop;
+  logic [LANES-1:0]                   d0_flags_snoop;
 
   // D1 steering
-  logic [3*LANES*TAG_W-1:0]           read_tag;
+  logic [3*LANES*TAG_W-1:0]           read_tag;           // port 3i + s reads source s of lane i
+  logic [3*LANES*TAG_W-1:0]           read_tag_d0;
+  logic [3*LANES*TYPE_W-1:0]          read_type_d0;
   logic [3*LANES-1:0]                 read_ready;
-  logic [3*LANES*TILE_W-1:0]          read_producer;
+  logic [3*LANES-1:0]                 read_first;
+  logic [3*LANES-1:0]                 read_second;
   logic [LANES-1:0]                   src1_ready;
   logic [LANES-1:0]                   src2_ready;
   logic [LANES-1:0]                   flags_ready;
-  logic [LANES*TILE_W-1:0]            lane_target;
+  logic [LANES-1:0]                   lane_second;
   logic [TILES*2-1:0]                 steer_take_valid;
   logic [TILES*2*LANE_W-1:0]          steer_take_lane;
   logic                               affinity;
@@ -120,6 +126,8 @@ module sanya_rs
   logic [TILES*2*LANE_W-1:0]          take_lane;
 
   // Spine
+  logic [BUSES-1:0]                   next_valid;
+  logic [BUSES*TAG_W-1:0]             next_tag;
   logic [BUSES-1:0]                   bus_valid;
   logic [BUSES*TAG_W-1:0]             bus_tag;
   logic [TILES*SPINE_IN-1:0]          tile_spine_valid;
@@ -169,6 +177,8 @@ module sanya_rs
     .dispatch_rob         (dispatch_rob),
     .dispatch_opcode      (dispatch_opcode),
     .dispatch_latency     (dispatch_latency),
+    .spine_next_valid     (next_valid),
+    .spine_next_tag       (next_tag),
     .d0_valid             (d0_valid),
     .d0_type              (d0_type),
     .d0_src1_valid        (d0_src1_valid),
@@ -181,21 +191,39 @@ module sanya_rs
     .d0_dst_tag           (d0_dst_tag),
     .d0_rob               (d0_rob),
     .d0_opcode            (d0_opcode),
-    .d0_latency           (d0_latency)
+    .d0_latency           (d0_latency),
+    .d0_src1_snoop        (d0_src1_snoop),
+    .d0_src2_snoop        (d0_src2_snoop),
+    .d0_flags_snoop       (d0_flags_snoop)
   );
 
-  // D1 SCOREBOARD
+  // SCOREBOARD
+  // The sources are read from the pins in the pin cycle, and the results come out in D1.
+  for (genvar i = 0; i < LANES; i++) begin : gen_read_tag
+    assign read_tag[(3*i+0)*TAG_W +: TAG_W] = dispatch_src1_tag[i*TAG_W +: TAG_W];
+    assign read_tag[(3*i+1)*TAG_W +: TAG_W] = dispatch_src2_tag[i*TAG_W +: TAG_W];
+    assign read_tag[(3*i+2)*TAG_W +: TAG_W] = dispatch_flags_tag[i*TAG_W +: TAG_W];
+    assign read_tag_d0[(3*i+0)*TAG_W +: TAG_W] = d0_src1_tag[i*TAG_W +: TAG_W];
+    assign read_tag_d0[(3*i+1)*TAG_W +: TAG_W] = d0_src2_tag[i*TAG_W +: TAG_W];
+    assign read_tag_d0[(3*i+2)*TAG_W +: TAG_W] = d0_flags_tag[i*TAG_W +: TAG_W];
+    assign read_type_d0[3*i*TYPE_W +: 3*TYPE_W] = {3{d0_type[i*TYPE_W +: TYPE_W]}};
+  end
+
   sanya_rs_scoreboard u_scoreboard (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .read_tag       (read_tag),
+    .read_tag_d0    (read_tag_d0),
+    .read_type_d0   (read_type_d0),
     .read_ready     (read_ready),
-    .read_producer  (read_producer),
+    .read_first     (read_first),
+    .read_second    (read_second),
     .set_valid      (bus_valid),
     .set_tag        (bus_tag),
     .clear_valid    (d0_valid & d0_dst_valid),
     .clear_tag      (d0_dst_tag),
-    .clear_producer (lane_target)
+    .clear_type     (d0_type),
+    .clear_second   (lane_second)
   );
 
   // D1 STEERING
@@ -210,11 +238,12 @@ module sanya_rs
     .d0_flags_tag   (d0_flags_tag),
     .d0_dst_valid   (d0_dst_valid),
     .d0_dst_tag     (d0_dst_tag),
-    .read_tag       (read_tag),
+    .d0_src1_snoop  (d0_src1_snoop),
+    .d0_src2_snoop  (d0_src2_snoop),
+    .d0_flags_snoop (d0_flags_snoop),
     .read_ready     (read_ready),
-    .read_producer  (read_producer),
-    .spine_valid    (bus_valid),
-    .spine_tag      (bus_tag),
+    .read_first     (read_first),
+    .read_second    (read_second),
     .affinity       (affinity),
     .in_steering    (in_steering),
     .room_one       (room_one),
@@ -223,7 +252,7 @@ module sanya_rs
     .src1_ready     (src1_ready),
     .src2_ready     (src2_ready),
     .flags_ready    (flags_ready),
-    .lane_target    (lane_target),
+    .lane_second    (lane_second),
     .take_valid     (steer_take_valid),
     .take_lane      (steer_take_lane)
   );
@@ -288,6 +317,8 @@ module sanya_rs
     .result_tag       (result_tag),
     .tag_in_valid     (tag_in_valid),
     .tag_in_value     (tag_in_value),
+    .next_valid       (next_valid),
+    .next_tag         (next_tag),
     .bus_valid        (bus_valid),
     .bus_tag          (bus_tag),
     .tile_spine_valid (tile_spine_valid),

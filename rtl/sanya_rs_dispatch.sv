@@ -20,6 +20,10 @@ module sanya_rs_dispatch
   input  logic [LANES*OPCODE_W-1:0]   dispatch_opcode,
   input  logic [LANES*LATENCY_W-1:0]  dispatch_latency,
 
+  // SPINE REGISTER INPUTS
+  input  logic [TILES+LOAD_BUSES-1:0]         spine_next_valid,
+  input  logic [(TILES+LOAD_BUSES)*TAG_W-1:0] spine_next_tag,
+
   // D0 REGISTERS
   output logic [LANES-1:0]            d0_valid,
   output logic [LANES*TYPE_W-1:0]     d0_type,
@@ -33,8 +37,17 @@ module sanya_rs_dispatch
   output logic [LANES*TAG_W-1:0]      d0_dst_tag,
   output logic [LANES*ROB_W-1:0]      d0_rob,
   output logic [LANES*OPCODE_W-1:0]   d0_opcode,
-  output logic [LANES*LATENCY_W-1:0]  d0_latency
+  output logic [LANES*LATENCY_W-1:0]  d0_latency,
+  output logic [LANES-1:0]            d0_src1_snoop,      // source on a spine bus in D1
+  output logic [LANES-1:0]            d0_src2_snoop,
+  output logic [LANES-1:0]            d0_flags_snoop
 );
+
+  localparam int BUSES = TILES + LOAD_BUSES;
+
+  logic [LANES-1:0]                   src1_snoop;
+  logic [LANES-1:0]                   src2_snoop;
+  logic [LANES-1:0]                   flags_snoop;
 
   // LANE VALID
   always_ff @(posedge clk) begin
@@ -59,6 +72,31 @@ module sanya_rs_dispatch
     d0_rob <= dispatch_rob;
     d0_opcode <= dispatch_opcode;
     d0_latency <= dispatch_latency;
+  end
+
+  // SPINE SNOOP
+  // The pins are compared with what the spine register takes at the end of this cycle, so D1 finds the snoop of
+  // its own cycle in a register.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      src1_snoop[i] = 1'b0;
+      src2_snoop[i] = 1'b0;
+      flags_snoop[i] = 1'b0;
+      for (int b = 0; b < BUSES; b++) begin
+        if (spine_next_valid[b]) begin
+          src1_snoop[i] = src1_snoop[i] | (spine_next_tag[b*TAG_W +: TAG_W] == dispatch_src1_tag[i*TAG_W +: TAG_W]);
+          src2_snoop[i] = src2_snoop[i] | (spine_next_tag[b*TAG_W +: TAG_W] == dispatch_src2_tag[i*TAG_W +: TAG_W]);
+          flags_snoop[i] = flags_snoop[i] | (spine_next_tag[b*TAG_W +: TAG_W] == dispatch_flags_tag[i*TAG_W +: TAG_W]);
+        end
+      end
+    end
+  end
+
+  // A snoop made while the core is in reset belongs to a lane that the reset has made invalid.
+  always_ff @(posedge clk) begin
+    d0_src1_snoop <= src1_snoop;
+    d0_src2_snoop <= src2_snoop;
+    d0_flags_snoop <= flags_snoop;
   end
 
 endmodule

@@ -10,9 +10,12 @@ module sanya_rs_scoreboard
   input  logic                        rst_n,              // synchronous to clk, active low
 
   // READ PORTS
-  input  logic [READS*TAG_W-1:0]      read_tag,
-  output logic [READS-1:0]            read_ready,
-  output logic [READS*TILE_W-1:0]     read_producer,
+  input  logic [READS*TAG_W-1:0]      read_tag,           // dispatch pins
+  input  logic [READS*TAG_W-1:0]      read_tag_d0,        // the same tags in the D0 registers
+  input  logic [READS*TYPE_W-1:0]     read_type_d0,       // port type k of the reading lane, D0 registers
+  output logic [READS-1:0]            read_ready,         // in D1, as the table stands at the start of D1
+  output logic [READS-1:0]            read_first,         // producer is tile 2k
+  output logic [READS-1:0]            read_second,        // producer is tile 2k+1
 
   // SETS FROM THE SPINE REGISTER
   input  logic [SETS-1:0]             set_valid,
@@ -21,86 +24,52 @@ module sanya_rs_scoreboard
   // CLEARS FROM D1
   input  logic [CLEARS-1:0]           clear_valid,
   input  logic [CLEARS*TAG_W-1:0]     clear_tag,
-  input  logic [CLEARS*TILE_W-1:0]    clear_producer
+  input  logic [CLEARS*TYPE_W-1:0]    clear_type,         // the producer tile is {type, second}
+  input  logic [CLEARS-1:0]           clear_second        // late in D1
 );
 
   localparam int COLUMN_W = TAG_W / 2;
   localparam int COLUMNS = 1 << COLUMN_W;
   localparam int ROWS = REGS / COLUMNS;
+  localparam int HALF_ROWS = ROWS / 2;
+  localparam int HALF_ROW_W = TAG_W - COLUMN_W - 1;
 
   logic [REGS-1:0]                    ready;
   logic [TILE_W-1:0][REGS-1:0]        producer;           // one plane per bit
-
-  logic [READS-1:0][ROWS-1:0]         read_row;
-  logic [READS-1:0][COLUMNS-1:0]      read_column;
-  logic [READS-1:0][ROWS-1:0]         row_ready;
-  logic [READS-1:0][TILE_W-1:0][ROWS-1:0] row_producer;
+  logic [REGS-1:0]                    ready_next;
+  logic [TILE_W-1:0][REGS-1:0]        producer_next;
 
   logic [SETS-1:0][ROWS-1:0]          set_row;
   logic [SETS-1:0][COLUMNS-1:0]       set_column;
   logic [CLEARS-1:0][ROWS-1:0]        pending_row;
   logic [CLEARS-1:0][COLUMNS-1:0]     pending_column;
   logic [REGS-1:0]                    set_hit;
+  logic [CLEARS-1:0][REGS-1:0]        pending_hit;
   logic [REGS-1:0]                    pending_any;
-  logic [TILE_W-1:0][REGS-1:0]        producer_next;
 
+  logic [CLEARS-1:0]                  clear_kept;
   logic [CLEARS-1:0]                  pending_valid;      // clears of the previous cycle
   logic [CLEARS-1:0][TAG_W-1:0]       pending_tag;
   logic [CLEARS-1:0][TILE_W-1:0]      pending_producer;
-  logic [CLEARS-1:0][REGS-1:0]        pending_hit;
-  logic [READS-1:0]                   array_ready;
-  logic [READS-1:0][TILE_W-1:0]       array_producer;
-  logic [READS-1:0][CLEARS-1:0]       read_pending;
-  logic [CLEARS-1:0]                  clear_kept;
 
-  // READ DECODE
-  // Each tag is decoded once into a row and a column, and every read bit is an AND-OR over them.
-  always_comb begin
-    for (int r = 0; r < READS; r++) begin
-      for (int h = 0; h < ROWS; h++) begin
-        read_row[r][h] = read_tag[r*TAG_W+COLUMN_W +: TAG_W-COLUMN_W] == (TAG_W-COLUMN_W)'(h);
-      end
-      for (int l = 0; l < COLUMNS; l++) begin
-        read_column[r][l] = read_tag[r*TAG_W +: COLUMN_W] == COLUMN_W'(l);
-      end
-    end
-  end
+  logic [READS-1:0][HALF_ROWS-1:0]    read_row;           // row within each half of the table
+  logic [READS-1:0][COLUMNS-1:0]      read_column;
+  logic [READS-1:0][ROWS-1:0]         row_ready;
+  logic [READS-1:0][TILE_W-1:0][ROWS-1:0] row_producer;
+  logic [READS-1:0][1:0]              half_ready;
+  logic [READS-1:0][1:0][TILE_W-1:0]  half_producer;
 
-  // READ PORTS
-  always_comb begin
-    for (int r = 0; r < READS; r++) begin
-      for (int h = 0; h < ROWS; h++) begin
-        row_ready[r][h] = |(read_column[r] & ready[h*COLUMNS +: COLUMNS]);
-        for (int b = 0; b < TILE_W; b++) begin
-          row_producer[r][b][h] = |(read_column[r] & producer[b][h*COLUMNS +: COLUMNS]);
-        end
-      end
-      array_ready[r] = |(read_row[r] & row_ready[r]);
-      for (int b = 0; b < TILE_W; b++) begin
-        array_producer[r][b] = |(read_row[r] & row_producer[r][b]);
-      end
-    end
-  end
+  logic [READS-1:0][1:0]              early_ready;        // D0 read registers, one per half of the table
+  logic [READS-1:0][1:0][TILE_W-1:0]  early_producer;
 
-  // PENDING CLEARS
-  // The producer tile is the last result of steering, so each clear is applied to the array one cycle late. Reads
-  // see the pending clears through tag compares, which settle well before the array read.
-  always_comb begin
-    for (int r = 0; r < READS; r++) begin
-      for (int k = 0; k < CLEARS; k++) begin
-        read_pending[r][k] = pending_valid[k] & (pending_tag[k] == read_tag[r*TAG_W +: TAG_W]);
-      end
-      read_ready[r] = array_ready[r] & ~(|read_pending[r]);
-      for (int b = 0; b < TILE_W; b++) begin
-        read_producer[r*TILE_W+b] = ~(|read_pending[r]) & array_producer[r][b];
-        for (int k = 0; k < CLEARS; k++) begin
-          read_producer[r*TILE_W+b] = read_producer[r*TILE_W+b] | (read_pending[r][k] & pending_producer[k][b]);
-        end
-      end
-    end
-  end
+  logic [READS-1:0][CLEARS-1:0]       read_clear;
+  logic [READS-1:0]                   read_cleared;
+  logic [READS-1:0]                   table_ready;
+  logic [READS-1:0][TILE_W-1:0]       table_producer;
+  logic [READS-1:0][CLEARS-1:0]       clear_pair;         // pending clear k is of the reading lane's type
 
-  // Of two lanes of a group with one destination only the younger is kept, so the pending clears never share a tag.
+  // CLEARS OF THE GROUP IN D1
+  // Of two lanes of a group with one destination only the younger is kept, so the kept clears never share a tag.
   always_comb begin
     for (int k = 0; k < CLEARS; k++) begin
       clear_kept[k] = clear_valid[k];
@@ -144,8 +113,12 @@ module sanya_rs_scoreboard
     end
   end
 
-  // PRODUCER UPDATE
+  // NEXT STATE
+  // The producer tile is the last result of steering, so each clear reaches the table one cycle late, from the
+  // pending registers. A set of that cycle is younger than the pending clear and wins. A set in the cycle of the D1
+  // clear itself is applied first and cleared a cycle later, so the clear wins as it should.
   always_comb begin
+    ready_next = (ready & ~pending_any) | set_hit;
     for (int b = 0; b < TILE_W; b++) begin
       producer_next[b] = producer[b] & ~pending_any;
       for (int k = 0; k < CLEARS; k++) begin
@@ -154,16 +127,13 @@ module sanya_rs_scoreboard
     end
   end
 
-  // STATE
-  // A set of the cycle in which a clear is pending is younger than that clear, so it wins. A set in the cycle of
-  // the D1 clear itself is applied first and then cleared, so the clear wins as it should.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= '1;
       producer <= '0;
       pending_valid <= '0;
     end else begin
-      ready <= (ready & ~pending_any) | set_hit;
+      ready <= ready_next;
       producer <= producer_next;
       pending_valid <= clear_kept;
     end
@@ -171,8 +141,87 @@ module sanya_rs_scoreboard
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < CLEARS; k++) begin
-      pending_tag[k] <= clear_tag[k*TAG_W +: TAG_W];
-      pending_producer[k] <= clear_producer[k*TILE_W +: TILE_W];
+      pending_producer[k] <= {clear_type[k*TYPE_W +: TYPE_W], clear_second[k]};
+    end
+  end
+
+  // The pending tags are loaded only with a clear. This keeps them apart from the lane registers, which hold the
+  // same tags but sit out at the tiles, since D1 compares them here.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CLEARS; k++) begin
+      if (clear_valid[k]) begin
+        pending_tag[k] <= clear_tag[k*TAG_W +: TAG_W];
+      end
+    end
+  end
+
+  // READ DECODE
+  // The read runs in the pin cycle, which leaves it less than half a cycle. Each tag is decoded once into a row
+  // and a column, every read bit is an AND-OR over them, and both halves of the table are read and registered, so
+  // the top tag bit picks one in D1.
+  always_comb begin
+    for (int r = 0; r < READS; r++) begin
+      for (int h = 0; h < HALF_ROWS; h++) begin
+        read_row[r][h] = read_tag[r*TAG_W+COLUMN_W +: HALF_ROW_W] == HALF_ROW_W'(h);
+      end
+      for (int l = 0; l < COLUMNS; l++) begin
+        read_column[r][l] = read_tag[r*TAG_W +: COLUMN_W] == COLUMN_W'(l);
+      end
+    end
+  end
+
+  // READ OF THE NEXT STATE
+  // The next state is formed from registers early in the cycle and takes in the sets of this cycle and the pending
+  // clears. Only the clears of the group now in D1 remain, and D1 compares them.
+  always_comb begin
+    for (int r = 0; r < READS; r++) begin
+      for (int h = 0; h < ROWS; h++) begin
+        row_ready[r][h] = |(read_column[r] & ready_next[h*COLUMNS +: COLUMNS]);
+        for (int b = 0; b < TILE_W; b++) begin
+          row_producer[r][b][h] = |(read_column[r] & producer_next[b][h*COLUMNS +: COLUMNS]);
+        end
+      end
+      for (int m = 0; m < 2; m++) begin
+        half_ready[r][m] = |(read_row[r] & row_ready[r][m*HALF_ROWS +: HALF_ROWS]);
+        for (int b = 0; b < TILE_W; b++) begin
+          half_producer[r][m][b] = |(read_row[r] & row_producer[r][b][m*HALF_ROWS +: HALF_ROWS]);
+        end
+      end
+    end
+  end
+
+  // D0 READ REGISTERS
+  // A read made while the core is in reset belongs to a lane that the reset has made invalid, so these need none.
+  always_ff @(posedge clk) begin
+    early_ready <= half_ready;
+    early_producer <= half_producer;
+  end
+
+  // CLEARS OF THE GROUP NOW IN D1
+  always_comb begin
+    for (int r = 0; r < READS; r++) begin
+      for (int k = 0; k < CLEARS; k++) begin
+        read_clear[r][k] = pending_valid[k] & (pending_tag[k] == read_tag_d0[r*TAG_W +: TAG_W]);
+        clear_pair[r][k] = pending_producer[k][TILE_W-1:1] == read_type_d0[r*TYPE_W +: TYPE_W];
+      end
+      read_cleared[r] = |read_clear[r];
+    end
+  end
+
+  // D1 RESULT
+  // A tag cleared by the previous group takes that lane's target from the pending register. The producer is
+  // matched against the reader's pair on both sides of the select, which keeps the compare off the late clear.
+  always_comb begin
+    for (int r = 0; r < READS; r++) begin
+      table_ready[r] = early_ready[r][read_tag_d0[r*TAG_W+TAG_W-1]];
+      table_producer[r] = early_producer[r][read_tag_d0[r*TAG_W+TAG_W-1]];
+      read_ready[r] = table_ready[r] & ~read_cleared[r];
+      read_first[r] = ~read_cleared[r] & (table_producer[r] == {read_type_d0[r*TYPE_W +: TYPE_W], 1'b0});
+      read_second[r] = ~read_cleared[r] & (table_producer[r] == {read_type_d0[r*TYPE_W +: TYPE_W], 1'b1});
+      for (int k = 0; k < CLEARS; k++) begin
+        read_first[r] = read_first[r] | (read_clear[r][k] & clear_pair[r][k] & ~pending_producer[k][0]);
+        read_second[r] = read_second[r] | (read_clear[r][k] & clear_pair[r][k] & pending_producer[k][0]);
+      end
     end
   end
 

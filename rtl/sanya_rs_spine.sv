@@ -14,6 +14,8 @@ module sanya_rs_spine
   input  logic [LOAD_BUSES*TAG_W-1:0]       tag_in_value,
 
   // SPINE REGISTER
+  output logic [TILES+LOAD_BUSES-1:0]       next_valid,   // its inputs, for the snoop of the pin cycle
+  output logic [(TILES+LOAD_BUSES)*TAG_W-1:0] next_tag,
   output logic [TILES+LOAD_BUSES-1:0]       bus_valid,    // port buses 0 to 7, then load buses
   output logic [(TILES+LOAD_BUSES)*TAG_W-1:0] bus_tag,
 
@@ -26,8 +28,6 @@ module sanya_rs_spine
 
   logic [LOAD_BUSES-1:0]                    load_valid;
   logic [LOAD_BUSES*TAG_W-1:0]              load_tag;
-  logic [BUSES-1:0]                         next_valid;
-  logic [BUSES*TAG_W-1:0]                   next_tag;
 
   // EAST LOAD-TAG REGISTERS
   always_ff @(posedge clk) begin

@@ -13,15 +13,14 @@ module sanya_rs_steer
   input  logic [LANES*TAG_W-1:0]      d0_flags_tag,
   input  logic [LANES-1:0]            d0_dst_valid,
   input  logic [LANES*TAG_W-1:0]      d0_dst_tag,
+  input  logic [LANES-1:0]            d0_src1_snoop,
+  input  logic [LANES-1:0]            d0_src2_snoop,
+  input  logic [LANES-1:0]            d0_flags_snoop,
 
   // SCOREBOARD READ
-  output logic [3*LANES*TAG_W-1:0]    read_tag,           // port 3i + s reads source s of lane i
-  input  logic [3*LANES-1:0]          read_ready,
-  input  logic [3*LANES*TILE_W-1:0]   read_producer,
-
-  // SPINE REGISTER
-  input  logic [TILES+LOAD_BUSES-1:0]         spine_valid,
-  input  logic [(TILES+LOAD_BUSES)*TAG_W-1:0] spine_tag,
+  input  logic [3*LANES-1:0]          read_ready,         // port 3i + s reads source s of lane i
+  input  logic [3*LANES-1:0]          read_first,         // producer is tile 2k of the lane's type k
+  input  logic [3*LANES-1:0]          read_second,        // producer is tile 2k+1
 
   // TILE STATE
   input  logic                        affinity,
@@ -34,12 +33,11 @@ module sanya_rs_steer
   output logic [LANES-1:0]            src1_ready,
   output logic [LANES-1:0]            src2_ready,
   output logic [LANES-1:0]            flags_ready,
-  output logic [LANES*TILE_W-1:0]     lane_target,
+  output logic [LANES-1:0]            lane_second,        // target is tile 2k+1 of the lane's type k
   output logic [TILES*2-1:0]          take_valid,
   output logic [TILES*2*3-1:0]        take_lane
 );
 
-  localparam int BUSES = TILES + LOAD_BUSES;
   localparam int PAIRS = TILES / 2;
   localparam int SPREAD = 5;
   localparam int LANE_W = 3;
@@ -50,11 +48,11 @@ module sanya_rs_steer
   logic [LANES-1:0][SOURCES-1:0]              same_group;
   logic [LANES-1:0][SOURCES-1:0]              snoop_hit;
   logic [LANES-1:0][SOURCES-1:0]              source_ready;
+  logic [LANES-1:0][SOURCES-1:0]              source_held;    // waiting on another group, unless snooped
+  logic [LANES-1:0][SOURCES-1:0]              first_waiting;  // first source still waiting, with affinity on
 
-  logic [LANES-1:0]                           prefer_valid;
-  logic [LANES-1:0][TILE_W-1:0]               prefer_tile;
-  logic [LANES-1:0][PAIRS-1:0]                prefer_first;   // producer is tile 2k
-  logic [LANES-1:0][PAIRS-1:0]                prefer_second;  // producer is tile 2k+1
+  logic [LANES-1:0]                           prefer_first;   // affinity to tile 2k of the lane's type k
+  logic [LANES-1:0]                           prefer_second;  // affinity to tile 2k+1
 
   logic [PAIRS-1:0][2:0]                      room_first;     // by lanes already delivered to tile 2k
   logic [PAIRS-1:0][2:0]                      room_second;    // by lanes already delivered to tile 2k+1
@@ -75,23 +73,17 @@ module sanya_rs_steer
       source_tag[i][0] = d0_src1_tag[i*TAG_W +: TAG_W];
       source_tag[i][1] = d0_src2_tag[i*TAG_W +: TAG_W];
       source_tag[i][2] = d0_flags_tag[i*TAG_W +: TAG_W];
-      for (int s = 0; s < SOURCES; s++) begin
-        read_tag[(i*SOURCES+s)*TAG_W +: TAG_W] = source_tag[i][s];
-      end
+      snoop_hit[i] = {d0_flags_snoop[i], d0_src2_snoop[i], d0_src1_snoop[i]};
     end
   end
 
-  // SAME-GROUP CHECK AND SNOOP
+  // SAME-GROUP CHECK
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       for (int s = 0; s < SOURCES; s++) begin
         same_group[i][s] = 1'b0;
         for (int j = 0; j < i; j++) begin
           same_group[i][s] = same_group[i][s] | (d0_valid[j] & d0_dst_valid[j] & (d0_dst_tag[j*TAG_W +: TAG_W] == source_tag[i][s]));
-        end
-        snoop_hit[i][s] = 1'b0;
-        for (int b = 0; b < BUSES; b++) begin
-          snoop_hit[i][s] = snoop_hit[i][s] | (spine_valid[b] & (spine_tag[b*TAG_W +: TAG_W] == source_tag[i][s]));
         end
       end
     end
@@ -113,21 +105,23 @@ module sanya_rs_steer
   // Only the first waiting source counts, and a same-group producer gives no affinity.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      prefer_valid[i] = 1'b0;
-      prefer_tile[i] = '0;
-      if (!source_ready[i][0]) begin
-        prefer_valid[i] = affinity & ~same_group[i][0];
-        prefer_tile[i] = read_producer[(i*SOURCES+0)*TILE_W +: TILE_W];
-      end else if (!source_ready[i][1]) begin
-        prefer_valid[i] = affinity & ~same_group[i][1];
-        prefer_tile[i] = read_producer[(i*SOURCES+1)*TILE_W +: TILE_W];
-      end else if (!source_ready[i][2]) begin
-        prefer_valid[i] = affinity & ~same_group[i][2];
-        prefer_tile[i] = read_producer[(i*SOURCES+2)*TILE_W +: TILE_W];
+      for (int s = 0; s < SOURCES; s++) begin
+        source_held[i][s] = source_valid[i][s] & ~same_group[i][s] & ~read_ready[i*SOURCES+s];
       end
-      for (int k = 0; k < PAIRS; k++) begin
-        prefer_first[i][k] = prefer_valid[i] & (prefer_tile[i] == TILE_W'(2*k));
-        prefer_second[i][k] = prefer_valid[i] & (prefer_tile[i] == TILE_W'(2*k+1));
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      prefer_first[i] = 1'b0;
+      prefer_second[i] = 1'b0;
+      for (int s = 0; s < SOURCES; s++) begin
+        first_waiting[i][s] = affinity & source_held[i][s] & ~snoop_hit[i][s];
+        for (int e = 0; e < s; e++) begin
+          first_waiting[i][s] = first_waiting[i][s] & source_ready[i][e];
+        end
+        prefer_first[i] = prefer_first[i] | (first_waiting[i][s] & read_first[i*SOURCES+s]);
+        prefer_second[i] = prefer_second[i] | (first_waiting[i][s] & read_second[i*SOURCES+s]);
       end
     end
   end
@@ -160,8 +154,8 @@ module sanya_rs_steer
         active[i][k] = d0_valid[i] & (d0_type[i*TYPE_W +: TYPE_W] == TYPE_W'(k));
         for (int x = 0; x < 3; x++) begin
           for (int y = 0; y < 3; y++) begin
-            choose_first[i][k][x*3+y] = (prefer_first[i][k] & eligible_first[k][x])
-                                      | (~(prefer_second[i][k] & eligible_second[k][y]) & balance_first[k][x*3+y]);
+            choose_first[i][k][x*3+y] = (prefer_first[i] & eligible_first[k][x])
+                                      | (~(prefer_second[i] & eligible_second[k][y]) & balance_first[k][x*3+y]);
             deliver_first[i][k][x*3+y] = active[i][k] & choose_first[i][k][x*3+y] & room_first[k][x];
             deliver_second[i][k][x*3+y] = active[i][k] & ~choose_first[i][k][x*3+y] & room_second[k][y];
           end
@@ -192,7 +186,7 @@ module sanya_rs_steer
   // TAKES AND TARGETS
   always_comb begin
     take_event = '0;
-    lane_target = '0;
+    lane_second = '0;
     for (int i = 0; i < LANES; i++) begin
       for (int k = 0; k < PAIRS; k++) begin
         for (int x = 0; x < 3; x++) begin
@@ -206,7 +200,7 @@ module sanya_rs_steer
           end
         end
         if (d0_type[i*TYPE_W +: TYPE_W] == TYPE_W'(k)) begin
-          lane_target[i*TILE_W +: TILE_W] = {TYPE_W'(k), ~(|(state[i][k] & choose_first[i][k]))};
+          lane_second[i] = ~(|(state[i][k] & choose_first[i][k]));
         end
       end
     end

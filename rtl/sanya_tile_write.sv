@@ -39,7 +39,7 @@ module sanya_tile_write
   // ENTRY STATE
   input  logic [ENTRIES-1:0]                    entry_valid,
   output logic [ENTRIES-1:0]                    write,
-  output logic [ENTRIES-1:0]                    write_second,       // entry would take take 1
+  output logic [ENTRIES-1:0]                    write_second,       // entry that take 1 would write
 
   // TAKEN MICRO-OPS
   output logic [1:0][SOURCES-1:0]               take_src_valid,

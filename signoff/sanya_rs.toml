@@ -18,7 +18,13 @@ sdc = ["constraints/sanya_rs.shift.sdc"]
 name = "sanya_tile"
 lef = "build/sanya_tile/views/sanya_tile.lef"
 gds = "build/sanya_tile/6_final.gds"
-lib = { slow = "build/sanya_tile/views/sanya_tile_slow.lib", typical = "build/sanya_tile/views/sanya_tile_typical.lib", fast = "build/sanya_tile/views/sanya_tile_fast.lib" }
+lib = { slow = "build/sanya_tile/views/sanya_tile_SS.lib", typical = "build/sanya_tile/views/sanya_tile_TT.lib", fast = "build/sanya_tile/views/sanya_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are put in by the layout flow after synthesis"
 
 [power]
-workload = "test=virus"
+workload = "test=virus,seed=1"

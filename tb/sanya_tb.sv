@@ -12,6 +12,7 @@ module sanya_tb;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
   localparam int RESET_OPCODE = 12'hfff;            // only driven while the core is in reset
   localparam int RING_NODES = TILES + 1;
+  localparam int CREDIT_LEVEL = 8;                  // free entries that keep a credit high
 
   // A load tag driven in cycle Y sits in the spine register in Y+2, wakes its consumers at the end of
   // that cycle, and the first consumer is selected in Y+3 and issues in Y+4.
@@ -416,6 +417,9 @@ module sanya_tb;
   int     burst_mode;
   int     burst_left;
   int     favoured_type;
+  int     latency_mix;
+  bit     long_waits;
+  int     deep_tag;                 // a long load that a long-wait burst piles consumers behind
 
   // VIRUS STATE
   bit     virus_on;
@@ -868,14 +872,19 @@ module sanya_tb;
   endfunction
 
   // CORE RESET
+  // In test mode the synchronizers pass the reset pins straight through.
+  function automatic int release_delay();
+    return test_mode ? 0 : 2;
+  endfunction
+
   function automatic bit core_accepting(longint at);
-    return rst_n && at >= core_release_cycle + 2;
+    return rst_n && at >= core_release_cycle + release_delay();
   endfunction
 
   function automatic bit core_outputs_held(longint at);
     if (at < core_assert_cycle + 1) return 1'b0;
     if (core_release_cycle < core_assert_cycle) return 1'b1;
-    return at <= core_release_cycle + 2;
+    return at <= core_release_cycle + release_delay();
   endfunction
 
   function automatic void flush_core(longint at);
@@ -1060,6 +1069,8 @@ module sanya_tb;
 
   // RANDOM TRAFFIC
   function automatic int random_source_tag();
+    if (long_waits && deep_tag >= 0 && tag_state[deep_tag] == TAG_LIVE && !tag_retired[deep_tag] && chance(70))
+      return deep_tag;
     if (live_pool.size() > 0 && chance(75)) begin
       int depth = (live_pool.size() < 12) ? live_pool.size() : 12;
       return live_pool[live_pool.size() - 1 - random_below(depth)];
@@ -1069,9 +1080,17 @@ module sanya_tb;
 
   function automatic void push_random_uop();
     request_t request;
+    int id;
     int roll = random_below(100);
-    int latency = (roll < 20) ? 0 : (roll < 65) ? 1 : (roll < 82) ? 2 : 3;
+    int latency;
     int utype = (favoured_type >= 0 && chance(70)) ? favoured_type : random_below(4);
+    // mixes: balanced, long results, many loads, no loads
+    case (latency_mix)
+      0:       latency = (roll < 20) ? 0 : (roll < 65) ? 1 : (roll < 82) ? 2 : 3;
+      1:       latency = (roll < 10) ? 0 : (roll < 25) ? 1 : (roll < 60) ? 2 : 3;
+      2:       latency = (roll < 40) ? 0 : 1 + random_below(3);
+      default: latency = 1 + random_below(3);
+    endcase
     request = new_request(utype, latency);
     request.dst_valid = chance(90);
     if (chance(80)) begin
@@ -1089,7 +1108,9 @@ module sanya_tb;
     roll = random_below(100);
     request.load_value = (roll < 70) ? random_between(1, 8) : (roll < 95) ? random_between(9, 30)
                                                            : random_between(31, 80);
-    void'(push(request));
+    if (long_waits && latency == 0 && request.dst_valid && chance(50)) request.load_value = random_between(40, 150);
+    id = push(request);
+    if (id >= 0 && uops[id].latency == 0 && uops[id].dst_valid && uops[id].load_value >= 40) deep_tag = uops[id].dst_tag;
   endfunction
 
   function automatic void random_traffic(longint at);
@@ -1098,7 +1119,10 @@ module sanya_tb;
       int roll = random_below(100);
       burst_mode = (roll < 10) ? 0 : (roll < 40 || traffic_light) ? 1 : 2;
       burst_left = random_between(10, 60);
-      favoured_type = chance(30) ? random_below(4) : -1;
+      latency_mix = random_below(4);
+      long_waits = chance(35);
+      favoured_type = (long_waits || chance(30)) ? random_below(4) : -1;
+      deep_tag = -1;
     end
     burst_left--;
     width = (burst_mode == 2) ? LANES : (burst_mode == 1) ? random_between(0, 2) : 0;
@@ -1196,13 +1220,13 @@ module sanya_tb;
 
   // RING MASTER
   function automatic bit ring_accepting(longint at);
-    return ring_rst_n && at >= ring_release_cycle + 2;
+    return ring_rst_n && at >= ring_release_cycle + release_delay();
   endfunction
 
   function automatic bit ring_outputs_held(longint at);
     if (at < ring_assert_cycle + 1) return 1'b0;
     if (ring_release_cycle < ring_assert_cycle) return 1'b1;
-    return at <= ring_release_cycle + 2;
+    return at <= ring_release_cycle + release_delay();
   endfunction
 
   function automatic void check_controller_status(int data, real node_at);
@@ -1441,6 +1465,8 @@ module sanya_tb;
 
   function automatic void check_tile_status_reads();
     int checked = 0;
+    int deepest [TILES];
+    int crowded = 0;
     build_occupancy();
     foreach (tile_status_reads[i]) begin
       status_read_t read = tile_status_reads[i];
@@ -1463,6 +1489,16 @@ module sanya_tb;
     end
     $display("INFO STATUS reads checked: %0d occupancy, %0d credit copy, %0d core_in_reset", checked,
              credit_copy_checks, reset_flag_checks);
+    foreach (occupancy[t]) begin
+      deepest[t] = 0;
+      foreach (occupancy[t][x]) begin
+        if (occupancy[t][x] > deepest[t]) deepest[t] = occupancy[t][x];
+        if (occupancy[t][x] > ENTRIES - CREDIT_LEVEL) crowded++;
+      end
+    end
+    $display("INFO deepest fill per tile %0d %0d %0d %0d %0d %0d %0d %0d of %0d, %0d tile-cycles above %0d",
+             deepest[0], deepest[1], deepest[2], deepest[3], deepest[4], deepest[5], deepest[6], deepest[7],
+             ENTRIES, crowded, ENTRIES - CREDIT_LEVEL);
   endfunction
 
   // SCENARIO HELPERS
@@ -1638,6 +1674,90 @@ module sanya_tb;
     end
     garbage_in_reset = 1'b0;
     traffic_on = traffic;
+  endtask
+
+  // CORE RESET WHILE EVERY TILE BROADCASTS
+  // Each tile holds single-cycle producers behind two held loads, which return in one cycle, so every
+  // tile selects and broadcasts in each of the following STORM_DEPTH cycles. The reset pin falls in one
+  // of them, the controller STATUS is read in every ring cycle from then on, and a probe is dispatched
+  // in the first cycle after the reset ends.
+  localparam int STORM_DEPTH = 6;
+
+  task automatic reset_while_broadcasting(int hold, int into);
+    int gates [2];
+    int last;
+    int probe_id;
+    longint returns;
+    request_t request;
+    bit traffic = traffic_on;
+    bit background = ring_background;
+    traffic_on = 1'b0;
+    ring_background = 1'b0;
+    retire_and_wait();
+    wait_ring_idle();
+
+    gates[0] = push_load(0);
+    gates[1] = push_load(1);
+    for (int i = 0; i < STORM_DEPTH; i++)
+      for (int utype = 0; utype < 4; utype++)
+        for (int lane = 0; lane < 2; lane++) last = push_op(utype, 1, gates[(utype == 0) ? 1 : 0], 1'b1, 1'b0);
+    wait_for_dispatch(last);
+    wait_for_issue(gates[0]);
+    wait_for_issue(gates[1]);
+    wait_cycles(3);
+    returns = cycle + 2;
+    release_load(gates[0], returns);
+    release_load(gates[1], returns);
+    wait_cycles(int'(returns + 3 + into - 1 - cycle));
+
+    for (int i = 0; i < 16; i++) ring_read(0, 1);
+    garbage_in_reset = 1'b1;
+    core_assert_request = 1'b1;
+    wait_cycles(1);
+    if (hold > 1) wait_cycles(hold - 1);
+    core_release_request = 1'b1;
+    request = new_request(control_value[1] && control_value[2] ? 0 : 3, 1);
+    request.exempt = 1'b1;
+    request.group_start = 1'b1;
+    request.not_before = cycle + 1 + release_delay();
+    probe_id = push(request);
+    wait_cycles(1);
+    $display("INFO core reset from cycle %0d to %0d while every tile broadcasts, %0s", core_assert_cycle,
+             core_release_cycle, test_mode ? "test mode" : "synchronized");
+    wait_for_issue(probe_id, 40);
+    if (uops[probe_id].dispatch_cycle != core_release_cycle + release_delay())
+      fail($sformatf("probe dispatched in cycle %0d, expected the first cycle after reset, %0d",
+                     uops[probe_id].dispatch_cycle, core_release_cycle + release_delay()));
+    expect_issue_at(probe_id, uops[probe_id].dispatch_cycle + 4, "dispatch in the first cycle after core reset");
+    garbage_in_reset = 1'b0;
+    wait_ring_idle();
+    traffic_on = traffic;
+    ring_background = background;
+  endtask
+
+  // HANDSHAKE RESTART SWEEP
+  // The credit copy restarts its handshake after every core reset, in a phase of its round that the
+  // ports do not show. Each pause is one cycle longer than the one before, so over more pulses than a
+  // round has cycles the reset meets every phase, and the controller STATUS is read in every ring
+  // cycle throughout for the model to compare.
+  task automatic handshake_sweep(int pulses);
+    bit traffic = traffic_on;
+    bit background = ring_background;
+    traffic_on = 1'b0;
+    ring_background = 1'b0;
+    retire_and_wait();
+    wait_ring_idle();
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      int pause = 40 + pulse;
+      for (int i = 0; i * RING_PERIOD_NS < (pause + 2) * period_ns; i++) ring_read(0, 1);
+      core_assert_request = 1'b1;
+      wait_cycles(1);
+      core_release_request = 1'b1;
+      wait_cycles(1 + pause);
+    end
+    wait_ring_idle();
+    traffic_on = traffic;
+    ring_background = background;
   endtask
 
   // RING RESET IN MID-TRAFFIC
@@ -1842,13 +1962,29 @@ module sanya_tb;
   endtask
 
   // CREDIT LOOP RUN
+  function automatic int count_in_flight(int first);
+    int count = 0;
+    for (int id = first; id < next_id; id++) if (uops[id].state == IN_FLIGHT) count++;
+    return count;
+  endfunction
+
+  // A fill of two a cycle passes the threshold exactly only when the free count starts an even
+  // distance above it, so a group of one goes first otherwise.
+  function automatic void single_group_if_odd(int free_count);
+    if ((free_count - CREDIT_LEVEL) % 2 == 1 && pending.size() > 1) uops[pending[1]].group_start = 1'b1;
+  endfunction
+
   task automatic test_credit();
     int load;
     int first;
     int filled;
     int on_port [TILES];
-    int single_fill = ENTRIES - 4 + 2 * lag;       // worst case of the credit loop, one tile
-    int balanced_fill = ENTRIES - 6 + lag;         // per tile, both tiles of the type open
+    int landing = 2 * (lag + 2);                             // groups that rely on the last credit
+    int single_fill = ENTRIES - CREDIT_LEVEL + landing;      // worst case of the credit loop, one tile
+    int balanced_fill = ENTRIES - CREDIT_LEVEL + lag + 2;    // per tile, both tiles of the type open
+    longint last_credit;
+    int before_threshold;
+    int after_threshold;
     int producer;
     int fill [$];
     int filler_before;
@@ -1856,25 +1992,42 @@ module sanya_tb;
     int filler_between;
     int second_consumer;
 
-    // ONE TILE FILLED TO ITS LAST ENTRY, THE OTHER DISABLED
+    // ONE TILE HELD AT THE THRESHOLD, THE OTHER DISABLED
     ring_write_settled(3, 0, 0);
     load = push_load(0);
     wait_for_issue(load);
     first = next_id;
-    for (int i = 0; i < 56; i++) void'(push_op(1, 1, load, 1'b0, 1'b0));
+    for (int i = 0; i < 2 * ENTRIES + 2; i++) void'(push_op(1, 1, load, 1'b0, 1'b0));
+    single_group_if_odd(ENTRIES);
     wait_cycles(40);
-    filled = 0;
-    for (int id = first; id < next_id; id++) if (uops[id].state == IN_FLIGHT) filled++;
+    filled = count_in_flight(first);
     $display("INFO credit: %0d micro-ops steered into tile 3 alone", filled);
     if (filled != single_fill)
       fail($sformatf("tile 3 took %0d micro-ops with rename lag %0d, expected exactly %0d", filled, lag,
                      single_fill));
 
+    // The last credit of 1 is seen in s+1, where s ends with exactly the threshold free.
+    last_credit = -1;
+    for (longint x = credit_history.size() - 1; x >= 0 && last_credit < 0; x--)
+      if (credit_history[x][3]) last_credit = x;
+    before_threshold = 0;
+    after_threshold = 0;
+    for (int id = first; id < next_id; id++) begin
+      if (uops[id].state != IN_FLIGHT) continue;
+      if (uops[id].dispatch_cycle < last_credit - 1) before_threshold++;
+      else after_threshold++;
+    end
+    $display("INFO credit: last credit of tile 3 in cycle %0d, %0d micro-ops steered before it, %0d in flight after",
+             last_credit, before_threshold, after_threshold);
+    if (before_threshold != ENTRIES - CREDIT_LEVEL || after_threshold != landing)
+      fail($sformatf("tile 3 left %0d free entries at its last credit with %0d micro-ops in flight, expected %0d and %0d",
+                     ENTRIES - before_threshold, after_threshold, CREDIT_LEVEL, landing));
+
     // ENABLE TILE 2 WHILE TILE 3 IS FULL
+    single_group_if_odd(ENTRIES);
     ring_write_settled(3, 0, 1);
     wait_cycles(40);
-    filled = 0;
-    for (int id = first; id < next_id; id++) if (uops[id].state == IN_FLIGHT) filled++;
+    filled = count_in_flight(first);
     $display("INFO credit: %0d micro-ops in both tiles of type 1", filled);
     if (lag == 2 && filled != 2 * ENTRIES)
       fail($sformatf("tiles 2 and 3 took %0d micro-ops, expected exactly %0d", filled, 2 * ENTRIES));
@@ -1893,8 +2046,7 @@ module sanya_tb;
     first = next_id;
     for (int i = 0; i < 2 * ENTRIES; i++) void'(push_op(1, 1, load, 1'b0, 1'b0));
     wait_cycles(40);
-    filled = 0;
-    for (int id = first; id < next_id; id++) if (uops[id].state == IN_FLIGHT) filled++;
+    filled = count_in_flight(first);
     $display("INFO credit: %0d micro-ops steered into tiles 2 and 3 together", filled);
     if (filled != 2 * balanced_fill)
       fail($sformatf("tiles 2 and 3 took %0d micro-ops together, expected %0d", filled, 2 * balanced_fill));
@@ -1927,6 +2079,163 @@ module sanya_tb;
     expect_other_port(second_consumer, producer, "second consumer finds no room");
     expect_issue_at(second_consumer, uops[producer].issue_cycle + 3, "second consumer in the other tile");
     expect_issue_at(first_consumer, uops[producer].issue_cycle + ENTRIES - 1, "first consumer behind the filled entries");
+  endtask
+
+  // FULL-TILE WORKOUT
+  function automatic int held_load(int utype, int anchor, int wake, int dst_tag);
+    request_t request = new_request(utype, 0);
+    request.load_mode = LOAD_HOLD;
+    request.dst_tag = dst_tag;
+    if (anchor >= 0) begin
+      request.source_kind[0] = SOURCE_UOP;
+      request.source_value[0] = anchor;
+    end
+    if (wake >= 0) begin
+      request.source_kind[1] = SOURCE_UOP;
+      request.source_value[1] = wake;
+    end
+    return push(request);
+  endfunction
+
+  function automatic int waiting_op(int utype, int latency, int anchor, int wake, int producer, int dst_tag);
+    request_t request = new_request(utype, latency);
+    request.dst_tag = dst_tag;
+    request.source_kind[0] = SOURCE_UOP;
+    request.source_value[0] = anchor;
+    if (wake >= 0) begin
+      request.source_kind[1] = SOURCE_UOP;
+      request.source_value[1] = wake;
+    end
+    if (producer >= 0) begin
+      request.source_kind[2] = SOURCE_UOP;
+      request.source_value[2] = producer;
+    end
+    return push(request);
+  endfunction
+
+  function automatic void expect_order(int ids [$], int tile, string what);
+    foreach (ids[i]) begin
+      if (uops[ids[i]].state != ISSUED) begin
+        fail($sformatf("%s: %s has not issued", what, describe(ids[i])));
+      end else begin
+        if (uops[ids[i]].port != tile)
+          fail($sformatf("%s: %s issued on port %0d, expected %0d", what, describe(ids[i]), uops[ids[i]].port, tile));
+        if (i > 0 && uops[ids[i-1]].state == ISSUED && uops[ids[i]].issue_cycle <= uops[ids[i-1]].issue_cycle)
+          fail($sformatf("%s: %s issued in cycle %0d, not after %s", what, describe(ids[i]),
+                         uops[ids[i]].issue_cycle, describe(ids[i-1])));
+      end
+    end
+  endfunction
+
+  // The tile is filled to every entry three times. The first generation waits on one held load and
+  // drains oldest-first from entry 0 while the second refills each entry as it frees. The second is
+  // then woken one entry at a time from the top, and the third, written into each entry as it frees,
+  // has the oldest micro-op in the highest entry. Each entry above 0 issues latencies 1, 2 and 3, and
+  // a consumer waits for every result. The loads in entry 0 anchor each generation to the tile.
+  task automatic tile_workout(int tile);
+    int utype = tile / 2;
+    int wake_type = (utype + 2) % 4;
+    int consumer_type = (utype + 1) % 4;
+    int anchor;
+    int pair [2];
+    int tags [ENTRIES];
+    int wake [ENTRIES];
+    int first_gen [$];
+    int second_gen [$];
+    int third_gen [$];
+    int top_down [$];
+    int consumer;
+    int waited;
+    longint first_wake;
+    request_t request;
+
+    // ANCHOR LOAD
+    // Two loads of the type in one group are steered to tiles 2k and 2k+1.
+    for (int lane = 0; lane < 2; lane++) begin
+      request = new_request(utype, 0);
+      request.group_start = (lane == 0);
+      request.load_mode = (lane == tile % 2) ? LOAD_HOLD : LOAD_AFTER_ISSUE;
+      pair[lane] = push(request);
+    end
+    anchor = pair[tile % 2];
+    wait_for_issue(pair[0]);
+    wait_for_issue(pair[1]);
+    if (uops[anchor].port != tile)
+      fail($sformatf("workout: anchor load issued on port %0d, expected %0d", uops[anchor].port, tile));
+
+    // WAKE LOADS AND TAG PAIRS
+    // An entry's first and second micro-ops take complementary destination tags.
+    for (int j = 0; j < ENTRIES; j++) begin
+      request = new_request(wake_type, 0);
+      request.load_mode = LOAD_HOLD;
+      wake[j] = push(request);
+      tags[j] = allocate_pair(random_below(REGS / 2));
+      if (tags[j] < 0) fail("bench: workout ran out of tag pairs");
+    end
+
+    // FIRST GENERATION
+    first_gen.push_back(held_load(utype, anchor, -1, tags[0]));
+    for (int j = 1; j < ENTRIES; j++) first_gen.push_back(waiting_op(utype, 1 + j % 3, anchor, -1, -1, tags[j]));
+    for (int j = 1; j < ENTRIES; j++) consumer = push_op(consumer_type, 1, first_gen[j], 1'b0, 1'b0);
+    wait_for_dispatch(consumer);
+
+    // A STATUS copy is at most eight ring cycles old, so the read waits for the full tile to cross.
+    wait_cycles(int'(STATUS_AGE_NS / period_ns) + 8);
+    ring_read(tile + 1, 1);
+    wait_ring_idle();
+    if (tile_status_reads.size() == 0 || tile_status_reads[$].tile != tile
+        || tile_status_reads[$].value != ENTRIES)
+      fail($sformatf("workout: tile %0d STATUS did not show all %0d entries valid", tile, ENTRIES));
+
+    // FORWARD DRAIN WITH REFILL
+    release_load(anchor);
+    waited = 0;
+    while (second_gen.size() < ENTRIES && waited < 20 * ENTRIES) begin
+      int j = second_gen.size();
+      if (uops[first_gen[j]].state == ISSUED) begin
+        if (j == 0) second_gen.push_back(held_load(utype, first_gen[0], wake[0], REGS - 1 - tags[0]));
+        else second_gen.push_back(waiting_op(utype, 1 + (j + 1) % 3, first_gen[0], wake[j], -1, REGS - 1 - tags[j]));
+      end else begin
+        wait_cycles(1);
+        waited++;
+      end
+    end
+    if (second_gen.size() < ENTRIES) fail($sformatf("workout: tile %0d did not drain", tile));
+    wait_for_dispatch(second_gen[second_gen.size() - 1]);
+    expect_order(first_gen, tile, "forward drain");
+
+    // TOP-DOWN WAKEUP WITH REFILL
+    // Wakes are spaced so that each freed entry is written again before the next one frees.
+    release_load(first_gen[0]);
+    wait_cycles(4);
+    first_wake = cycle + 2;
+    for (int j = ENTRIES - 1; j >= 0; j--) release_load(wake[j], first_wake + (ENTRIES - 1 - j) * 6);
+    for (int j = ENTRIES - 1; j >= 0; j--) begin
+      wait_for_issue(second_gen[j], 200);
+      expect_issue_at(second_gen[j], uops[wake[j]].return_cycle + LOAD_TO_ISSUE, "top-down wakeup");
+      if (j == 0) third_gen.push_front(waiting_op(utype, 1 + (j + 2) % 3, second_gen[0], -1, -1, -1));
+      else third_gen.push_front(waiting_op(utype, 1 + (j + 2) % 3, second_gen[0], -1, (j > 1) ? second_gen[j-1] : -1, -1));
+    end
+    for (int j = 0; j < ENTRIES; j++) consumer = push_op(consumer_type, 1, third_gen[j], 1'b0, 1'b0);
+    wait_for_dispatch(consumer);
+
+    // Each refill is written in D2, two cycles after dispatch, and must find only its own entry free.
+    for (int j = ENTRIES - 1; j > 0; j--) begin
+      if (uops[third_gen[j]].dispatch_cycle + 2 >= uops[second_gen[j-1]].issue_cycle)
+        fail($sformatf("bench: refill of entry %0d written after entry %0d was freed", j, j - 1));
+    end
+
+    // REVERSE DRAIN
+    release_load(second_gen[0]);
+    for (int j = ENTRIES - 1; j >= 0; j--) top_down.push_back(third_gen[j]);
+    wait_for_issue(third_gen[0], 200);
+    expect_order(top_down, tile, "reverse drain");
+    for (int j = 0; j < ENTRIES; j++) begin
+      retire_tag(tags[j]);
+      retire_tag(REGS - 1 - tags[j]);
+    end
+    retire_and_wait();
+    $display("INFO workout of tile %0d done in cycle %0d", tile, cycle);
   endtask
 
   // WAKEUP AND ENTRY REUSE RUN
@@ -2017,6 +2326,9 @@ module sanya_tb;
         retire_and_wait();
       end
     end
+
+    // EVERY ENTRY OF EVERY TILE
+    for (int tile = 0; tile < TILES; tile++) tile_workout(tile);
   endtask
 
   // TILE ENABLE RUN
@@ -2128,6 +2440,19 @@ module sanya_tb;
     wait_cycles(400);
     core_reset_pulse(3, 1'b0);
     wait_cycles(300);
+
+    // RESETS WHILE EVERY TILE BROADCASTS
+    reset_while_broadcasting(1, 2);
+    reset_while_broadcasting(4, STORM_DEPTH - 1);
+
+    // SINGLE-EDGE RESETS IN TEST MODE
+    // With the synchronizers bypassed a one-cycle pulse resets the core on exactly one edge.
+    test_mode = 1'b1;
+    for (int into = 0; into < STORM_DEPTH; into++) reset_while_broadcasting(1, into);
+    handshake_sweep(32);
+    wait_cycles(4);
+    test_mode = 1'b0;
+    wait_cycles(200);
   endtask
 
   // RING RESET RUN
@@ -2209,6 +2534,9 @@ module sanya_tb;
     burst_mode = 0;
     burst_left = 0;
     favoured_type = -1;
+    latency_mix = 0;
+    long_waits = 1'b0;
+    deep_tag = -1;
 
     virus_on = 1'b0;
     virus_slack = 3;

@@ -1,0 +1,30 @@
+source flow/load.tcl
+
+read_db $out/3_place.odb
+read_constraints placement
+set_dont_use $::env(DONT_USE)
+
+# CLOCK TREE
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT) \
+  -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+
+# PORT BUDGETS
+# The budgets count from the registers' mean clock arrival, which exists only now, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_constraints placement
+
+# TIMING REPAIR
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+  -repair_tns 100
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_clock_skew > $out/reports/cts.skew.txt
+report_clock_latency > $out/reports/cts.latency.txt
+report_stage cts
+write_db $out/4_cts.odb

@@ -1,0 +1,94 @@
+set design $::env(DESIGN)
+set out $::env(STAGE_DIR)
+file mkdir $out/reports
+
+# LIBRARIES
+# The slow corner sets up timing and the fast one holds it, so repair sees both.
+define_corners slow fast
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+
+# Reads the constraints once the wires have parasitics (placement, global_routing, a
+# SPEF file or none), because after the tree the port budgets count from the registers'
+# mean clock arrival, which the wires move. The constraints are read first without the
+# tree, which defines the clocks for the clock wires' estimate.
+#
+# Clock wires keep the platform's estimate, whose median register latency on the routed
+# tile came within 5 ps of extraction. M5's values read 50 ps short and hid 40 ps of skew.
+proc read_constraints {parasitics} {
+  source $::env(RC_TCL)
+  set tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  set ::clock_tree_built 0
+  read_sdc $::env(SDC)
+  switch $parasitics {
+    none {}
+    placement {
+      estimate_parasitics -placement
+    }
+    global_routing {
+      estimate_parasitics -global_routing
+    }
+    default {
+      read_spef $parasitics
+    }
+  }
+  if {$tree} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+  }
+
+  # The flow times the scan paths with the functional ones, so that hold repair
+  # covers the chains. Sign-off holds scan_en in each mode instead.
+  unset_case_analysis [get_ports scan_en]
+}
+
+proc report_stage {stage} {
+  set reports $::env(STAGE_DIR)/reports
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+    -format full_clock_expanded -scenes slow > $reports/$stage.setup.txt
+  report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} \
+    -format full_clock_expanded -scenes fast > $reports/$stage.hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.txt
+
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+
+  set block [ord::get_db_block]
+  set cells 0
+  set slvt 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  set core [[$block getCoreArea] area]
+  set utilization [expr {100.0 * $area / ($core / 1e6)}]
+  set line [format "%s: setup WNS %.1f ps TNS %.1f ps (slow), hold WNS %.1f ps (fast), %d cells, %.1f um2, utilization %.1f%%, SLVT %.1f%%" \
+    $stage $setup $tns $hold $cells $area $utilization [expr {100.0 * $slvt / max($cells, 1)}]]
+  puts $line
+  set summary [open $reports/$stage.summary.txt w]
+  puts $summary $line
+  close $summary
+}
+
+# The scan flip-flop of the same drive and flavour. DFFHQN and SDFH both store the
+# inverse of their data and drive QN, so the swap keeps every functional connection.
+proc scan_twin {master} {
+  if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(.+)$} [$master getName] -> drive flavour]} {
+    return ""
+  }
+  return [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+}

@@ -1,0 +1,31 @@
+source flow/load.tcl
+
+read_db $out/4_cts.odb
+set ::clock_tree_built 1
+read_constraints placement
+set_dont_use $::env(DONT_USE)
+
+# GLOBAL ROUTING
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
+pin_access
+global_route -congestion_report_file $out/reports/route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+
+# REPAIR ON ROUTED WIRES
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+  -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/route.congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage global_route_repaired
+
+# DETAILED ROUTING
+detailed_route -output_drc $out/reports/route.drc.rpt -output_maze $out/reports/route.maze.log \
+  -drc_report_iter_step 5 -verbose 1
+check_placement
+write_db $out/5_route.odb

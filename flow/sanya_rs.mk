@@ -1,0 +1,184 @@
+TOP_BUILD = $(BUILD)/sanya_rs
+
+# DESIGN
+TOP_DESIGN = sanya_rs
+TOP_STAGE_DIR = $(TOP_BUILD)
+TOP_RTL = rtl/sanya_pkg.sv rtl/sanya_clock_gate.sv rtl/sanya_sync.sv rtl/sanya_reset_sync.sv \
+  rtl/sanya_status_copy.sv $(sort $(wildcard rtl/sanya_rs_*.sv)) rtl/sanya_rs.sv
+TOP_TILE_RTL = $(TILE_RTL)
+TOP_SDC = constraints/sanya_rs.func.sdc
+TOP_SHIFT_SDC = constraints/sanya_rs.shift.sdc
+
+# TILE VIEWS
+# The top reads the tile as a block: its abstract and a timing view for each corner.
+TOP_TILE_VIEWS ?= $(TILE_VIEWS)
+TOP_TILE_LEF = $(TOP_TILE_VIEWS)/sanya_tile.lef
+TOP_TILE_SLOW_LIB = $(TOP_TILE_VIEWS)/sanya_tile_SS.lib
+TOP_TILE_FAST_LIB = $(TOP_TILE_VIEWS)/sanya_tile_FF.lib
+
+# KIT
+TOP_FLOW_HOME = $(FLOW_HOME)
+TOP_CELL_LIBS = $(SLOW_LIBS)
+TOP_SLOW_LIBS = $(SLOW_LIBS) $(TOP_TILE_SLOW_LIB)
+TOP_FAST_LIBS = $(FAST_LIBS) $(TOP_TILE_FAST_LIB)
+TOP_DFF_LIB = $(SLOW_DFF_LIB)
+TOP_TECH_LEF = $(TECH_LEF)
+TOP_CELL_LEFS = $(CELL_LEFS)
+TOP_CELL_GDS = $(CELL_GDS)
+TOP_RC_TCL = flow/sanya_rs/rc.tcl
+TOP_RCX_RULES = $(RCX_RULES)
+TOP_KLAYOUT_TECH = $(KLAYOUT_TECH)
+TOP_DONT_USE = $(DONT_USE)
+TOP_TIE_HIGH = $(TIE_HIGH)
+TOP_TIE_LOW = $(TIE_LOW)
+TOP_MIN_BUFFER = $(MIN_BUFFER)
+TOP_TAP_CELL = $(TAP_CELL)
+TOP_FILL_CELLS = $(FILL_CELLS)
+TOP_SITE = $(SITE)
+
+# SYNTHESIS
+TOP_PERIOD = 1111
+
+# FLOORPLAN
+# Two rows of four tiles face a central spine, which carries every east-west wire, since
+# only M7, a vertical layer, may cross a tile. At its busiest it holds six lanes of 61
+# bits (366), ten tag buses (90), eight tile result tags (72), eight issue payloads heading
+# east (448), and credits and ring (about 65): some 1,040 wires. M4 and M6 give 20.8 and
+# 15.6 tracks a micron, less 8% of M6 for its straps, so 35.2 together. At 60% use the
+# spine needs 1,040 / (0.6 x 35.2) = 49 um, and the floorplan rounds 50 um up to rows.
+TOP_SPINE = 50.0
+TOP_CHANNEL = 10.0
+TOP_ROW_STAGGER = 25.0
+TOP_MARGIN_WEST = 10.0
+TOP_MARGIN_EAST = 10.0
+TOP_TILE_HALO = 1.08
+TOP_BUMP_PITCH = 50.0
+TOP_BUMP_SIZE = 25.0
+TOP_TAP_DISTANCE = 25
+TOP_BANK_WIDTH = 6.0
+TOP_LANE_BANK_WIDTH = 12.0
+TOP_GRID_TCL = flow/sanya_rs/grid.tcl
+TOP_PINS_TCL = flow/sanya_rs/pins.tcl
+TOP_REGISTERS_TCL = flow/sanya_rs/registers.tcl
+
+# PLACEMENT
+TOP_DENSITY = 0.60
+TOP_SETUP_MARGIN = 0
+TOP_HOLD_MARGIN = 15
+
+# CLOCK TREE
+# The tree reads each tile's insertion delay from its timing view and balances the tiles'
+# clock pins against the top's own registers.
+TOP_CLOCK_BUFFERS = $(TILE_CLOCK_BUFFERS)
+TOP_CLOCK_ROOT = $(TILE_CLOCK_ROOT)
+
+# ROUTING
+# The top routes signals on M2 to M7 and only M7 crosses a tile. M8 and M9 carry power.
+TOP_MIN_LAYER = M2
+TOP_MAX_LAYER = M7
+TOP_CLOCK_MIN_LAYER = M4
+TOP_LAYER_ADJUSTMENT = 0.25
+
+# STAGE SETTINGS
+top_env = env $(foreach name,$(1),$(name)='$(TOP_$(name))')
+TOP_COMMON = DESIGN STAGE_DIR FLOW_HOME SDC SLOW_LIBS FAST_LIBS RC_TCL DONT_USE
+TOP_SYNTH = DESIGN STAGE_DIR FLOW_HOME CELL_LIBS DONT_USE RTL TILE_RTL PERIOD DFF_LIB TIE_HIGH TIE_LOW MIN_BUFFER
+TOP_FLOORPLAN = $(TOP_COMMON) TECH_LEF CELL_LEFS TILE_LEF SITE SPINE CHANNEL MARGIN_WEST MARGIN_EAST \
+  ROW_STAGGER TILE_HALO BUMP_PITCH TAP_CELL TAP_DISTANCE TIE_HIGH TIE_LOW MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER \
+  BANK_WIDTH LANE_BANK_WIDTH GRID_TCL PINS_TCL REGISTERS_TCL
+TOP_SCAN = $(TOP_COMMON) DENSITY
+TOP_PLACE = $(TOP_COMMON) DENSITY SETUP_MARGIN HOLD_MARGIN
+TOP_CTS = $(TOP_COMMON) CLOCK_BUFFERS CLOCK_ROOT SETUP_MARGIN HOLD_MARGIN
+TOP_ROUTE = $(TOP_COMMON) MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
+TOP_FINAL = $(TOP_COMMON) FILL_CELLS RCX_RULES
+TOP_GDS = DESIGN STAGE_DIR TECH_LEF GDS_LEFS GDS_FILES KLAYOUT_TECH
+TOP_BUMPS = BUMP_PITCH BUMP_SIZE STAGE_DIR
+
+# The GDS takes the tile from its own stream.
+TOP_GDS_LEFS = $(TOP_CELL_LEFS) $(TOP_TILE_LEF)
+TOP_GDS_FILES = $(TOP_CELL_GDS) $(TILE_BUILD)/6_final.gds
+
+# $(call top_run,STAGE,LOG,COMMAND)
+define top_run
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	@echo "$(TOP_DESIGN) $(1): $(TOP_BUILD)/logs/$(2).log"
+	@$(call top_env,$(TOP_$(1))) $(3) > $(TOP_BUILD)/logs/$(2).log 2>&1 \
+	  || (tail -30 $(TOP_BUILD)/logs/$(2).log; exit 1)
+	@grep -h '^[a-z]*: ' $(TOP_BUILD)/logs/$(2).log || true
+endef
+
+.PHONY: top top-synth top-floorplan top-scan top-place top-cts top-route top-final top-bumps
+top: top-final top-bumps
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-scan: $(TOP_BUILD)/2_scan.odb
+top-place: $(TOP_BUILD)/3_place.odb
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
+top-bumps: $(TOP_BUILD)/bumps.toml
+
+# SYNTHESIS
+TOP_SYNTH_FILES = $(sort $(TOP_RTL) $(TOP_TILE_RTL)) flow/sanya_rs/synth.tcl
+$(TOP_BUILD)/stamps/synth: $(TOP_SYNTH_FILES) kit FORCE
+	$(call stamp,$(TOP_SYNTH_FILES),$(call top_env,$(TOP_SYNTH)))
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
+	$(call top_run,SYNTH,1_synth,$(YOSYS) flow/sanya_rs/synth.tcl)
+
+# FLOORPLAN
+TOP_FLOORPLAN_FILES = flow/sanya_rs/floorplan.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) \
+  $(TOP_GRID_TCL) $(TOP_PINS_TCL) $(TOP_REGISTERS_TCL) \
+  $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_BUILD)/1_synth.v
+$(TOP_BUILD)/stamps/floorplan: $(TOP_FLOORPLAN_FILES) FORCE
+	$(call stamp,$(TOP_FLOORPLAN_FILES),$(call top_env,$(TOP_FLOORPLAN)))
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan
+	$(call top_run,FLOORPLAN,2_floorplan,$(OPENROAD) flow/sanya_rs/floorplan.tcl)
+
+# SCAN
+TOP_SCAN_FILES = flow/sanya_rs/scan.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/2_floorplan.odb
+$(TOP_BUILD)/stamps/scan: $(TOP_SCAN_FILES) FORCE
+	$(call stamp,$(TOP_SCAN_FILES),$(call top_env,$(TOP_SCAN)))
+$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/stamps/scan
+	$(call top_run,SCAN,2_scan,$(OPENROAD) flow/sanya_rs/scan.tcl)
+
+# PLACEMENT
+TOP_PLACE_FILES = flow/place.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/2_scan.odb
+$(TOP_BUILD)/stamps/place: $(TOP_PLACE_FILES) FORCE
+	$(call stamp,$(TOP_PLACE_FILES),$(call top_env,$(TOP_PLACE)))
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place
+	$(call top_run,PLACE,3_place,$(OPENROAD) flow/place.tcl)
+
+# CLOCK TREE
+TOP_CTS_FILES = flow/cts.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/3_place.odb
+$(TOP_BUILD)/stamps/cts: $(TOP_CTS_FILES) FORCE
+	$(call stamp,$(TOP_CTS_FILES),$(call top_env,$(TOP_CTS)))
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
+	$(call top_run,CTS,4_cts,$(OPENROAD) flow/cts.tcl)
+
+# ROUTING
+TOP_ROUTE_FILES = flow/route.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/4_cts.odb
+$(TOP_BUILD)/stamps/route: $(TOP_ROUTE_FILES) FORCE
+	$(call stamp,$(TOP_ROUTE_FILES),$(call top_env,$(TOP_ROUTE)))
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
+	$(call top_run,ROUTE,5_route,$(OPENROAD) flow/route.tcl)
+
+# FINAL
+TOP_FINAL_FILES = flow/final.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/5_route.odb
+$(TOP_BUILD)/stamps/final: $(TOP_FINAL_FILES) FORCE
+	$(call stamp,$(TOP_FINAL_FILES),$(call top_env,$(TOP_FINAL)))
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/final
+	$(call top_run,FINAL,6_final,$(OPENROAD) flow/final.tcl)
+
+TOP_GDS_STAGE_FILES = flow/gds.py $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
+$(TOP_BUILD)/stamps/gds: $(TOP_GDS_STAGE_FILES) FORCE
+	$(call stamp,$(TOP_GDS_STAGE_FILES),$(call top_env,$(TOP_GDS)))
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds
+	$(call top_run,GDS,6_gds,env CELL_LEFS='$(TOP_GDS_LEFS)' CELL_GDS='$(TOP_GDS_FILES)' $(KLAYOUT) -r flow/gds.py)
+
+# BUMPS
+# The bump pattern, written as the supply sources of the top's sign-off configuration.
+TOP_BUMPS_FILES = scripts/bumps.tcl $(TOP_BUILD)/2_floorplan.odb
+$(TOP_BUILD)/stamps/bumps: $(TOP_BUMPS_FILES) FORCE
+	$(call stamp,$(TOP_BUMPS_FILES),$(call top_env,$(TOP_BUMPS)))
+$(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/stamps/bumps
+	$(call top_run,BUMPS,bumps,$(OPENROAD) scripts/bumps.tcl)

@@ -1,0 +1,116 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+
+# M5 STRAPS
+# The spine's M5 straps run up to the tiles' pin edges. They take the x offset, in track
+# steps over one pitch, at which the fewest tile pins stand in their way.
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 10.8
+set m5_clearance 0.072
+set m5_track 0.048
+set pin_tracks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set first [expr {int(floor((double([$box xMin]) / $dbu - $core_x - $m5_width - $m5_clearance) / $m5_track))}]
+    set last [expr {int(ceil((double([$box xMax]) / $dbu - $core_x + $m5_clearance) / $m5_track))}]
+    for {set track $first} {$track <= $last} {incr track} {
+      dict set pin_tracks $track 1
+    }
+  }
+}
+set m5_steps [expr {int(round($m5_pitch / $m5_track))}]
+set m5_second [expr {int(round(($m5_width + $m5_spacing) / $m5_track))}]
+set core_tracks [expr {int(([$core dx] / double($dbu)) / $m5_track)}]
+set best_offset 0
+set best_hits -1
+for {set offset 0} {$offset < $m5_steps} {incr offset} {
+  set hits 0
+  for {set track $offset} {$track < $core_tracks} {incr track $m5_steps} {
+    foreach strap [list $track [expr {$track + $m5_second}]] {
+      if {[dict exists $pin_tracks $strap]} {
+        incr hits
+      }
+    }
+  }
+  if {$best_hits < 0 || $hits < $best_hits} {
+    set best_hits $hits
+    set best_offset $offset
+  }
+}
+set m5_offset [expr {$best_offset * $m5_track}]
+
+# M6 STRAPS
+# The spine's east-west wires use M4 and M6, so the M6 pairs keep the tile's pitch of
+# 10.432 um, which leaves 150 free tracks between pairs. They are centred in the spine.
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 10.432
+set m6_pair [expr {2 * $m6_width + $m6_spacing}]
+set spine_pairs [expr {int(($spine - $m6_pair) / $m6_pitch) + 1}]
+set first_pair [expr {$spine_bottom + ($spine - ($spine_pairs - 1) * $m6_pitch - $m6_pair) / 2}]
+set m6_offset [expr {fmod($first_pair - $core_y, $m6_pitch)}]
+
+# M7 TO M9 STRAPS
+# M7 takes the current from the M8 straps down to the spine's M6 straps and to the tiles'
+# M6 pins. M8 and M9 carry power only, at 2 um, the widest the kit allows, and every 25 um
+# bump covers three or four M9 straps of its own net.
+set m7_width 0.544
+set m7_spacing 0.544
+set m7_pitch 10.8
+set upper_width 2.0
+set upper_spacing 1.2
+set upper_pitch 6.4
+
+# STANDARD CELL GRID
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing \
+  -pitch $m5_pitch -offset [format %.3f $m5_offset]
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing \
+  -pitch $m6_pitch -offset [format %.3f $m6_offset]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width $upper_width -spacing $upper_spacing -pitch $upper_pitch -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width $upper_width -spacing $upper_spacing -pitch $upper_pitch -offset 1.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen spaces V6 cuts 34 nm apart, and the deck wants 45 nm.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+# The default V8 arrays break the deck's wide-metal rules on M8 and M9.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# TILE GRID
+# Over a tile the M7 pairs come twice as dense and are laid out from the tile's own middle,
+# so every instance gets the same straps whatever its column and row. The drop analysis
+# draws a block's whole current at the middle of its supply pins, and a pair crosses there.
+set tile_m7_pitch 5.4
+set tile_m7_offset [expr {fmod($tile_width / 2 - $m7_width / 2 - $m7_spacing / 2, $tile_m7_pitch)}]
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells [$master getName] \
+  -halo [lrepeat 4 $::env(TILE_HALO)]
+add_pdn_stripe -grid tiles -layer M7 -width $m7_width -spacing $m7_spacing -pitch $tile_m7_pitch \
+  -offset [format %.3f $tile_m7_offset] -starts_with POWER
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8}
+pdngen
+
+puts [format "grid: M5 pairs every %.1f um from %.3f um (%d pin tracks in the way), M6 pairs every %.3f um (%d in the spine), M7 every %.1f um (%.1f um over tiles), M8 and M9 %.1f um wide every %.1f um" \
+  $m5_pitch $m5_offset $best_hits $m6_pitch $spine_pairs $m7_pitch $tile_m7_pitch $upper_width $upper_pitch]

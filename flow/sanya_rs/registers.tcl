@@ -1,0 +1,210 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The ports and the block and flip-flop outputs that reach a pin through at most a given
+# number of gates. Buffers and inverters do not count.
+proc sources_of {iterm depth} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set found [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      lappend found [$inst getName]/[[$driver getMTerm] getName]
+      continue
+    }
+    set inputs [lmap input [$inst getITerms] {
+      if {![$input isInputSignal]} continue
+      set input
+    }]
+    set level [expr {[llength $inputs] > 1 ? $depth - 1 : $depth}]
+    if {$level < 0} {
+      continue
+    }
+    foreach input $inputs {
+      lappend found {*}[sources_of $input $level]
+    }
+  }
+  return $found
+}
+
+# The flip-flops whose data input comes, through at most two gates, from a source that
+# passes a test.
+proc flops_fed_by {test} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set data [$inst findITerm D]
+    if {$data eq "NULL"} {
+      continue
+    }
+    foreach source [sources_of $data 2] {
+      if {[{*}$test $source]} {
+        lappend flops $inst
+        break
+      }
+    }
+  }
+  return $flops
+}
+
+# The block pins that an output reaches through buffers and inverters only.
+proc block_pins_driven {output} {
+  set found {}
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend found [$inst getName]/[[$load getMTerm] getName]
+    } elseif {![$master isSequential] && [llength [$inst getITerms]] <= 4} {
+      foreach next [$inst getITerms] {
+        if {[$next isOutputSignal]} {
+          lappend found {*}[block_pins_driven $next]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Places flip-flops in the rows nearest a centre line, from the middle outwards, within a
+# window of the given width, on free sites, and fixes them there. Each takes the width of
+# its scan twin, which replaces it before placement.
+proc place_bank {name flops x_middle y_middle width} {
+  global block dbu
+  set left [expr {round(($x_middle - $width / 2) * $dbu)}]
+  set right [expr {round(($x_middle + $width / 2) * $dbu)}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $left && [$box xMax] >= $right} {
+      lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y_middle * $dbu)}] $row]
+    }
+  }
+  set rows [lmap entry [lsort -real -index 0 $rows] {lindex $entry 1}]
+
+  set pending $flops
+  foreach row $rows {
+    if {![llength $pending]} {
+      break
+    }
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set taken {}
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$inst isPlaced] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]
+          && [$other xMax] > $left && [$other xMin] < $right} {
+        lappend taken [list [$other xMin] [$other xMax]]
+      }
+    }
+    set x [expr {[$box xMin] + $site * int(ceil(double($left - [$box xMin]) / $site))}]
+    while {[llength $pending]} {
+      set inst [lindex $pending 0]
+      set master [scan_twin [$inst getMaster]]
+      if {$master eq ""} {
+        set master [$inst getMaster]
+      }
+      set end [expr {$x + [$master getWidth]}]
+      if {$end > $right} {
+        break
+      }
+      set clash ""
+      foreach range $taken {
+        if {[lindex $range 0] < $end && [lindex $range 1] > $x} {
+          set clash [lindex $range 1]
+        }
+      }
+      if {$clash ne ""} {
+        set x [expr {[$box xMin] + $site * int(ceil(double($clash - [$box xMin]) / $site))}]
+        continue
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus FIRM
+      lappend taken [list $x $end]
+      set x $end
+      set pending [lrange $pending 1 end]
+    }
+  }
+  if {[llength $pending]} {
+    error "$name: [llength $pending] flip-flops found no site"
+  }
+  puts [format "registers: %s, %d flip-flops fixed around (%.1f, %.1f) um" $name [llength $flops] $x_middle $y_middle]
+}
+
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+
+# LOAD-TAG REGISTERS
+# The load-return tags have 720 ps outside the block and arrive on the east edge, so their
+# registers sit at the east end of the spine, level with their pins.
+set load_registers [flops_fed_by {string match tag_in_*}]
+set pin_heights {}
+foreach bterm [$block getBTerms] {
+  if {[string match tag_in_* [$bterm getName]]} {
+    lappend pin_heights [expr {double([[$bterm getBBox] yMin]) / $dbu}]
+  }
+}
+set east_end [expr {double([[$block getCoreArea] xMax]) / $dbu}]
+set pin_middle [expr {([tcl::mathfunc::min {*}$pin_heights] + [tcl::mathfunc::max {*}$pin_heights]) / 2}]
+place_bank load_tags $load_registers [expr {$east_end - 1.0 - $::env(BANK_WIDTH) / 2}] $pin_middle $::env(BANK_WIDTH)
+
+# The flip-flops that drive pins of the tiles whose names match a pattern.
+proc flops_driving {pattern} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [$inst findITerm QN] eq "NULL"} {
+      continue
+    }
+    foreach pin [block_pins_driven [$inst findITerm QN]] {
+      if {[string match $pattern $pin]} {
+        lappend flops $inst
+        break
+      }
+    }
+  }
+  return $flops
+}
+
+# SPINE REGISTER BANK
+# The bank drives the tiles' spine inputs, and with them the scoreboard and the steering
+# snoop at the west end and tag_out_* at the east edge. Left to itself, the placer draws it
+# west towards the scoreboard, whose logic is far larger, and puts the eastern tiles and the
+# tag outputs out of reach. It is fixed in the middle of the spine.
+set die_middle [expr {double([[$block getDieArea] xMax]) / $dbu / 2}]
+place_bank spine_bank [flops_driving *u_tile/spine_*] $die_middle $spine_middle $::env(BANK_WIDTH)
+
+# LANE REGISTERS
+# The six lanes leave D1 in registers that drive the lane inputs of all eight tiles, which
+# sit on the west part of each tile's edge. Their inputs come from the west end with most
+# of a cycle to spare, so the registers are fixed midway between the westernmost and the
+# easternmost lane pins, from where no tile is more than half the spine away.
+set lane_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[string match lane_* [[$iterm getMTerm] getName]]} {
+        lappend lane_pins [expr {double([[$iterm getBBox] xMin]) / $dbu}]
+      }
+    }
+  }
+}
+set lane_middle [expr {([tcl::mathfunc::min {*}$lane_pins] + [tcl::mathfunc::max {*}$lane_pins]) / 2}]
+place_bank lanes [flops_driving *u_tile/lane_*] $lane_middle $spine_middle $::env(LANE_BANK_WIDTH)

@@ -1,0 +1,14 @@
+#!/bin/sh
+# usage: ci_step.sh RESULTS NAME COMMAND...
+results=$1
+name=$2
+shift 2
+echo "=== $name: $*"
+start=$(date +%s)
+if "$@"; then
+  verdict=passed
+else
+  verdict=failed
+fi
+echo "$verdict $(($(date +%s) - start)) s $name" >> "$results"
+echo "=== $name $verdict"
