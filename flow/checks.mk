@@ -50,3 +50,11 @@ ci:
 	@sh scripts/ci_step.sh $(CHECK_BUILD)/ci.txt "top early sign-off" \
 	  $(SIGNOFF) signoff/sanya_rs.toml --early $(TOP_BUILD)/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_sanya_rs_early
 	@sh scripts/ci_summary.sh $(CHECK_BUILD)/ci.txt
+
+# LAYOUT PICTURES
+# The tile is drawn on M4 to M6 only, where its tag buses and grid show.
+.PHONY: pictures
+pictures: $(TILE_BUILD)/6_final.gds
+	PICTURE_LAYERS=$(KIT)/KLayout/asap7.lyp PICTURE_SHOW="M4 M5 M6" \
+	  PICTURE_GDS=$(TILE_BUILD)/6_final.gds PICTURE_OUT=runs/sanya_tile.png \
+	  PICTURE_WIDTH=1200 PICTURE_HEIGHT=420 $(KLAYOUT) -r scripts/layout_picture.py

@@ -23,6 +23,14 @@ detailed_placement
 improve_placement
 optimize_mirroring
 check_placement
+
+# SUPPLY CONNECTIONS
+# A cell or tap left off a rail stops the flow here.
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "supply net $net has unconnected shapes or instances"
+  }
+}
 estimate_parasitics -placement
 
 report_stage place

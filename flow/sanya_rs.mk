@@ -55,8 +55,10 @@ TOP_TILE_HALO = 1.08
 TOP_BUMP_PITCH = 50.0
 TOP_BUMP_SIZE = 25.0
 TOP_TAP_DISTANCE = 25
-TOP_BANK_WIDTH = 6.0
-TOP_LANE_BANK_WIDTH = 12.0
+# The fixed register banks take two or three flip-flops a row, so that they stand across
+# most of the spine and their wires leave on separate tracks.
+TOP_BANK_WIDTH = 2.8
+TOP_LANE_BANK_WIDTH = 4.2
 TOP_GRID_TCL = flow/sanya_rs/grid.tcl
 TOP_PINS_TCL = flow/sanya_rs/pins.tcl
 TOP_REGISTERS_TCL = flow/sanya_rs/registers.tcl

@@ -145,8 +145,8 @@ module sanya_rs_scoreboard
     end
   end
 
-  // The pending tags are loaded only with a clear. This keeps them apart from the lane registers, which hold the
-  // same tags but sit out at the tiles, since D1 compares them here.
+  // A pending tag loads only with its clear, which also keeps synthesis from merging it with the lane register of
+  // the same tag. That one sits out towards the tiles, while D1 compares this one here.
   always_ff @(posedge clk) begin
     for (int k = 0; k < CLEARS; k++) begin
       if (clear_valid[k]) begin

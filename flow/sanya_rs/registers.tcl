@@ -57,12 +57,16 @@ proc flops_fed_by {test} {
   return $flops
 }
 
-# The block pins that an output reaches through buffers and inverters only.
-proc block_pins_driven {output} {
+# The loads that an output reaches through buffers and inverters: block pins by name, and
+# any other cell or port as "logic".
+proc loads_of {output} {
   set found {}
   set net [$output getNet]
   if {$net eq "NULL"} {
     return {}
+  }
+  if {[llength [$net getBTerms]]} {
+    lappend found logic
   }
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} {
@@ -70,14 +74,20 @@ proc block_pins_driven {output} {
     }
     set inst [$load getInst]
     set master [$inst getMaster]
+    set outputs [lmap iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    set inputs [lmap iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
     if {[$master isBlock]} {
       lappend found [$inst getName]/[[$load getMTerm] getName]
-    } elseif {![$master isSequential] && [llength [$inst getITerms]] <= 4} {
-      foreach next [$inst getITerms] {
-        if {[$next isOutputSignal]} {
-          lappend found {*}[block_pins_driven $next]
-        }
-      }
+    } elseif {![$master isSequential] && [llength $outputs] == 1 && [llength $inputs] == 1} {
+      lappend found {*}[loads_of [lindex $outputs 0]]
+    } else {
+      lappend found logic
     }
   }
   return $found
@@ -165,19 +175,19 @@ set east_end [expr {double([[$block getCoreArea] xMax]) / $dbu}]
 set pin_middle [expr {([tcl::mathfunc::min {*}$pin_heights] + [tcl::mathfunc::max {*}$pin_heights]) / 2}]
 place_bank load_tags $load_registers [expr {$east_end - 1.0 - $::env(BANK_WIDTH) / 2}] $pin_middle $::env(BANK_WIDTH)
 
-# The flip-flops that drive pins of the tiles whose names match a pattern.
-proc flops_driving {pattern} {
+# The flip-flops that drive tile pins whose names match a pattern. With only set, those that
+# drive nothing else.
+proc flops_driving {pattern {only 0}} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [$inst findITerm QN] eq "NULL"} {
       continue
     }
-    foreach pin [block_pins_driven [$inst findITerm QN]] {
-      if {[string match $pattern $pin]} {
-        lappend flops $inst
-        break
-      }
+    set loads [loads_of [$inst findITerm QN]]
+    set matching [lsearch -all -inline -glob $loads $pattern]
+    if {[llength $matching] && (!$only || [llength $matching] == [llength $loads])} {
+      lappend flops $inst
     }
   }
   return $flops
@@ -194,8 +204,9 @@ place_bank spine_bank [flops_driving *u_tile/spine_*] $die_middle $spine_middle 
 # LANE REGISTERS
 # The six lanes leave D1 in registers that drive the lane inputs of all eight tiles, which
 # sit on the west part of each tile's edge. Their inputs come from the west end with most
-# of a cycle to spare, so the registers are fixed midway between the westernmost and the
-# easternmost lane pins, from where no tile is more than half the spine away.
+# of a cycle to spare, so the registers that feed only the tiles are fixed midway between
+# the westernmost and the easternmost lane pins, from where no tile is more than half the
+# spine away. Those that feed steering logic as well stay with the placer.
 set lane_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -207,4 +218,4 @@ foreach inst [$block getInsts] {
   }
 }
 set lane_middle [expr {([tcl::mathfunc::min {*}$lane_pins] + [tcl::mathfunc::max {*}$lane_pins]) / 2}]
-place_bank lanes [flops_driving *u_tile/lane_*] $lane_middle $spine_middle $::env(LANE_BANK_WIDTH)
+place_bank lanes [flops_driving *u_tile/lane_* 1] $lane_middle $spine_middle $::env(LANE_BANK_WIDTH)

@@ -4,24 +4,26 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 ![Routed tile](runs/sanya_tile.png)
 
-The design is **not signed off**. The tile is routed and clean in DRC and LVS but misses setup by about 20 ps. The top is placed on its floorplan and misses setup in its dispatch stage. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The tile is routed, clean in DRC and LVS, passes bench, gate simulation, coverage, mutants, equivalence and crossings, and its sign-off run is OPEN on four items: setup (-14.3 ps), its own IR share, the `scan_en` slew and the record. The top is placed on its floorplan and misses setup by about 200 ps in the dispatch stage and along the spine; it has no clock tree, routing or GDS yet. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, virus | 6.0 micro-ops per cycle | 6.000 | bench `test=virus`, sign-off `bench` |
-| tile setup, slow corner | >= 0 ps | see `runs/runs.rst` | tile run 3 |
-| tile hold, fast corner | >= 0 ps | see `runs/runs.rst` | tile run 3 |
-| top setup, slow corner | >= 0 ps | placed only | top run 2 |
-| skew within a tile | <= 80 ps | not measured yet | |
-| skew across the hierarchy | <= 100 ps | not measured yet | |
-| static IR drop, 1.25 x virus power | <= 3% per rail | not measured yet | |
-| SLVT share | <= 28% of cells | tile 14.0%, top 27.9% at placement | tile run 3, top run 2 |
-| tile cells | about 24,000 | 24,044 synthesized at 27 entries | tile run 3 |
-| top cells | estimate 28,000 | 39,209 synthesized | top run 2 |
+| throughput, virus | 6.0 micro-ops per cycle | 6.000 | bench `test=virus`, sign-off T4 |
+| tile setup, SS | >= 0 ps | -14.3 ps, 8 endpoints | T4, sign-off |
+| tile hold, FF | >= 0 ps | +7.9 ps | T4, sign-off |
+| top setup, SS | >= 0 ps | -199.5 ps at placement | P3, flow report |
+| skew within a tile | <= 80 ps | 43.0 ps on `clk` | T4, sign-off `clock_skew_ns` |
+| skew across the hierarchy | <= 100 ps | not measured, the top has no clock tree | |
+| static IR drop, 1.25 x virus power | <= 3% per rail, tile share 0.4% and top 2.0% at the virus power | tile alone 1.44% VDD, 1.07% VSS at the virus power; top not analysed | T4, sign-off `ir` |
+| SLVT share | <= 28% of cells | tile 14.5%, top 24.4% at placement | T4, P3, flow reports |
+| tile utilization, routed | 52% | 51.4% | T4, sign-off `placement` |
+| tile cells | about 24,000 | 24,044 synthesized at 27 entries | T3 |
+| top cells | 28,000 estimated | 39,290 synthesized | P3 |
+| virus power, one tile | | 10.58 mW at the typical corner | T4, sign-off `power` |
 
-Every figure names its run in `runs/runs.rst`, which also gives the commit it was made from.
+The runs and the commits they were made from are listed in `runs/runs.rst`. The picture above shows M4 to M6 of the tile of run T4, drawn by `make pictures` (`scripts/layout_picture.py`).
 
 ## Layout of the repository
 
@@ -56,5 +58,6 @@ It runs the bench, coverage and mutants at the top, the tile's bench, the tile t
 
 ## Status
 
-- Closed: specification, model, RTL of both levels at full size, bench (ten runs, 6.000 micro-ops per cycle), mutants and coverage, tile floorplan, scan, clock tree, routing and GDS, top synthesis, floorplan and placement.
-- Open: tile setup by about 20 ps, top setup in D1 and at the east outputs, the top's clock tree and routing, IR drop, skew, flat timing, and the hand-off views of the top. Each is a row in `signoff/pending` with its figure.
+- Done: specification, model, RTL of both levels at full size, bench (ten runs, 6.000 micro-ops per cycle), mutants (30 of 30 and 20 of 20) and coverage, tile floorplan, scan, clock tree, routing, GDS and views, top synthesis, floorplan, bump pattern and placement.
+- Open: tile setup by 14 ps, the tile's IR share and `scan_en` slew, top setup in the dispatch stage and along the spine, spine congestion at global route, the top's clock tree, routing and GDS, the top's IR drop, skew across the hierarchy, flat timing, the scan shift simulation, the four-state reset check and the hand-off views of the top. Each is a row in `signoff/pending` with its figure.
+- The flow's placement stage stops on an unconnected supply. Unconstrained endpoints and constraints that match nothing are caught by the early sign-off run in `make ci`.
