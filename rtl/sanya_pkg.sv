@@ -1,4 +1,4 @@
-// Shared sizes and encodings of the scheduler.
+// Sizes and encodings common to both levels.
 package sanya_pkg;
 
   // MICRO-OP AND TAGS
