@@ -84,13 +84,16 @@ module sanya_rs
   logic [LANES*ROB_W-1:0]             d0_rob;
   logic [LANES*OPCODE_W-1:0]          d0_opcode;
   logic [LANES*LATENCY_W-1:0]         d0_latency;
+  logic [LANES-1:0]                   d0_src1_group;
+  logic [LANES-1:0]                   d0_src2_group;
+  logic [LANES-1:0]                   d0_flags_group;
   logic [LANES-1:0]                   d0_src1_snoop;
   logic [LANES-1:0]                   d0_src2_snoop;
   logic [LANES-1:0]                   d0_flags_snoop;
 
   // D1 steering
   logic [3*LANES*TAG_W-1:0]           read_tag;           // port 3i + s reads source s of lane i
-  logic [3*LANES*TAG_W-1:0]           read_tag_d0;
+  logic [3*LANES-1:0]                 read_half_d0;
   logic [3*LANES*TYPE_W-1:0]          read_type_d0;
   logic [3*LANES-1:0]                 read_ready;
   logic [3*LANES-1:0]                 read_first;
@@ -192,6 +195,9 @@ module sanya_rs
     .d0_rob               (d0_rob),
     .d0_opcode            (d0_opcode),
     .d0_latency           (d0_latency),
+    .d0_src1_group        (d0_src1_group),
+    .d0_src2_group        (d0_src2_group),
+    .d0_flags_group       (d0_flags_group),
     .d0_src1_snoop        (d0_src1_snoop),
     .d0_src2_snoop        (d0_src2_snoop),
     .d0_flags_snoop       (d0_flags_snoop)
@@ -203,9 +209,9 @@ module sanya_rs
     assign read_tag[(3*i+0)*TAG_W +: TAG_W] = dispatch_src1_tag[i*TAG_W +: TAG_W];
     assign read_tag[(3*i+1)*TAG_W +: TAG_W] = dispatch_src2_tag[i*TAG_W +: TAG_W];
     assign read_tag[(3*i+2)*TAG_W +: TAG_W] = dispatch_flags_tag[i*TAG_W +: TAG_W];
-    assign read_tag_d0[(3*i+0)*TAG_W +: TAG_W] = d0_src1_tag[i*TAG_W +: TAG_W];
-    assign read_tag_d0[(3*i+1)*TAG_W +: TAG_W] = d0_src2_tag[i*TAG_W +: TAG_W];
-    assign read_tag_d0[(3*i+2)*TAG_W +: TAG_W] = d0_flags_tag[i*TAG_W +: TAG_W];
+    assign read_half_d0[3*i+0] = d0_src1_tag[i*TAG_W+TAG_W-1];
+    assign read_half_d0[3*i+1] = d0_src2_tag[i*TAG_W+TAG_W-1];
+    assign read_half_d0[3*i+2] = d0_flags_tag[i*TAG_W+TAG_W-1];
     assign read_type_d0[3*i*TYPE_W +: 3*TYPE_W] = {3{d0_type[i*TYPE_W +: TYPE_W]}};
   end
 
@@ -213,7 +219,7 @@ module sanya_rs
     .clk            (clk),
     .rst_n          (core_rst_n),
     .read_tag       (read_tag),
-    .read_tag_d0    (read_tag_d0),
+    .read_half_d0   (read_half_d0),
     .read_type_d0   (read_type_d0),
     .read_ready     (read_ready),
     .read_first     (read_first),
@@ -231,13 +237,11 @@ module sanya_rs
     .d0_valid       (d0_valid),
     .d0_type        (d0_type),
     .d0_src1_valid  (d0_src1_valid),
-    .d0_src1_tag    (d0_src1_tag),
     .d0_src2_valid  (d0_src2_valid),
-    .d0_src2_tag    (d0_src2_tag),
     .d0_flags_valid (d0_flags_valid),
-    .d0_flags_tag   (d0_flags_tag),
-    .d0_dst_valid   (d0_dst_valid),
-    .d0_dst_tag     (d0_dst_tag),
+    .d0_src1_group  (d0_src1_group),
+    .d0_src2_group  (d0_src2_group),
+    .d0_flags_group (d0_flags_group),
     .d0_src1_snoop  (d0_src1_snoop),
     .d0_src2_snoop  (d0_src2_snoop),
     .d0_flags_snoop (d0_flags_snoop),

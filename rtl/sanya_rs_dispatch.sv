@@ -38,6 +38,9 @@ module sanya_rs_dispatch
   output logic [LANES*ROB_W-1:0]      d0_rob,
   output logic [LANES*OPCODE_W-1:0]   d0_opcode,
   output logic [LANES*LATENCY_W-1:0]  d0_latency,
+  output logic [LANES-1:0]            d0_src1_group,      // source written by an earlier lane of the group
+  output logic [LANES-1:0]            d0_src2_group,
+  output logic [LANES-1:0]            d0_flags_group,
   output logic [LANES-1:0]            d0_src1_snoop,      // source on a spine bus in D1
   output logic [LANES-1:0]            d0_src2_snoop,
   output logic [LANES-1:0]            d0_flags_snoop
@@ -45,6 +48,9 @@ module sanya_rs_dispatch
 
   localparam int BUSES = TILES + LOAD_BUSES;
 
+  logic [LANES-1:0]                   src1_group;
+  logic [LANES-1:0]                   src2_group;
+  logic [LANES-1:0]                   flags_group;
   logic [LANES-1:0]                   src1_snoop;
   logic [LANES-1:0]                   src2_snoop;
   logic [LANES-1:0]                   flags_snoop;
@@ -74,6 +80,22 @@ module sanya_rs_dispatch
     d0_latency <= dispatch_latency;
   end
 
+  // SAME-GROUP CHECK
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      src1_group[i] = 1'b0;
+      src2_group[i] = 1'b0;
+      flags_group[i] = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        if (dispatch_valid[j] && dispatch_dst_valid[j]) begin
+          src1_group[i] = src1_group[i] | (dispatch_dst_tag[j*TAG_W +: TAG_W] == dispatch_src1_tag[i*TAG_W +: TAG_W]);
+          src2_group[i] = src2_group[i] | (dispatch_dst_tag[j*TAG_W +: TAG_W] == dispatch_src2_tag[i*TAG_W +: TAG_W]);
+          flags_group[i] = flags_group[i] | (dispatch_dst_tag[j*TAG_W +: TAG_W] == dispatch_flags_tag[i*TAG_W +: TAG_W]);
+        end
+      end
+    end
+  end
+
   // SPINE SNOOP
   // The pins are compared with what the spine register takes at the end of this cycle, so D1 finds the snoop of
   // its own cycle in a register.
@@ -92,8 +114,13 @@ module sanya_rs_dispatch
     end
   end
 
-  // A snoop made while the core is in reset belongs to a lane that the reset has made invalid.
+  // CHECK REGISTERS
+  // The checks need only the pins and registers, so they are made in the pin cycle and kept out of D1. A check
+  // made while the core is in reset belongs to a lane that the reset has made invalid.
   always_ff @(posedge clk) begin
+    d0_src1_group <= src1_group;
+    d0_src2_group <= src2_group;
+    d0_flags_group <= flags_group;
     d0_src1_snoop <= src1_snoop;
     d0_src2_snoop <= src2_snoop;
     d0_flags_snoop <= flags_snoop;

@@ -11,7 +11,7 @@ module sanya_rs_scoreboard
 
   // READ PORTS
   input  logic [READS*TAG_W-1:0]      read_tag,           // dispatch pins
-  input  logic [READS*TAG_W-1:0]      read_tag_d0,        // the same tags in the D0 registers
+  input  logic [READS-1:0]            read_half_d0,       // top bit of the same tags, D0 registers
   input  logic [READS*TYPE_W-1:0]     read_type_d0,       // port type k of the reading lane, D0 registers
   output logic [READS-1:0]            read_ready,         // in D1, as the table stands at the start of D1
   output logic [READS-1:0]            read_first,         // producer is tile 2k
@@ -59,10 +59,12 @@ module sanya_rs_scoreboard
   logic [READS-1:0][1:0]              half_ready;
   logic [READS-1:0][1:0][TILE_W-1:0]  half_producer;
 
+  logic [READS-1:0][CLEARS-1:0]       read_clear;
+
   logic [READS-1:0][1:0]              early_ready;        // D0 read registers, one per half of the table
   logic [READS-1:0][1:0][TILE_W-1:0]  early_producer;
+  logic [READS-1:0][CLEARS-1:0]       early_clear;
 
-  logic [READS-1:0][CLEARS-1:0]       read_clear;
   logic [READS-1:0]                   read_cleared;
   logic [READS-1:0]                   table_ready;
   logic [READS-1:0][TILE_W-1:0]       table_producer;
@@ -141,17 +143,8 @@ module sanya_rs_scoreboard
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < CLEARS; k++) begin
+      pending_tag[k] <= clear_tag[k*TAG_W +: TAG_W];
       pending_producer[k] <= {clear_type[k*TYPE_W +: TYPE_W], clear_second[k]};
-    end
-  end
-
-  // A pending tag loads only with its clear, which also keeps synthesis from merging it with the lane register of
-  // the same tag. That one sits out towards the tiles, while D1 compares this one here.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < CLEARS; k++) begin
-      if (clear_valid[k]) begin
-        pending_tag[k] <= clear_tag[k*TAG_W +: TAG_W];
-      end
     end
   end
 
@@ -172,7 +165,7 @@ module sanya_rs_scoreboard
 
   // READ OF THE NEXT STATE
   // The next state is formed from registers early in the cycle and takes in the sets of this cycle and the pending
-  // clears. Only the clears of the group now in D1 remain, and D1 compares them.
+  // clears. Only the clears of the group now in D1 remain.
   always_comb begin
     for (int r = 0; r < READS; r++) begin
       for (int h = 0; h < ROWS; h++) begin
@@ -190,37 +183,48 @@ module sanya_rs_scoreboard
     end
   end
 
+  // CLEARS OF THE GROUP IN D1
+  // The clears of this cycle are known from registers, so their compares settle before the read. Their targets
+  // are known only at the end of the cycle, and D1 takes them from the pending registers.
+  always_comb begin
+    for (int r = 0; r < READS; r++) begin
+      for (int k = 0; k < CLEARS; k++) begin
+        read_clear[r][k] = clear_kept[k] & (clear_tag[k*TAG_W +: TAG_W] == read_tag[r*TAG_W +: TAG_W]);
+      end
+    end
+  end
+
   // D0 READ REGISTERS
   // A read made while the core is in reset belongs to a lane that the reset has made invalid, so these need none.
   always_ff @(posedge clk) begin
     early_ready <= half_ready;
     early_producer <= half_producer;
+    early_clear <= read_clear;
   end
 
-  // CLEARS OF THE GROUP NOW IN D1
+  // D1 PAIR MATCH
   always_comb begin
     for (int r = 0; r < READS; r++) begin
       for (int k = 0; k < CLEARS; k++) begin
-        read_clear[r][k] = pending_valid[k] & (pending_tag[k] == read_tag_d0[r*TAG_W +: TAG_W]);
         clear_pair[r][k] = pending_producer[k][TILE_W-1:1] == read_type_d0[r*TYPE_W +: TYPE_W];
       end
-      read_cleared[r] = |read_clear[r];
+      read_cleared[r] = |early_clear[r];
     end
   end
 
   // D1 RESULT
   // A tag cleared by the previous group takes that lane's target from the pending register. The producer is
-  // matched against the reader's pair on both sides of the select, which keeps the compare off the late clear.
+  // matched against the reader's pair before the select, so the select is the last step.
   always_comb begin
     for (int r = 0; r < READS; r++) begin
-      table_ready[r] = early_ready[r][read_tag_d0[r*TAG_W+TAG_W-1]];
-      table_producer[r] = early_producer[r][read_tag_d0[r*TAG_W+TAG_W-1]];
+      table_ready[r] = early_ready[r][read_half_d0[r]];
+      table_producer[r] = early_producer[r][read_half_d0[r]];
       read_ready[r] = table_ready[r] & ~read_cleared[r];
       read_first[r] = ~read_cleared[r] & (table_producer[r] == {read_type_d0[r*TYPE_W +: TYPE_W], 1'b0});
       read_second[r] = ~read_cleared[r] & (table_producer[r] == {read_type_d0[r*TYPE_W +: TYPE_W], 1'b1});
       for (int k = 0; k < CLEARS; k++) begin
-        read_first[r] = read_first[r] | (read_clear[r][k] & clear_pair[r][k] & ~pending_producer[k][0]);
-        read_second[r] = read_second[r] | (read_clear[r][k] & clear_pair[r][k] & pending_producer[k][0]);
+        read_first[r] = read_first[r] | (early_clear[r][k] & clear_pair[r][k] & ~pending_producer[k][0]);
+        read_second[r] = read_second[r] | (early_clear[r][k] & clear_pair[r][k] & pending_producer[k][0]);
       end
     end
   end

@@ -6,13 +6,11 @@ module sanya_rs_steer
   input  logic [LANES-1:0]            d0_valid,
   input  logic [LANES*TYPE_W-1:0]     d0_type,
   input  logic [LANES-1:0]            d0_src1_valid,
-  input  logic [LANES*TAG_W-1:0]      d0_src1_tag,
   input  logic [LANES-1:0]            d0_src2_valid,
-  input  logic [LANES*TAG_W-1:0]      d0_src2_tag,
   input  logic [LANES-1:0]            d0_flags_valid,
-  input  logic [LANES*TAG_W-1:0]      d0_flags_tag,
-  input  logic [LANES-1:0]            d0_dst_valid,
-  input  logic [LANES*TAG_W-1:0]      d0_dst_tag,
+  input  logic [LANES-1:0]            d0_src1_group,      // source written by an earlier lane of the group
+  input  logic [LANES-1:0]            d0_src2_group,
+  input  logic [LANES-1:0]            d0_flags_group,
   input  logic [LANES-1:0]            d0_src1_snoop,
   input  logic [LANES-1:0]            d0_src2_snoop,
   input  logic [LANES-1:0]            d0_flags_snoop,
@@ -44,7 +42,6 @@ module sanya_rs_steer
   localparam int STATES = 9;                                  // delivery state (x, y) is x * 3 + y
 
   logic [LANES-1:0][SOURCES-1:0]              source_valid;
-  logic [LANES-1:0][SOURCES-1:0][TAG_W-1:0]   source_tag;
   logic [LANES-1:0][SOURCES-1:0]              same_group;
   logic [LANES-1:0][SOURCES-1:0]              snoop_hit;
   logic [LANES-1:0][SOURCES-1:0]              source_ready;
@@ -70,22 +67,8 @@ module sanya_rs_steer
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       source_valid[i] = {d0_flags_valid[i], d0_src2_valid[i], d0_src1_valid[i]};
-      source_tag[i][0] = d0_src1_tag[i*TAG_W +: TAG_W];
-      source_tag[i][1] = d0_src2_tag[i*TAG_W +: TAG_W];
-      source_tag[i][2] = d0_flags_tag[i*TAG_W +: TAG_W];
+      same_group[i] = {d0_flags_group[i], d0_src2_group[i], d0_src1_group[i]};
       snoop_hit[i] = {d0_flags_snoop[i], d0_src2_snoop[i], d0_src1_snoop[i]};
-    end
-  end
-
-  // SAME-GROUP CHECK
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      for (int s = 0; s < SOURCES; s++) begin
-        same_group[i][s] = 1'b0;
-        for (int j = 0; j < i; j++) begin
-          same_group[i][s] = same_group[i][s] | (d0_valid[j] & d0_dst_valid[j] & (d0_dst_tag[j*TAG_W +: TAG_W] == source_tag[i][s]));
-        end
-      end
     end
   end
 
