@@ -11,3 +11,4 @@ include flow/stages.mk
 include flow/sanya_tile.mk
 include $(wildcard flow/sanya_rs.mk)
 include flow/checks.mk
+include $(sort $(wildcard flow/checks_*.mk))

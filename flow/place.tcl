@@ -13,7 +13,7 @@ global_placement -timing_driven -density $::env(DENSITY)
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 detailed_placement
 estimate_parasitics -placement
 

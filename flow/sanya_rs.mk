@@ -41,12 +41,10 @@ TOP_PERIOD = 1111
 
 # FLOORPLAN
 # Two rows of four tiles face a central spine, which carries every east-west wire, since
-# only M7, a vertical layer, may cross a tile. At its busiest it holds six lanes of 61
-# bits (366), ten tag buses (90), eight tile result tags (72), eight issue payloads heading
-# east (448), and credits and ring (about 65): some 1,040 wires. M4 and M6 give 20.8 and
-# 15.6 tracks a micron, less 8% of M6 for its straps, so 35.2 together. At 60% use the
-# spine needs 1,040 / (0.6 x 35.2) = 49 um, and the floorplan rounds 50 um up to rows.
-TOP_SPINE = 50.0
+# only M7, a vertical layer, may cross a tile. About 1,050 wires cross a cut at the east
+# end. M4 and M6 give 1 / 0.048 + 1 / 0.064 = 36.5 tracks a micron, of which the grid takes
+# about a fifth, so a 60 um spine keeps them at about 60%, as the plan derives.
+TOP_SPINE = 60.0
 TOP_CHANNEL = 10.0
 TOP_ROW_STAGGER = 25.0
 TOP_MARGIN_WEST = 10.0
@@ -67,6 +65,12 @@ TOP_REGISTERS_TCL = flow/sanya_rs/registers.tcl
 TOP_DENSITY = 0.60
 TOP_SETUP_MARGIN = 0
 TOP_HOLD_MARGIN = 15
+# Route and final margins as the tile's, for the same reasons (extraction reads setup
+# worse than global route; the final stage moves cells on the last short paths to SLVT).
+TOP_ROUTE_SETUP_MARGIN = 30
+TOP_FINAL_SETUP_MARGIN = 5
+# Repair keeps 20% of the slew and capacitance limits in hand, as in the tile.
+TOP_SLEW_MARGIN = 20
 
 # CLOCK TREE
 # The tree reads each tile's insertion delay from its timing view and balances the tiles'
@@ -89,10 +93,10 @@ TOP_FLOORPLAN = $(TOP_COMMON) TECH_LEF CELL_LEFS TILE_LEF SITE SPINE CHANNEL MAR
   ROW_STAGGER TILE_HALO BUMP_PITCH TAP_CELL TAP_DISTANCE TIE_HIGH TIE_LOW MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER \
   BANK_WIDTH LANE_BANK_WIDTH GRID_TCL PINS_TCL REGISTERS_TCL
 TOP_SCAN = $(TOP_COMMON) DENSITY
-TOP_PLACE = $(TOP_COMMON) DENSITY SETUP_MARGIN HOLD_MARGIN
+TOP_PLACE = $(TOP_COMMON) DENSITY SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
 TOP_CTS = $(TOP_COMMON) CLOCK_BUFFERS CLOCK_ROOT SETUP_MARGIN HOLD_MARGIN
-TOP_ROUTE = $(TOP_COMMON) MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
-TOP_FINAL = $(TOP_COMMON) FILL_CELLS RCX_RULES
+TOP_ROUTE = $(TOP_COMMON) MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
+TOP_FINAL = $(TOP_COMMON) FILL_CELLS RCX_RULES FINAL_SETUP_MARGIN
 TOP_GDS = DESIGN STAGE_DIR TECH_LEF GDS_LEFS GDS_FILES KLAYOUT_TECH
 TOP_BUMPS = BUMP_PITCH BUMP_SIZE STAGE_DIR
 

@@ -44,16 +44,20 @@ TILE_GRID_TCL = flow/sanya_tile/grid.tcl
 TILE_PINS_TCL = flow/sanya_tile/pins.tcl
 
 # PLACEMENT AND REPAIR
-# Extraction read setup 28 to 31 ps worse than the global-route estimate on the first
-# routed runs, mostly from coupling on the select and payload nets, so repair on the
-# global routes keeps 30 ps in hand and earlier repair 10 ps. The hold margin covers the
-# 3 ps lost the same way and the 4 to 6 ps by which flat timing across the levels reads
-# hold worse.
+# Extraction read setup 28 to 43 ps worse than the global-route estimate on the routed
+# runs, on the select and payload paths, so repair on the global routes keeps 30 ps in
+# hand, earlier repair 10 ps, and the final stage moves cells on paths still under 5 ps to
+# SLVT. The hold margin covers the 3 ps lost the same way and the 4 to 6 ps by which flat
+# timing across the levels reads hold worse.
 TILE_DENSITY = 0.60
 TILE_SETUP_MARGIN = 10
 TILE_ROUTE_SETUP_MARGIN = 30
 TILE_HOLD_MARGIN = 10
 TILE_FINAL_SETUP_MARGIN = 5
+
+# Repair keeps 20% of the slew and capacitance limits in hand, since the scan enable's
+# routed tree came out 2% over the slew limit at the fast corner with none.
+TILE_SLEW_MARGIN = 20
 
 # CLOCK TREE
 TILE_CLOCK_BUFFERS = BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG) BUFx12_ASAP7_75t_$(PRIMARY_TAG)
@@ -74,9 +78,9 @@ TILE_SYNTH = DESIGN STAGE_DIR FLOW_HOME SLOW_LIBS SYNTH_DONT_USE RTL PERIOD DFF_
 TILE_FLOORPLAN = $(TILE_COMMON) TECH_LEF CELL_LEFS SITE GROWTH UTILIZATION ASPECT MARGIN \
   TAP_CELL TAP_DISTANCE TIE_HIGH TIE_LOW MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER GRID_TCL PINS_TCL
 TILE_SCAN = $(TILE_COMMON) DENSITY
-TILE_PLACE = $(TILE_COMMON) DENSITY SETUP_MARGIN
+TILE_PLACE = $(TILE_COMMON) DENSITY SETUP_MARGIN SLEW_MARGIN
 TILE_CTS = $(TILE_COMMON) CLOCK_BUFFERS CLOCK_ROOT SETUP_MARGIN HOLD_MARGIN
-TILE_ROUTE = $(TILE_COMMON) MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT ROUTE_SETUP_MARGIN HOLD_MARGIN
+TILE_ROUTE = $(TILE_COMMON) MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
 TILE_FINAL = $(TILE_COMMON) FILL_CELLS RCX_RULES FINAL_SETUP_MARGIN
 TILE_GDS = DESIGN STAGE_DIR TECH_LEF CELL_LEFS CELL_GDS KLAYOUT_TECH
 

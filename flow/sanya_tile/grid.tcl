@@ -15,12 +15,15 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch [expr {(150 + 13) * 0.064}]
 
-# Every M5 strap brings a M2-M5 via stack down at every rail, and each stack cuts the
-# M3 and M4 tracks that pass it. A 10.8 um pitch halves the stock count of stacks, and
-# a rail then carries its current at most 5.4 um, which drops well under a millivolt.
-set m5_width 0.12
+# The tile's share of the static drop is 0.4% at the virus power, and nearly all of it lies
+# in the 0.018 um rails and the M2-M5 via stacks between a cell and its nearest M5 strap,
+# so the M5 pitch sets it. On the routed tile, 0.12 um straps every 10.8 um dropped 1.44%
+# on VDD, every 5.4 um 0.62%, and 0.216 um straps every 3.6 um 0.30%, which keeps a
+# quarter of the share in hand. Each pair's stacks take M3 and M4 tracks at every rail,
+# while M5 itself carries few signals.
+set m5_width 0.216
 set m5_spacing 0.072
-set m5_pitch 10.8
+set m5_pitch 3.6
 
 # The pairs are centred in the core, so that a mirrored tile has its straps in the same places.
 set core [[ord::get_db_block] getCoreArea]

@@ -79,8 +79,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # M5 TRACKS
-# Pins sit on M5 tracks with at least one free track between them, and keep clear of the
-# M5 straps by the wide-metal spacing.
+# Pins sit on M5 tracks and keep clear of the M5 straps by the wide-metal spacing.
 set track_offset 0.012
 set track_pitch 0.048
 set pin_size {0.024 0.192}
@@ -96,55 +95,59 @@ foreach net {VDD VSS} {
   }
 }
 
-proc track_is_free {x blocked} {
-  foreach range $blocked {
-    if {$x > [lindex $range 0] && $x < [lindex $range 1]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Places a group from a first track eastwards, a given number of tracks apart, and
-# returns the last track used.
-proc place_group {pins first step} {
-  global track_offset track_pitch pin_size blocked
-  set track $first
-  foreach pin $pins {
-    while {![track_is_free [expr {$track_offset + $track * $track_pitch}] $blocked]} {
-      incr track
-    }
-    place_pin -pin_name $pin -layer M5 -pin_size $pin_size \
-      -location [list [expr {$track_offset + $track * $track_pitch}] [expr {[lindex $pin_size 1] / 2}]]
-    incr track $step
-  }
-  return [expr {$track - $step}]
-}
-
-# Each group spreads over its share of the edge at a whole number of tracks per pin,
-# three at least, so that neighbouring pins can drop their vias side by side: the west
-# group from the west end, the middle group centred on the tile or just east of the
-# west group, the east group ending at the east end.
+# Free tracks along the edge, 2 um in from each corner.
 set tracks [expr {int(($die_width - $track_offset) / $track_pitch)}]
 set end_gap [expr {int(2.0 / $track_pitch)}]
-proc spacing {count share} {
-  global tracks
-  return [expr {max(3, int($share * $tracks / $count))}]
+set free {}
+for {set track $end_gap} {$track <= $tracks - $end_gap} {incr track} {
+  set x [expr {$track_offset + $track * $track_pitch}]
+  set open 1
+  foreach range $blocked {
+    if {$x > [lindex $range 0] && $x < [lindex $range 1]} {
+      set open 0
+    }
+  }
+  if {$open} {
+    lappend free $x
+  }
 }
-set west_step [spacing [llength $west] 0.45]
-set middle_step [spacing [llength $middle] 0.11]
-set east_step [spacing [llength $east] 0.28]
 
-set west_last [place_group $west $end_gap $west_step]
-set middle_first [expr {max($tracks / 2 - [llength $middle] * $middle_step / 2, $west_last + $end_gap)}]
+# Places a group on every step-th free track from a first one, and returns the last used.
+proc place_group {pins first step} {
+  global free pin_size
+  set index $first
+  foreach pin $pins {
+    place_pin -pin_name $pin -layer M5 -pin_size $pin_size \
+      -location [list [lindex $free $index] [expr {[lindex $pin_size 1] / 2}]]
+    incr index $step
+  }
+  return [expr {$index - $step}]
+}
+
+# Each group spreads over its share of the free tracks at a whole number of tracks per
+# pin, three at least, so that neighbouring pins can drop their vias side by side: the
+# west group from the west end, the middle group centred on the tile or just east of the
+# west group, the east group ending at the east end.
+set count [llength $free]
+proc spacing {pins share} {
+  global count
+  return [expr {max(3, int($share * $count / [llength $pins]))}]
+}
+set west_step [spacing $west 0.45]
+set middle_step [spacing $middle 0.11]
+set east_step [spacing $east 0.28]
+set centre [lsearch -sorted -real -bisect $free [expr {$die_width / 2}]]
+
+set west_last [place_group $west 0 $west_step]
+set middle_first [expr {max($centre - [llength $middle] * $middle_step / 2, $west_last + $west_step)}]
 set middle_last [place_group $middle $middle_first $middle_step]
-set east_first [expr {$tracks - $end_gap - [llength $east] * $east_step}]
-if {$middle_last + $end_gap > $east_first} {
-  error "pin groups overlap: middle ends at track $middle_last, east starts at $east_first"
+set east_first [expr {$count - 1 - ([llength $east] - 1) * $east_step}]
+if {$middle_last + $middle_step > $east_first} {
+  error "pin groups overlap: the middle group ends at [lindex $free $middle_last] um, the east group starts at [lindex $free $east_first] um"
 }
 set east_last [place_group $east $east_first $east_step]
 
-puts [format "pins: %d west every %d tracks up to %.1f um, %d middle every %d tracks from %.1f to %.1f um, %d east every %d tracks from %.1f to %.1f um" \
-  [llength $west] $west_step [expr {$west_last * $track_pitch}] \
-  [llength $middle] $middle_step [expr {$middle_first * $track_pitch}] [expr {$middle_last * $track_pitch}] \
-  [llength $east] $east_step [expr {$east_first * $track_pitch}] [expr {$east_last * $track_pitch}]]
+puts [format "pins: %d west every %d free tracks up to %.1f um, %d middle every %d from %.1f to %.1f um, %d east every %d from %.1f to %.1f um" \
+  [llength $west] $west_step [lindex $free $west_last] \
+  [llength $middle] $middle_step [lindex $free $middle_first] [lindex $free $middle_last] \
+  [llength $east] $east_step [lindex $free $east_first] [lindex $free $east_last]]
