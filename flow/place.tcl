@@ -10,6 +10,17 @@ buffer_ports
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(DENSITY)
+
+# Regions guide global placement only. With the top's west-end region kept, detailed
+# placement ran 30 minutes without placing its repair buffers, so legalization and repair
+# work from the global placement without it.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

@@ -120,10 +120,11 @@ foreach tie [list $::env(TIE_LOW) $::env(TIE_HIGH)] {
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $::env(TILE_HALO) -halo_width_y $::env(TILE_HALO)
 
-# POWER GRID, PINS AND REGISTER BANKS
+# POWER GRID, PINS, REGISTER BANKS AND REGIONS
 source $::env(GRID_TCL)
 source $::env(PINS_TCL)
 source $::env(REGISTERS_TCL)
+source $::env(REGIONS_TCL)
 
 report_design_area
 write_db $out/2_floorplan.odb

@@ -6,9 +6,9 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # SCAN FLIP-FLOPS
-# Each flip-flop of the top is rebuilt as its scan twin under the same name and on the
-# same nets and, if the floorplan fixed it, in the same place, with its scan enable on
-# scan_en. The reset synchronizers keep their asynchronous flops and stay off the chains.
+# Each flip-flop of the top is rebuilt as its scan twin under the same name, on the same
+# nets, in the same region and, if the floorplan fixed it, in the same place, with its
+# scan enable on scan_en. The reset synchronizers keep their asynchronous flops and stay off the chains.
 set swapped 0
 foreach inst [$block getInsts] {
   set twin [scan_twin [$inst getMaster]]
@@ -17,6 +17,7 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set placement [list [$inst getPlacementStatus] [$inst getOrient] {*}[$inst getLocation]]
+  set group [$inst getGroup]
   set nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
@@ -29,6 +30,9 @@ foreach inst [$block getInsts] {
     [$inst findITerm $pin] connect $net
   }
   [$inst findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
   lassign $placement status orientation x y
   if {$status ne "NONE"} {
     $inst setOrient $orientation

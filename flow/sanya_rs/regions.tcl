@@ -1,0 +1,66 @@
+# WEST-END REGION
+# The dispatch inputs leave 556 ps inside the block for the first half of the scoreboard
+# read, the same-group check and the spine snoop. Left to itself, the placer draws the
+# scoreboard towards the spine bank and the lane registers in the middle of the die, 200
+# to 380 um from the pins. The region holds these pin-cycle cones, with their registers,
+# the rest of the scoreboard, the credits and the D0 registers, in the west end of the
+# spine. It is one box, because the placer spreads a region's cells over the bounding box
+# of its boxes, tiles included.
+
+# Cells in the fan-in cone of a pin, back to ports, flip-flops and blocks.
+proc fanin_cone {iterm visited_name} {
+  upvar $visited_name visited
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [info exists visited([$inst getName])]} {
+      continue
+    }
+    set visited([$inst getName]) $inst
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        fanin_cone $input visited
+      }
+    }
+  }
+}
+
+array set members {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [$inst getPlacementStatus] ne "NONE"} {
+    continue
+  }
+  if {[regexp {^(u_scoreboard\.|u_credit\.|d0_|credit_tile)} $name]} {
+    set members($name) $inst
+  }
+  if {[regexp {^(u_scoreboard\.early_|d0_[a-z0-9]+_(group|snoop))} $name]} {
+    fanin_cone [$inst findITerm D] members
+  }
+}
+set area 0.0
+foreach {name inst} [array get members] {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set spine_length [expr {max($::env(REGION_MIN_LENGTH), $area / $::env(REGION_FILL) / $spine)}]
+set spine_east [expr {$step * ceil(($margin + $spine_length) / $step)}]
+
+set region [odb::dbRegion_create $block west_end]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($margin * $dbu)}] [expr {round($spine_bottom * $dbu)}] \
+  [expr {round($spine_east * $dbu)}] [expr {round($spine_top * $dbu)}]
+set group [odb::dbGroup_create $region west_end]
+foreach {name inst} [array get members] {
+  $group addInst $inst
+}
+puts [format "region: west_end, %d cells, %.0f um2, spine to x %.1f um" [array size members] $area $spine_east]
