@@ -120,3 +120,31 @@ Second review of the plan
      - The outline comes from the formula, about 144 um by 48 um, and the die and spine lengths were recomputed from it.
      - Floorplan check in CI; routed utilization
      - fixed
+
+Review of the dispatch-cycle change
+-----------------------------------
+
+Moving the first half of the scoreboard read, the same-group check, the spine snoop and the clear compares from D1 into the dispatch cycle changes the plan's D0, which was a register next to the pin. The rows below are the faults that the first placement with the change shows (run P4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 16
+     - A source tag on ``dispatch_src2_tag`` reaches its half-read register through the port buffer, the column decode, a fan-out to 64 AND-OR cells and five levels of AND-OR. That is about 550 ps of logic at the slow corner, against 1,078 - 555 - 23 (setup) - 38 (pin) = 462 ps.
+     - serious
+     - Not yet fixed. Placement no longer adds much, since the region keeps the logic beside the pins. The candidate is to register the 16 row results of each read and let D1 pick the row by the tag's upper four bits.
+     - Top placement at the slow corner
+     - open, -202.6 ps (run P4)
+   * - 17
+     - The spine register bank sits in the middle of the die and drives ``tag_out_*`` on the east edge, 330 um away, with 1,078 - 720 = 358 ps less its clock-to-output.
+     - serious
+     - Not yet fixed. The candidate is a copy of the ten bus registers at the east end, loaded from the same inputs.
+     - Top placement at the slow corner
+     - open, -187.9 ps (run P4)

@@ -21,10 +21,10 @@ Pipeline
      - work
    * - D0
      - top, west edge
-     - dispatch lanes registered next to the pins, with the first half of the scoreboard read
+     - dispatch lanes registered at the west end, with the first half of the scoreboard read, the same-group check, the snoop of the ten spine buses and the compares with the clears of the previous group
    * - D1
      - top, west half of the spine
-     - end of the scoreboard and producer-tile read for 18 sources, same-group check, snoop of the ten spine buses, steering, free counts and credits, scoreboard clear
+     - end of the scoreboard and producer-tile read for 18 sources, steering, free counts and credits, scoreboard clear
    * - D2
      - spine and tile
      - six lanes broadcast along the spine with two takes per tile; the tile snoops tags and writes two free entries
@@ -58,8 +58,8 @@ Tile
 Top
 ---
 
-- D0 registers next to the west pins.
-- Scoreboard: 256 ready bits and a 3-bit producer tile per register, read by 18 sources, cleared by six destinations and set by ten buses per cycle. Each read decodes the tag once and reads the bit with an AND-OR tree. To shorten D1, the read starts in the dispatch cycle from the pins: each source reads both halves of the table's next state (128 entries each) into D0 registers, and D1 picks the half by the tag's top bit. A clear reaches the table one cycle late, and D1 sees the pending clears of the previous group by comparing tags, so the ports behave exactly as specified. The first placement shows that the dispatch inputs' 555 ps cannot hold the half read (run P3), so this split is still open.
+- D0 registers and the dispatch-cycle logic in a region at the west end.
+- Scoreboard: 256 ready bits and a 3-bit producer tile per register, read by 18 sources, cleared by six destinations and set by ten buses per cycle. Each read decodes the tag once and reads the bit with an AND-OR tree. To shorten D1, the read starts in the dispatch cycle from the pins: each source reads both halves of the table's next state (128 entries each) into D0 registers, and D1 picks the half by the tag's top bit. A clear reaches the table one cycle late. The dispatch cycle also compares each source with the clears of the previous group, so D1 takes that hit from a register and only picks the pending target. The same-group check and the spine snoop are made from the pins in the same way. This logic and its registers are held in a placement region at the west end of the spine, next to the pins, because the 555 ps outside leave it about 460 ps. Run P4 shows that the half read still needs about 550 ps of logic, so the split is still open.
 - Steering: the first source that is not ready names its producer's tile, and the micro-op goes there if that tile serves its type and has room. Otherwise it goes to the tile of the pair with more room. Room counts the earlier lanes of the same group, and a tile takes at most two lanes per cycle.
 - Credits: a free count per tile and a registered credit bit at eight free entries. The loop is written out in ``interface.rst``.
 - Tag spine: one register bank near the centre of the die for the ten buses, which feeds all tiles, the scoreboard, the D1 snoop and ``tag_out_*``.

@@ -56,6 +56,16 @@ Each row names the commit of the run's inputs. The early runs were made while th
      - 0
      - 0 judged
      - 3,673 cells, 7,409 die
+   * - T5
+     - tile, 27 entries
+     - 6955894
+     - GDS, sign-off
+     - +9.7
+     - 0
+     - +7.6
+     - 0
+     - 0 judged
+     - 3,682 cells, 7,409 die
    * - P1
      - top
      - 256ec79, flow before 7a60ffe
@@ -86,6 +96,16 @@ Each row names the commit of the run's inputs. The early runs were made while th
      - 409,784 at a trial global route
      - not run
      - 5,921 cells, 100,231 die
+   * - P4
+     - top
+     - f6e056e
+     - placement
+     - -202.6
+     - -90,138
+     - -8.3
+     - not run
+     - not run
+     - 6,034 cells, 107,775 die
 
 Tile
 ----
@@ -144,6 +164,48 @@ The tile was taken to GDS again from the floorplan, with the flow scripts as com
 
 The crossings and the unread ``test_mode`` now pass with their entries. The IR drop did not move, which points to the feed at five pin shapes and the path to the bottom rows rather than to the cells' current. The remaining setup paths are the same loop as in T2 and T3. The next steps are a scripted ECO on the routed database for the eight setup endpoints and the ``scan_en`` slew, and M6 pins over the whole strap length with a closer M5 pitch at the south edge for the drop.
 
+T5: M5 straps, 20% slew margin and an SLVT list from the extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid gained M5 straps of 0.216 um every 3.6 um, so that every row reaches an M6 strap over a short M5 run, and repair keeps 20% of the slew and capacitance limits in hand, which covers the ``scan_en`` tree at the fast corner. Routing repair keeps 30 ps of setup in hand (extraction read 28 to 43 ps worse than the global-route estimate in T2 to T4), and a last step moves the cells of paths still under 5 ps to SLVT. The flow read +14.6 ps after the repair at global routing and +9.2 ps after detailed routing and the swaps of 48 cells.
+
+The first sign-off run of this database failed in routing and drc on 13,700 markers (``Min_Area`` on M2 to M5, ``Corner_Spacing`` and ``V1.M2.EN.2``). The final stage had extracted parasitics for the SLVT step on the database that it then wrote, and extraction drops the router's patches. The SLVT list is now made in a stage of its own (``flow/slvt.tcl``) and applied to the routed database as read. The second run gave no marker in routing, and every other check passed, with the four pending rows of T4 now failing only because nothing failed under them. With the rows removed and the figures recorded, the run of commit 6955894 gave:
+
+::
+
+   PASS  slack        30 of 30 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  crossings    4 of 4 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T4
+     - T5
+   * - setup, SS (ps)
+     - -14.3
+     - +9.7
+   * - hold, FF (ps)
+     - +7.9
+     - +7.6
+   * - IR drop, VDD / VSS
+     - 1.44% / 1.07%
+     - within the 0.4% share
+   * - ``scan_en`` slew at FF
+     - 327 ps (limit 320)
+     - within the limit
+   * - cell area (um\ :sup:`2`)
+     - 3,673
+     - 3,682
+   * - virus power, TT (mW)
+     - 10.58
+     - 10.62
+
+The detailed route took 2 hours 10 minutes at 8 threads, with 10,782 markers after its first pass, most of the time in the stubborn-tile passes. T4's route time was not recorded, so we cannot yet say whether the denser M5 grid caused this.
+
 Top
 ---
 
@@ -161,3 +223,21 @@ The D1 work moved the 256-to-1 scoreboard reads into the dispatch cycle, reading
 
 The top was placed on a trial abstract of the tile written from the tile's placed database, not on the routed tile's views.
 
+P4: the 60 um spine and the west-end region
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This run has the RTL of b1cb118, where the same-group check, the spine snoop and the compares with the previous group's clears join the half read of the scoreboard in the dispatch cycle, the 60 um spine of the plan (die 665.3 um by 162.0 um) and a placement region that holds the dispatch-cycle cones, the scoreboard, the credits and the D0 registers in the west 147 um of the spine. Without the region the scoreboard's flip-flops had their median at x = 333 um, the middle of the die. With it they sit in the west end, and no D1 path is among the ten worst of the report, which reach -176.5 ps (P3 missed D1 by 170 ps). The top was placed on a trial abstract of the tile from its placed database.
+
+Two region trials failed before this one. With the region kept through detailed placement, and with a second box beside the south row's first tile, detailed placement ran for over 30 minutes without finishing. The placer had spread the region's cells over the bounding box of its boxes, which took in a tile, and put 4,964 cells inside the tiles. The region is now one box in the spine, and it is released after global placement.
+
+The flow's report after repair reads -202.6 ps. Three kinds of path remain:
+
+::
+
+   dispatch_src2_tag[0] -> u_scoreboard.early_producer[6]    -202.6 ps
+   tag_out_value[33] (spine register) -> tag_out_value[33]   -187.9 ps
+   scan_en -> gen_tile[7].u_tile (flow only)                 -198.3 ps
+
+- The dispatch-cycle read has 462 ps between the pin and the register's setup, and its logic alone takes about 550 ps at SS: the port buffer, the 4-bit column decode (NOR2, AND2), three buffers that fan the column out to 64 AND-OR cells, and the AND-OR of the half table (AO32, OR4, OR4, AO22, OR4). Placement is no longer the cause, so this needs RTL. The candidate is to register the 16 row results of each read in the dispatch cycle (1,152 flip-flops in place of 144) and let D1 pick the row by the tag's upper four bits.
+- The spine register drives ``tag_out_*`` from the middle of the die, 330 um from the east edge, with 358 ps less its clock-to-output. A copy of the ten bus registers at the east end, loaded from the same inputs, would leave the pins a short wire.
+- ``scan_en`` is left free in the flow so that hold repair covers the chains, and its setup arcs into the tiles are then timed at the functional clock. Sign-off holds it by case analysis in the functional mode and times it at 100 MHz in shift mode, so these paths only cost repair time here.

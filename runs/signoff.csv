@@ -1,0 +1,18 @@
+name,figure,value
+sanya_tile,bench_cycles,1587
+sanya_tile,bench_steady_end_ns,1692.6
+sanya_tile,bench_steady_start_ns,73.9
+sanya_tile,bench_uops_per_cycle,6
+sanya_tile,cell_area_um2,3681.89
+sanya_tile,core_area_um2,7196.45
+sanya_tile,die_area_um2,7408.86
+sanya_tile,excepted_endpoints,32
+sanya_tile,exceptions,10
+sanya_tile,hold_slack_ns,0.007553
+sanya_tile,max_delays_ns,1.111
+sanya_tile,period_ns,1.111
+sanya_tile,power_mw,10.6176
+sanya_tile,setup_slack_ns,0.0097
+sanya_tile,synth_cells,24044
+sanya_tile,timed_endpoints,9246
+sanya_tile,wire_length_um,207546

@@ -4,26 +4,28 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 ![Routed tile](runs/sanya_tile.png)
 
-The design is **not signed off**. The tile is routed, clean in DRC and LVS, passes bench, gate simulation, coverage, mutants, equivalence and crossings, and its sign-off run is OPEN on four items: setup (-14.3 ps), its own IR share, the `scan_en` slew and the record. The top is placed on its floorplan and misses setup by about 200 ps in the dispatch stage and along the spine; it has no clock tree, routing or GDS yet. The open items are listed in `signoff/pending`.
+The design is **not signed off**. The tile passes every check of its sign-off run (run T5, commit 6955894): setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean. The top is placed on its floorplan and misses setup by 203 ps in the dispatch cycle and on the spine's way to `tag_out_*` (run P4); it has no clock tree, routing or GDS yet. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, virus | 6.0 micro-ops per cycle | 6.000 | bench `test=virus`, sign-off T4 |
-| tile setup, SS | >= 0 ps | -14.3 ps, 8 endpoints | T4, sign-off |
-| tile hold, FF | >= 0 ps | +7.9 ps | T4, sign-off |
-| top setup, SS | >= 0 ps | -199.5 ps at placement | P3, flow report |
-| skew within a tile | <= 80 ps | 43.0 ps on `clk` | T4, sign-off `clock_skew_ns` |
+| throughput, virus | 6.0 micro-ops per cycle | 6.000 | bench `test=virus`, sign-off T5 |
+| tile setup, SS | >= 0 ps | +9.7 ps | T5, sign-off |
+| tile hold, FF | >= 0 ps | +7.6 ps | T5, sign-off |
+| top setup, SS | >= 0 ps | -202.6 ps at placement | P4, flow report |
+| skew within a tile | <= 80 ps | 26.5 ps on `clk` | T5, sign-off `clock_skew_ns` |
 | skew across the hierarchy | <= 100 ps | not measured, the top has no clock tree | |
-| static IR drop, 1.25 x virus power | <= 3% per rail, tile share 0.4% and top 2.0% at the virus power | tile alone 1.44% VDD, 1.07% VSS at the virus power; top not analysed | T4, sign-off `ir` |
-| SLVT share | <= 28% of cells | tile 14.5%, top 24.4% at placement | T4, P3, flow reports |
-| tile utilization, routed | 52% | 51.4% | T4, sign-off `placement` |
+| static IR drop, 1.25 x virus power | <= 3% per rail, tile share 0.4% and top 2.0% at the virus power | tile alone 0.29% at the virus power; top not analysed | T5, sign-off `ir` |
+| SLVT share | <= 28% of cells | tile 14.6%, top 17.4% at placement | T5, P4, flow reports |
+| tile utilization, routed | 52% | 51.5% | T5, sign-off `placement` |
 | tile cells | about 24,000 | 24,044 synthesized at 27 entries | T3 |
-| top cells | 28,000 estimated | 39,290 synthesized | P3 |
-| virus power, one tile | | 10.58 mW at the typical corner | T4, sign-off `power` |
+| top cells | 28,000 estimated | 39,056 synthesized | P4 |
+| virus power, one tile | | 10.62 mW at the typical corner | T5, sign-off `power` |
+| scan chains, tile | every chain shifts | 2,213 on `clk`, 37 on `ring_clk`, pass | T5 netlist, `make check-sim-tile` |
+| reset, four-state | no control output unknown | tile pass; top not run | T5 netlist, `make check-sim-tile` |
 
-The runs and the commits they were made from are listed in `runs/runs.rst`. The picture above shows M4 to M6 of the tile of run T4, drawn by `make pictures` (`scripts/layout_picture.py`).
+The runs and the commits they were made from are listed in `runs/runs.rst`. The picture above shows M4 to M6 of the tile of run T5, drawn by `make pictures` (`scripts/layout_picture.py`).
 
 ## Layout of the repository
 
@@ -49,6 +51,7 @@ The flow needs the machine's `signoff` command (the project's sign-off), OpenROA
 | `make tile` | tile from RTL to GDS and its timing views |
 | `make top-place` | top through placement on the tile's views |
 | `make ci` | the checks that run on every landing |
+| `make check-sim-tile`, `make check-sim-top` | scan shift through every chain and the four-state reset check on the final netlists, with their bad-input cases |
 
 The test command, which `.ci/run` calls:
 
@@ -58,6 +61,6 @@ It runs the bench, coverage and mutants at the top, the tile's bench, the tile t
 
 ## Status
 
-- Done: specification, model, RTL of both levels at full size, bench (ten runs, 6.000 micro-ops per cycle), mutants (30 of 30 and 20 of 20) and coverage, tile floorplan, scan, clock tree, routing, GDS and views, top synthesis, floorplan, bump pattern and placement.
-- Open: tile setup by 14 ps, the tile's IR share and `scan_en` slew, top setup in the dispatch stage and along the spine, spine congestion at global route, the top's clock tree, routing and GDS, the top's IR drop, skew across the hierarchy, flat timing, the scan shift simulation, the four-state reset check and the hand-off views of the top. Each is a row in `signoff/pending` with its figure.
+- Done: specification, model, RTL of both levels at full size, bench (ten runs, 6.000 micro-ops per cycle), mutants and coverage, the tile from RTL to GDS with every sign-off check passing (T5), the tile's scan shift and four-state reset checks, top synthesis, floorplan with the 60 um spine and the west-end region, bump pattern and placement.
+- Open: top setup in the dispatch cycle and on the way to `tag_out_*` (RTL work, see run P4 in `runs/runs.rst`), the top's clock tree, routing, GDS and views, the top's IR drop, skew across the hierarchy, flat timing, per-instance IR and the top's scan and reset checks. Each is a row in `signoff/pending` with its figure.
 - The flow's placement stage stops on an unconnected supply. Unconstrained endpoints and constraints that match nothing are caught by the early sign-off run in `make ci`.
