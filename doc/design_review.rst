@@ -143,8 +143,8 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
      - Top placement at the slow corner
      - open, -202.6 ps (run P4)
    * - 17
-     - The spine register bank sits in the middle of the die and drives ``tag_out_*`` on the east edge, 330 um away, with 1,078 - 720 = 358 ps less its clock-to-output.
+     - The spine register bank sits in the middle of the die and drives ``tag_out_*`` on the east edge, 330 um away, with 1,078 - 720 = 358 ps less its clock-to-output. The spine inputs of tile 7 miss in the same way.
      - serious
-     - Not yet fixed. The candidate is a copy of the ten bus registers at the east end, loaded from the same inputs.
+     - Not yet fixed. The candidate is a copy of the ten bus registers for each half of the spine, loaded from the same inputs and placed nearer its loads.
      - Top placement at the slow corner
-     - open, -187.9 ps (run P4)
+     - open, -187.9 ps to ``tag_out_*`` and -162.6 ps to tile 7 (run P4)

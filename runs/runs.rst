@@ -238,6 +238,18 @@ The flow's report after repair reads -202.6 ps. Three kinds of path remain:
    tag_out_value[33] (spine register) -> tag_out_value[33]   -187.9 ps
    scan_en -> gen_tile[7].u_tile (flow only)                 -198.3 ps
 
+Timed from registers only, so that ``scan_en`` drops out, the worst path into each group of endpoints reads:
+
+::
+
+   spine register bus_tag[64] -> gen_tile[7].u_tile/spine_tag[56]   -162.6 ps
+   D0 register -> take registers (D1)                              +16.7 ps
+   D0 register -> credit registers (D1)                            +42.8 ps
+   lane register -> gen_tile[0].u_tile/lane_src1_tag[21]           +31.9 ps
+   take register -> gen_tile[7].u_tile/take_lane[3]                +66.2 ps
+   gen_tile[0].u_tile -> issue_* port                             +122.0 ps
+
 - The dispatch-cycle read has 462 ps between the pin and the register's setup, and its logic alone takes about 550 ps at SS: the port buffer, the 4-bit column decode (NOR2, AND2), three buffers that fan the column out to 64 AND-OR cells, and the AND-OR of the half table (AO32, OR4, OR4, AO22, OR4). Placement is no longer the cause, so this needs RTL. The candidate is to register the 16 row results of each read in the dispatch cycle (1,152 flip-flops in place of 144) and let D1 pick the row by the tag's upper four bits.
-- The spine register drives ``tag_out_*`` from the middle of the die, 330 um from the east edge, with 358 ps less its clock-to-output. A copy of the ten bus registers at the east end, loaded from the same inputs, would leave the pins a short wire.
+- D1 now meets its budget at placement.
+- The spine register bank in the middle of the die reaches neither end in time: ``tag_out_*`` on the east edge, 330 um away, with 358 ps less its clock-to-output, and the spine inputs of the eastern tiles with 320 ps. A copy of the ten bus registers for each half of the spine, each loaded from the same inputs and placed nearer its loads, is the candidate.
 - ``scan_en`` is left free in the flow so that hold repair covers the chains, and its setup arcs into the tiles are then timed at the functional clock. Sign-off holds it by case analysis in the functional mode and times it at 100 MHz in shift mode, so these paths only cost repair time here.
