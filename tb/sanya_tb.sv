@@ -2331,6 +2331,208 @@ module sanya_tb;
     for (int tile = 0; tile < TILES; tile++) tile_workout(tile);
   endtask
 
+  // WRITE-PORT RUN
+  // Two micro-ops of one type in one group go to tiles 2k and 2k+1 while both have equal room, so
+  // tiles 0 to 5 take one group and tiles 6 and 7 the next.
+  function automatic request_t tile_request(int tile, int latency, int dst_tag);
+    request_t request = new_request(tile / 2, latency);
+    request.group_start = (tile == 0 || tile == LANES);
+    request.dst_tag = dst_tag;
+    return request;
+  endfunction
+
+  // Every port broadcasts a tag, which is freed and given to a held load in another tile. A consumer of
+  // that load is then written while its tile's spine input still shows the old tag with valid low, and
+  // must wait for the load. Input -1 stands for the tile's own last broadcast. The lane and source of
+  // the consumer turn with the tile and the input.
+  task automatic stale_spine_tag(int spine_input);
+    int tags [TILES];
+    int old_producer [TILES];
+    int load [TILES];
+    int consumer [TILES];
+    request_t request;
+
+    // OLD PRODUCERS, ONE PER PORT
+    for (int port = 0; port < TILES; port++) begin
+      tags[port] = allocate_tag();
+      old_producer[port] = push(tile_request(port, 1, tags[port]));
+    end
+    for (int port = 0; port < TILES; port++) begin
+      wait_for_issue(old_producer[port], 100);
+      if (uops[old_producer[port]].port != port)
+        fail($sformatf("stale tag: old producer of tag %0h issued on port %0d, expected %0d", tags[port],
+                       uops[old_producer[port]].port, port));
+    end
+    foreach (tags[port]) retire_tag(tags[port]);
+    wait_until_idle();
+
+    // NEW PRODUCERS
+    for (int tile = 0; tile < TILES; tile++) begin
+      int port = (spine_input < 0) ? tile : (tile + 1 + spine_input) % TILES;
+      if (tag_state[tags[port]] != TAG_FREE) fail($sformatf("bench: tag %0h was not freed", tags[port]));
+      request = tile_request(tile, 0, tags[port]);
+      request.load_mode = LOAD_HOLD;
+      load[tile] = push(request);
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      wait_for_issue(load[tile], 100);
+      if (uops[load[tile]].port != tile)
+        fail($sformatf("stale tag: new producer %s issued on port %0d, expected %0d", describe(load[tile]),
+                       uops[load[tile]].port, tile));
+    end
+
+    // CONSUMERS
+    // Lanes ahead of the consumer carry micro-ops of other types without sources or results.
+    for (int tile = 0; tile < TILES; tile++) begin
+      int lane = (spine_input + 1 + tile + LANES) % LANES;
+      int source = (spine_input + tile + 3) % 3;
+      for (int i = 0; i < lane; i++) begin
+        request = new_request((tile / 2 + 1 + i / 2) % 4, 1);
+        request.dst_valid = 1'b0;
+        request.group_start = (i == 0);
+        void'(push(request));
+      end
+      request = new_request(tile / 2, 1);
+      request.dst_valid = 1'b0;
+      request.group_start = (lane == 0);
+      request.source_kind[source] = SOURCE_UOP;
+      request.source_value[source] = load[tile];
+      consumer[tile] = push(request);
+    end
+    wait_for_dispatch(consumer[TILES - 1]);
+    wait_cycles(6);
+
+    // LOAD RETURNS
+    foreach (load[tile]) release_load(load[tile]);
+    for (int tile = 0; tile < TILES; tile++) begin
+      wait_for_issue(consumer[tile], 100);
+      if (uops[consumer[tile]].port != tile)
+        fail($sformatf("stale tag: consumer %s issued on port %0d, expected %0d", describe(consumer[tile]),
+                       uops[consumer[tile]].port, tile));
+      expect_issue_at(consumer[tile], uops[load[tile]].return_cycle + LOAD_TO_ISSUE,
+                      $sformatf("consumer written while spine input %0d held its old tag", spine_input));
+    end
+    foreach (tags[port]) retire_tag(tags[port]);
+    wait_until_idle();
+  endtask
+
+  // Tile 0 is filled from entry 0 up, each entry behind its own held load, while tile 1 is disabled
+  // so that type 0 goes to tile 0 alone. The entries first_free and second_free are emptied and then
+  // width micro-ops are written in one cycle into the lowest free entries. The take named by
+  // ready_take (2 for both) is ready when it is written and the other waits on the same source for a
+  // held load, so an entry that took the wrong take's ready bits or age would issue at a different
+  // time. The ready take's source is a static tag (WAKE_STATIC), a load whose tag is in the spine
+  // register in the write cycle (WAKE_SPINE), or a tile 0 micro-op broadcast two cycles before the
+  // write (WAKE_LOCAL).
+  localparam int PAIR_FILL = 12;
+  localparam int WAKE_STATIC = 0;
+  localparam int WAKE_SPINE = 1;
+  localparam int WAKE_LOCAL = 2;
+
+  task automatic paired_write(int first_free, int second_free, int width, int ready_take, int wake = WAKE_STATIC);
+    int gate [PAIR_FILL];
+    int filler [PAIR_FILL];
+    int pair_gate;
+    int waker = -1;
+    int pair [2];
+    longint dispatch_at;
+    request_t request;
+
+    // FILL
+    for (int entry = 0; entry < PAIR_FILL; entry++) gate[entry] = push_load(2 + entry % 2);
+    for (int entry = 0; entry < PAIR_FILL; entry++) filler[entry] = push_op(0, 1, gate[entry], 1'b0, entry % 2 == 0);
+    wait_for_dispatch(filler[PAIR_FILL - 1]);
+    wait_cycles(3);
+
+    // EMPTY THE CHOSEN ENTRIES
+    for (int entry = 0; entry < PAIR_FILL; entry++) begin
+      if (entry == first_free || entry == second_free) release_load(gate[entry]);
+    end
+    for (int entry = 0; entry < PAIR_FILL; entry++) begin
+      if (entry == first_free || entry == second_free) wait_for_issue(filler[entry], 100);
+    end
+
+    // WAKEUP OF THE READY TAKE
+    // The local producer is selected two cycles before the write, so its entry is free again by then.
+    dispatch_at = cycle + 10;
+    if (wake == WAKE_SPINE) begin
+      waker = push_load(2);
+      release_load(waker, dispatch_at);
+    end
+    pair_gate = push_load(3);
+    if (wake == WAKE_LOCAL) waker = push_op(0, 1, -1, 1'b1, 1'b1, dispatch_at - 3);
+
+    // WRITES IN ONE CYCLE
+    for (int take = 0; take < width; take++) begin
+      bit ready = (take == ready_take || ready_take == 2);
+      request = new_request(0, 1);
+      request.group_start = (take == 0);
+      request.not_before = dispatch_at;
+      request.source_kind[0] = SOURCE_UOP;
+      request.source_value[0] = pair_gate;
+      if (ready && wake == WAKE_STATIC) begin
+        request.source_kind[0] = SOURCE_TAG;
+        request.source_value[0] = STATIC_TAGS[0];
+        request.source_kind[1] = SOURCE_TAG;
+        request.source_value[1] = STATIC_TAGS[1];
+      end else if (ready) begin
+        request.source_value[0] = waker;
+      end
+      pair[take] = push(request);
+    end
+    wait_for_dispatch(pair[width - 1]);
+    wait_cycles(6);
+    if (uops[pair[0]].dispatch_cycle != dispatch_at || uops[pair[width - 1]].dispatch_cycle != dispatch_at)
+      fail($sformatf("bench: paired write dispatched in cycles %0d and %0d, expected %0d together",
+                     uops[pair[0]].dispatch_cycle, uops[pair[width - 1]].dispatch_cycle, dispatch_at));
+    if (wake == WAKE_SPINE && uops[waker].return_cycle != dispatch_at)
+      fail($sformatf("bench: waking load returned in cycle %0d, expected %0d", uops[waker].return_cycle, dispatch_at));
+    if (wake == WAKE_LOCAL) expect_issue_at(waker, dispatch_at + 1, "local producer of a paired write");
+    for (int take = 0; take < width; take++) begin
+      if (ready_take == 2) expect_issue_at(pair[take], dispatch_at + 4 + take, "ready pair, take 0 older");
+      else if (take == ready_take) expect_issue_at(pair[take], dispatch_at + 4, "ready take of a paired write");
+      else if (uops[pair[take]].state == ISSUED) fail($sformatf("paired write: %s issued before its load", describe(pair[take])));
+    end
+
+    // DRAIN
+    release_load(pair_gate);
+    for (int entry = 0; entry < PAIR_FILL; entry++) begin
+      if (entry != first_free && entry != second_free) release_load(gate[entry]);
+    end
+    retire_and_wait();
+    for (int entry = 0; entry < PAIR_FILL; entry++)
+      if (uops[filler[entry]].port != 0) fail($sformatf("paired write: filler %s left tile 0", describe(filler[entry])));
+    for (int take = 0; take < width; take++)
+      if (uops[pair[take]].port != 0) fail($sformatf("paired write: %s left tile 0", describe(pair[take])));
+    if (width == 2 && ready_take < 0 && uops[pair[1]].issue_cycle <= uops[pair[0]].issue_cycle)
+      fail($sformatf("paired write: take 1 %s issued before or with take 0", describe(pair[1])));
+  endtask
+
+  task automatic test_write();
+    for (int spine_input = -1; spine_input < TILES - 1; spine_input++) stale_spine_tag(spine_input);
+
+    ring_write_settled(2, 0, 0);
+    paired_write(-1, -1, 2, -1);
+    paired_write(9, -1, 1, -1);
+    paired_write(9, -1, 2, 0);
+    paired_write(9, 10, 2, 1);
+    paired_write(9, 11, 2, 0, WAKE_SPINE);
+    paired_write(8, 9, 2, -1);
+    paired_write(0, 9, 2, -1);
+    paired_write(8, 9, 2, 2);
+    paired_write(5, 9, 2, 2, WAKE_LOCAL);
+    for (int wake = WAKE_STATIC; wake <= WAKE_LOCAL; wake++) begin
+      paired_write(8, 9, 2, 0, wake);
+      paired_write(7, 9, 2, 1, wake);
+      paired_write(0, 9, 2, 0, wake);
+      paired_write(9, 10, 2, 0, wake);
+    end
+    paired_write(4, 9, 2, 1, WAKE_LOCAL);
+    paired_write(8, 10, 2, 0, WAKE_SPINE);
+    paired_write(7, 8, 2, 1, WAKE_LOCAL);
+    ring_write_settled(2, 0, 1);
+  endtask
+
   // TILE ENABLE RUN
   task automatic test_enable();
     int length = (run_cycles > 0) ? run_cycles : 2400;
@@ -2650,6 +2852,7 @@ module sanya_tb;
       "latency":    test_latency();
       "credit":     test_credit();
       "wakeup":     test_wakeup();
+      "write":      test_write();
       "enable":     test_enable();
       "ring":       test_ring();
       "core_reset": test_core_reset();

@@ -61,6 +61,6 @@ It runs the bench, coverage and mutants at the top, the tile's bench, the tile t
 
 ## Status
 
-- Done: specification, model, RTL of both levels at full size, bench (ten runs, 6.000 micro-ops per cycle), mutants and coverage, the tile from RTL to GDS with every sign-off check passing (T5), the tile's scan shift and four-state reset checks, top synthesis, floorplan with the 60 um spine and the west-end region, bump pattern and placement.
+- Done: specification, model, RTL of both levels at full size, bench (eleven runs, 6.000 micro-ops per cycle), mutants and coverage, the tile from RTL to GDS with every sign-off check passing (T5), the tile's scan shift and four-state reset checks, top synthesis, floorplan with the 60 um spine and the west-end region, bump pattern and placement.
 - Open: top setup in the dispatch cycle and on the way to `tag_out_*` (RTL work, see run P4 in `runs/runs.rst`), the top's clock tree, routing, GDS and views, the top's IR drop, skew across the hierarchy, flat timing, per-instance IR and the top's scan and reset checks. Each is a row in `signoff/pending` with its figure.
 - The flow's placement stage stops on an unconnected supply. Unconstrained endpoints and constraints that match nothing are caught by the early sign-off run in `make ci`.
