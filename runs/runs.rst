@@ -169,10 +169,11 @@ T5: M5 straps, 20% slew margin and an SLVT list from the extracted wires
 
 The grid gained M5 straps of 0.216 um every 3.6 um, so that every row reaches an M6 strap over a short M5 run, and repair keeps 20% of the slew and capacitance limits in hand, which covers the ``scan_en`` tree at the fast corner. Routing repair keeps 30 ps of setup in hand (extraction read 28 to 43 ps worse than the global-route estimate in T2 to T4), and a last step moves the cells of paths still under 5 ps to SLVT. The flow read +14.6 ps after the repair at global routing and +9.2 ps after detailed routing and the swaps of 48 cells.
 
-The first sign-off run of this database failed in routing and drc on 13,700 markers (``Min_Area`` on M2 to M5, ``Corner_Spacing`` and ``V1.M2.EN.2``). The final stage had extracted parasitics for the SLVT step on the database that it then wrote, and extraction drops the router's patches. The SLVT list is now made in a stage of its own (``flow/slvt.tcl``) and applied to the routed database as read. The second run gave no marker in routing, and every other check passed, with the four pending rows of T4 now failing only because nothing failed under them. With the rows removed and the figures recorded, the run of commit 6955894 gave:
+The first sign-off run of this database failed in routing and drc on 13,700 markers (``Min_Area`` on M2 to M5, ``Corner_Spacing`` and ``V1.M2.EN.2``). The final stage had extracted parasitics for the SLVT step on the database that it then wrote, and extraction drops the router's patches. The SLVT list is now made in a stage of its own (``flow/slvt.tcl``) and applied to the routed database as read. The second run gave no marker in routing, and every other check passed, with the four pending rows of T4 now failing only because nothing failed under them. With the rows removed and the figures recorded in ``runs/signoff.csv``, the whole run on the same database (flow of commit 6955894) gave:
 
 ::
 
+   SIGNOFF PASS sanya_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
    PASS  slack        30 of 30 items passed
    PASS  electrical   13 of 13 items passed
    PASS  routing      6 of 6 items passed

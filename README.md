@@ -4,7 +4,7 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 ![Routed tile](runs/sanya_tile.png)
 
-The design is **not signed off**. The tile passes every check of its sign-off run (run T5, commit 6955894): setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean. The top is placed on its floorplan and misses setup by 203 ps in the dispatch cycle and on the spine's way to `tag_out_*` (run P4); it has no clock tree, routing or GDS yet. The open items are listed in `signoff/pending`.
+The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean. The top is placed on its floorplan and misses setup by 203 ps in the dispatch cycle and on the spine's way to `tag_out_*` (run P4); it has no clock tree, routing or GDS yet. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
