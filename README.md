@@ -14,11 +14,12 @@ The design is **not signed off**. The tile is signed off on its own: its sign-of
 | tile setup, SS | >= 0 ps | +9.7 ps | T5, sign-off |
 | tile hold, FF | >= 0 ps | +7.6 ps | T5, sign-off |
 | top setup, SS | >= 0 ps | -202.6 ps at placement | P4, flow report |
-| skew within a tile | <= 80 ps | 26.5 ps on `clk` | T5, sign-off `clock_skew_ns` |
+| skew within a tile | <= 80 ps | 26.5 ps on `clk` | T5, sign-off `clock_skew_ns` and `make clock-skew LEVELS_DESIGN=sanya_tile` |
 | skew across the hierarchy | <= 100 ps | not measured, the top has no clock tree | |
-| static IR drop, 1.25 x virus power | <= 3% per rail, tile share 0.4% and top 2.0% at the virus power | tile alone 0.29% at the virus power; top not analysed | T5, sign-off `ir` |
-| SLVT share | <= 28% of cells | tile 14.6%, top 17.4% at placement | T5, P4, flow reports |
-| tile utilization, routed | 52% | 51.5% | T5, sign-off `placement` |
+| static IR drop, 1.25 x virus power | <= 3% per rail, tile share 0.4% and top 2.0% at the virus power | tile alone 0.29% at the virus power, 0.36% VDD and 0.30% VSS at 1.25 times; top not analysed | T5, sign-off `ir` and `make ir-instances LEVELS_DESIGN=sanya_tile` |
+| SLVT share | <= 28% of cells | tile 14.6%, top 17.4% at placement | T5 `make slvt-share LEVELS_DESIGN=sanya_tile`, P4 flow report |
+| tile utilization, routed | 52% | 51.5% with taps | T5, sign-off `placement` and `make tile-utilization LEVELS_DESIGN=sanya_tile` |
+| flat timing across the levels | setup and hold >= 0 in both modes | tile alone met; top not routed | T5, `make flat-timing LEVELS_DESIGN=sanya_tile` |
 | tile cells | about 24,000 | 24,044 synthesized at 27 entries | T3 |
 | top cells | 28,000 estimated | 39,056 synthesized | P4 |
 | virus power, one tile | | 10.62 mW at the typical corner | T5, sign-off `power` |
@@ -52,6 +53,7 @@ The flow needs the machine's `signoff` command (the project's sign-off), OpenROA
 | `make top-place` | top through placement on the tile's views |
 | `make ci` | the checks that run on every landing |
 | `make check-sim-tile`, `make check-sim-top` | scan shift through every chain and the four-state reset check on the final netlists, with their bad-input cases |
+| `make checks-levels`, `make checks-levels-fault` | flat timing, clock skew, SLVT share, tile utilization and IR per tile instance from the sign-off runs of both levels, and the same checks on bad inputs (`LEVELS_DESIGN=sanya_tile` for the tile alone) |
 
 The test command, which `.ci/run` calls:
 
@@ -61,6 +63,6 @@ It runs the bench, coverage and mutants at the top, the tile's bench, the tile t
 
 ## Status
 
-- Done: specification, model, RTL of both levels at full size, bench (eleven runs, 6.000 micro-ops per cycle), mutants and coverage, the tile from RTL to GDS with every sign-off check passing (T5), the tile's scan shift and four-state reset checks, top synthesis, floorplan with the 60 um spine and the west-end region, bump pattern and placement.
+- Done: specification, model, RTL of both levels at full size, bench (eleven runs, 6.000 micro-ops per cycle), mutants and coverage, the tile from RTL to GDS with every sign-off check passing (T5), the tile's scan shift, four-state reset, flat timing, skew, SLVT, utilization and IR checks, top synthesis, floorplan with the 60 um spine and the west-end region, bump pattern and placement.
 - Open: top setup in the dispatch cycle and on the way to `tag_out_*` (RTL work, see run P4 in `runs/runs.rst`), the top's clock tree, routing, GDS and views, the top's IR drop, skew across the hierarchy, flat timing, per-instance IR and the top's scan and reset checks. Each is a row in `signoff/pending` with its figure.
 - The flow's placement stage stops on an unconnected supply. Unconstrained endpoints and constraints that match nothing are caught by the early sign-off run in `make ci`.
