@@ -205,6 +205,8 @@ The first sign-off run of this database failed in routing and drc on 13,700 mark
      - 10.58
      - 10.62
 
+The mutation check of the first T5 run left two survivors (17, ``spine_valid[2]`` stuck at 1 in the write-port snoop, and 19, ``!write_second`` stuck at 1 in entry 9). The bench gained a run for them (``+test=write``, commit de4023f), and the next mutation check of the tile (``--only lock,design,bench,mutants``) left none.
+
 The detailed route took 2 hours 10 minutes at 8 threads, with 10,782 markers after its first pass, most of the time in the stubborn-tile passes. T4's route time was not recorded, so we cannot yet say whether the denser M5 grid caused this.
 
 Top
