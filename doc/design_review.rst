@@ -139,12 +139,12 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
    * - 16
      - A source tag on ``dispatch_src2_tag`` reaches its half-read register through the port buffer, the column decode, a fan-out to 64 AND-OR cells and five levels of AND-OR. That is about 550 ps of logic at the slow corner, against 1,078 - 555 - 23 (setup) - 38 (pin) = 462 ps.
      - serious
-     - Not yet fixed. Placement no longer adds much, since the region keeps the logic beside the pins. The candidate is to register the 16 row results of each read and let D1 pick the row by the tag's upper four bits.
-     - Top placement at the slow corner
-     - open, -202.6 ps (run P4)
+     - Each read now selects its column in all 16 rows in the dispatch cycle and registers the 16 results with the decoded row, and D1 picks the row. That takes the row AND-OR and its last OR4 out of the dispatch cycle. D1 can take the pick, because in run P4 the read results reached D1's take registers with 84 ps (ready) and 139 ps (producer) of slack. The read registers grow from 144 to 1,440.
+     - Bench, coverage and mutants; top placement at the slow corner
+     - fixed in RTL, -202.6 ps before (run P4)
    * - 17
      - The spine register bank sits in the middle of the die and drives ``tag_out_*`` on the east edge, 330 um away, with 1,078 - 720 = 358 ps less its clock-to-output. The spine inputs of tile 7 miss in the same way.
      - serious
-     - Not yet fixed. The candidate is a copy of the ten bus registers for each half of the spine, loaded from the same inputs and placed nearer its loads.
-     - Top placement at the slow corner
-     - open, -187.9 ps to ``tag_out_*`` and -162.6 ps to tile 7 (run P4)
+     - Two equal banks load the same inputs. The west bank feeds tiles 0 to 3 and the scoreboard, the east bank tiles 4 to 7 and ``tag_out_*``, and each is fixed midway along its loads. Synthesis keeps both banks. The far inputs cost little, since in run P4 tile 7's result reached the west end with 165 ps of slack.
+     - Bench (every output of both banks is compared); top placement at the slow corner
+     - fixed in RTL, -187.9 ps and -162.6 ps before (run P4)

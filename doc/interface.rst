@@ -122,7 +122,7 @@ Ports of sanya_rs
      - as ``ring_in_*``
      - ring packet out, registered in the last tile
 
-Every output is driven by a register. ``issue_*`` comes from the payload registers in the tiles and ``tag_out_*`` from the spine register bank, with only wire and buffers between register and pin.
+Every output is driven by a register. ``issue_*`` comes from the payload registers in the tiles and ``tag_out_*`` from the east spine register bank, with only wire and buffers between register and pin.
 
 Ports of sanya_tile
 -------------------
@@ -419,7 +419,7 @@ At the end of the grant cycle the granted entry's payload is written into the is
 Tag spine
 ---------
 
-The spine register bank holds ten buses. Their valid bits are written at the end of every cycle and their tags when the incoming valid bit is 1. Port bus *p* takes ``result_*`` of tile *p*. Load bus *l* takes the east-edge register of ``tag_in_*`` lane *l*, which is itself written from the pins in the same way. ``tag_out_*`` of port *p* is port bus *p* of the spine register. The spine register feeds the tiles' spine inputs, the scoreboard sets and the D1 snoop.
+The spine register holds ten buses, built as two equal banks that load the same values, one for each half of the die. Their valid bits are written at the end of every cycle and their tags when the incoming valid bit is 1. Port bus *p* takes ``result_*`` of tile *p*. Load bus *l* takes the east-edge register of ``tag_in_*`` lane *l*, which is itself written from the pins in the same way. ``tag_out_*`` of port *p* is port bus *p* of the spine register. The spine register feeds the tiles' spine inputs, the scoreboard sets and the D1 snoop.
 
 Ring
 ----

@@ -42,7 +42,7 @@ Wakeup and select
 
 The tile's loop is the critical path and cannot be pipelined. In cycle *N* the age matrix grants the oldest requesting entry, an AND-OR mux reads its destination tag, and the tag is compared with every stored source of the tile. A dependent source is ready at the end of *N* and its micro-op can issue in *N*\ +1. The loop runs from the ready flip-flops through request, select, tag mux and comparators back to the ready flip-flops, all inside one tile. At 24 entries it has 72 stored sources, each with ten comparators.
 
-Between tiles the tag is registered three times: in the tile's result register at the end of *N*, in the spine register at the centre of the die at the end of *N*\ +1, and in the ready flip-flops of the other tiles at the end of *N*\ +2. A consumer in another tile therefore issues in *N*\ +3. Load tags take the east-edge register in place of the tile's result register and join the same spine bank, so all ten buses leave the spine together.
+Between tiles the tag is registered three times: in the tile's result register at the end of *N*, in the spine register of its half of the die at the end of *N*\ +1, and in the ready flip-flops of the other tiles at the end of *N*\ +2. A consumer in another tile therefore issues in *N*\ +3. Load tags take the east-edge register in place of the tile's result register and join the same spine banks, so all ten buses leave the spine together.
 
 A tile has one result bus. Micro-ops with two- and three-cycle results reserve a slot in a short pending vector, and select grants the oldest ready entry only if its slot is free. Refusing the grant, instead of picking a younger entry, keeps issue oldest-first and lets the pending slots drain within three cycles.
 
@@ -59,10 +59,10 @@ Top
 ---
 
 - D0 registers and the dispatch-cycle logic in a region at the west end.
-- Scoreboard: 256 ready bits and a 3-bit producer tile per register, read by 18 sources, cleared by six destinations and set by ten buses per cycle. Each read decodes the tag once and reads the bit with an AND-OR tree. To shorten D1, the read starts in the dispatch cycle from the pins: each source reads both halves of the table's next state (128 entries each) into D0 registers, and D1 picks the half by the tag's top bit. A clear reaches the table one cycle late. The dispatch cycle also compares each source with the clears of the previous group, so D1 takes that hit from a register and only picks the pending target. The same-group check and the spine snoop are made from the pins in the same way. This logic and its registers are held in a placement region at the west end of the spine, next to the pins, because the 555 ps outside leave it about 460 ps. Run P4 shows that the half read still needs about 550 ps of logic, so the split is still open.
+- Scoreboard: 256 ready bits and a 3-bit producer tile per register, read by 18 sources, cleared by six destinations and set by ten buses per cycle. The table is 16 rows of 16 columns, and the read starts in the dispatch cycle from the pins. Each source decodes its tag's low four bits into a column and reads that column of all 16 rows of the table's next state with one AND-OR of 16, and D0 registers the 16 results with the decoded row. D1 picks the row, which it can afford because the read arrives there about 80 ps ahead of the D0 tag registers. A clear reaches the table one cycle late. The dispatch cycle also compares each source with the clears of the previous group, so D1 takes that hit from a register and only picks the pending target. The same-group check and the spine snoop are made from the pins in the same way. This logic and its registers are held in a placement region at the west end of the spine, next to the pins, because the 555 ps outside leave it about 460 ps. The first split, two halves of 128 entries, took about 550 ps of logic in run P4 (review row 16).
 - Steering: the first source that is not ready names its producer's tile, and the micro-op goes there if that tile serves its type and has room. Otherwise it goes to the tile of the pair with more room. Room counts the earlier lanes of the same group, and a tile takes at most two lanes per cycle.
 - Credits: a free count per tile and a registered credit bit at eight free entries. The loop is written out in ``interface.rst``.
-- Tag spine: one register bank near the centre of the die for the ten buses, which feeds all tiles, the scoreboard, the D1 snoop and ``tag_out_*``.
+- Tag spine: two equal register banks for the ten buses, loaded from the same inputs. The west bank, midway along the spine inputs of tiles 0 to 3, feeds those tiles and the scoreboard. The east bank, midway between tile 4's first spine input and the east edge, feeds tiles 4 to 7 and ``tag_out_*``. The D1 snoop reads the banks' inputs. A single bank at the centre missed the east edge and tile 7 by up to 190 ps in run P4 (review row 17).
 - Ring controller: the first ring node, with the affinity control, the synchronized core-in-reset flag and a copy of the credits.
 
 Clocks, resets and modes

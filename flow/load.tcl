@@ -41,10 +41,20 @@ proc read_constraints {parasitics} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
   }
+  if {!$tree && [info exists ::env(IDEAL_LATENCY_TCL)]} {
+    source $::env(IDEAL_LATENCY_TCL)
+  }
 
   # The flow times the scan paths with the functional ones, so that hold repair
   # covers the chains. Sign-off holds scan_en in each mode instead.
   unset_case_analysis [get_ports scan_en]
+
+  # At the top, scan_en reaches the tiles' flip-flops through their own enable trees,
+  # and sign-off times that setup only in shift mode, at 100 MHz. Timed at the
+  # functional clock it misses by about 200 ps and only costs repair time.
+  if {[info exists ::env(SCAN_EN_SETUP)] && !$::env(SCAN_EN_SETUP)} {
+    set_false_path -setup -from [get_ports scan_en]
+  }
 }
 
 proc report_stage {stage} {

@@ -90,9 +90,14 @@ TOP_MAX_LAYER = M7
 TOP_CLOCK_MIN_LAYER = M4
 TOP_LAYER_ADJUSTMENT = 0.25
 
+# The flow times scan_en for hold only (see flow/load.tcl), and gives the tiles' clock pins
+# their insertion delay as ideal latency until the tree is built.
+TOP_SCAN_EN_SETUP = 0
+TOP_IDEAL_LATENCY_TCL = flow/sanya_rs/latency.tcl
+
 # STAGE SETTINGS
 top_env = env $(foreach name,$(1),$(name)='$(TOP_$(name))')
-TOP_COMMON = DESIGN STAGE_DIR FLOW_HOME SDC SLOW_LIBS FAST_LIBS RC_TCL DONT_USE
+TOP_COMMON = DESIGN STAGE_DIR FLOW_HOME SDC SLOW_LIBS FAST_LIBS RC_TCL DONT_USE SCAN_EN_SETUP IDEAL_LATENCY_TCL TILE_SLOW_LIB
 TOP_SYNTH = DESIGN STAGE_DIR FLOW_HOME CELL_LIBS DONT_USE RTL TILE_RTL PERIOD DFF_LIB TIE_HIGH TIE_LOW MIN_BUFFER
 TOP_FLOORPLAN = $(TOP_COMMON) TECH_LEF CELL_LEFS TILE_LEF SITE SPINE CHANNEL MARGIN_WEST MARGIN_EAST \
   ROW_STAGGER TILE_HALO BUMP_PITCH TAP_CELL TAP_DISTANCE TIE_HIGH TIE_LOW MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER \
@@ -138,7 +143,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
 	$(call top_run,SYNTH,1_synth,$(YOSYS) flow/sanya_rs/synth.tcl)
 
 # FLOORPLAN
-TOP_FLOORPLAN_FILES = flow/sanya_rs/floorplan.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) \
+TOP_FLOORPLAN_FILES = flow/sanya_rs/floorplan.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_IDEAL_LATENCY_TCL) \
   $(TOP_GRID_TCL) $(TOP_PINS_TCL) $(TOP_REGISTERS_TCL) $(TOP_REGIONS_TCL) \
   $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_BUILD)/1_synth.v
 $(TOP_BUILD)/stamps/floorplan: $(TOP_FLOORPLAN_FILES) FORCE
@@ -147,21 +152,21 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan
 	$(call top_run,FLOORPLAN,2_floorplan,$(OPENROAD) flow/sanya_rs/floorplan.tcl)
 
 # SCAN
-TOP_SCAN_FILES = flow/sanya_rs/scan.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/2_floorplan.odb
+TOP_SCAN_FILES = flow/sanya_rs/scan.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_IDEAL_LATENCY_TCL) $(TOP_BUILD)/2_floorplan.odb
 $(TOP_BUILD)/stamps/scan: $(TOP_SCAN_FILES) FORCE
 	$(call stamp,$(TOP_SCAN_FILES),$(call top_env,$(TOP_SCAN)))
 $(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/stamps/scan
 	$(call top_run,SCAN,2_scan,$(OPENROAD) flow/sanya_rs/scan.tcl)
 
 # PLACEMENT
-TOP_PLACE_FILES = flow/place.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/2_scan.odb
+TOP_PLACE_FILES = flow/place.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_IDEAL_LATENCY_TCL) $(TOP_BUILD)/2_scan.odb
 $(TOP_BUILD)/stamps/place: $(TOP_PLACE_FILES) FORCE
 	$(call stamp,$(TOP_PLACE_FILES),$(call top_env,$(TOP_PLACE)))
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place
 	$(call top_run,PLACE,3_place,$(OPENROAD) flow/place.tcl)
 
 # CLOCK TREE
-TOP_CTS_FILES = flow/cts.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/3_place.odb
+TOP_CTS_FILES = flow/cts.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_IDEAL_LATENCY_TCL) $(TOP_BUILD)/3_place.odb
 $(TOP_BUILD)/stamps/cts: $(TOP_CTS_FILES) FORCE
 	$(call stamp,$(TOP_CTS_FILES),$(call top_env,$(TOP_CTS)))
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts

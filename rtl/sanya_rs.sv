@@ -93,7 +93,6 @@ module sanya_rs
 
   // D1 steering
   logic [3*LANES*TAG_W-1:0]           read_tag;           // port 3i + s reads source s of lane i
-  logic [3*LANES-1:0]                 read_half_d0;
   logic [3*LANES*TYPE_W-1:0]          read_type_d0;
   logic [3*LANES-1:0]                 read_ready;
   logic [3*LANES-1:0]                 read_first;
@@ -133,6 +132,8 @@ module sanya_rs
   logic [BUSES*TAG_W-1:0]             next_tag;
   logic [BUSES-1:0]                   bus_valid;
   logic [BUSES*TAG_W-1:0]             bus_tag;
+  logic [TILES-1:0]                   out_valid;
+  logic [TILES*TAG_W-1:0]             out_tag;
   logic [TILES*SPINE_IN-1:0]          tile_spine_valid;
   logic [TILES*SPINE_IN*TAG_W-1:0]    tile_spine_tag;
   logic [TILES-1:0]                   result_valid;
@@ -209,9 +210,6 @@ module sanya_rs
     assign read_tag[(3*i+0)*TAG_W +: TAG_W] = dispatch_src1_tag[i*TAG_W +: TAG_W];
     assign read_tag[(3*i+1)*TAG_W +: TAG_W] = dispatch_src2_tag[i*TAG_W +: TAG_W];
     assign read_tag[(3*i+2)*TAG_W +: TAG_W] = dispatch_flags_tag[i*TAG_W +: TAG_W];
-    assign read_half_d0[3*i+0] = d0_src1_tag[i*TAG_W+TAG_W-1];
-    assign read_half_d0[3*i+1] = d0_src2_tag[i*TAG_W+TAG_W-1];
-    assign read_half_d0[3*i+2] = d0_flags_tag[i*TAG_W+TAG_W-1];
     assign read_type_d0[3*i*TYPE_W +: 3*TYPE_W] = {3{d0_type[i*TYPE_W +: TYPE_W]}};
   end
 
@@ -219,7 +217,6 @@ module sanya_rs
     .clk            (clk),
     .rst_n          (core_rst_n),
     .read_tag       (read_tag),
-    .read_half_d0   (read_half_d0),
     .read_type_d0   (read_type_d0),
     .read_ready     (read_ready),
     .read_first     (read_first),
@@ -325,12 +322,14 @@ module sanya_rs
     .next_tag         (next_tag),
     .bus_valid        (bus_valid),
     .bus_tag          (bus_tag),
+    .out_valid        (out_valid),
+    .out_tag          (out_tag),
     .tile_spine_valid (tile_spine_valid),
     .tile_spine_tag   (tile_spine_tag)
   );
 
-  assign tag_out_valid = bus_valid[TILES-1:0];
-  assign tag_out_value = bus_tag[TILES*TAG_W-1:0];
+  assign tag_out_valid = out_valid;
+  assign tag_out_value = out_tag;
 
   // RING CONTROLLER
   sanya_rs_controller u_controller (

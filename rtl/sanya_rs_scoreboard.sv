@@ -11,7 +11,6 @@ module sanya_rs_scoreboard
 
   // READ PORTS
   input  logic [READS*TAG_W-1:0]      read_tag,           // dispatch pins
-  input  logic [READS-1:0]            read_half_d0,       // top bit of the same tags, D0 registers
   input  logic [READS*TYPE_W-1:0]     read_type_d0,       // port type k of the reading lane, D0 registers
   output logic [READS-1:0]            read_ready,         // in D1, as the table stands at the start of D1
   output logic [READS-1:0]            read_first,         // producer is tile 2k
@@ -31,8 +30,7 @@ module sanya_rs_scoreboard
   localparam int COLUMN_W = TAG_W / 2;
   localparam int COLUMNS = 1 << COLUMN_W;
   localparam int ROWS = REGS / COLUMNS;
-  localparam int HALF_ROWS = ROWS / 2;
-  localparam int HALF_ROW_W = TAG_W - COLUMN_W - 1;
+  localparam int ROW_W = TAG_W - COLUMN_W;
 
   logic [REGS-1:0]                    ready;
   logic [TILE_W-1:0][REGS-1:0]        producer;           // one plane per bit
@@ -52,17 +50,16 @@ module sanya_rs_scoreboard
   logic [CLEARS-1:0][TAG_W-1:0]       pending_tag;
   logic [CLEARS-1:0][TILE_W-1:0]      pending_producer;
 
-  logic [READS-1:0][HALF_ROWS-1:0]    read_row;           // row within each half of the table
+  logic [READS-1:0][ROWS-1:0]         read_row;           // one-hot row of each read
   logic [READS-1:0][COLUMNS-1:0]      read_column;
   logic [READS-1:0][ROWS-1:0]         row_ready;
   logic [READS-1:0][TILE_W-1:0][ROWS-1:0] row_producer;
-  logic [READS-1:0][1:0]              half_ready;
-  logic [READS-1:0][1:0][TILE_W-1:0]  half_producer;
 
   logic [READS-1:0][CLEARS-1:0]       read_clear;
 
-  logic [READS-1:0][1:0]              early_ready;        // D0 read registers, one per half of the table
-  logic [READS-1:0][1:0][TILE_W-1:0]  early_producer;
+  logic [READS-1:0][ROWS-1:0]         early_row;          // D0 read registers: the row of each read
+  logic [READS-1:0][ROWS-1:0]         early_ready;        // and every row's result in that read's column
+  logic [READS-1:0][TILE_W-1:0][ROWS-1:0] early_producer;
   logic [READS-1:0][CLEARS-1:0]       early_clear;
 
   logic [READS-1:0]                   read_cleared;
@@ -149,13 +146,13 @@ module sanya_rs_scoreboard
   end
 
   // READ DECODE
-  // The read runs in the pin cycle, which leaves it less than half a cycle. Each tag is decoded once into a row
-  // and a column, every read bit is an AND-OR over them, and both halves of the table are read and registered, so
-  // the top tag bit picks one in D1.
+  // The read runs in the pin cycle, which leaves it less than half a cycle. Each tag is decoded into a row and
+  // a column. The pin cycle selects the tag's column in all 16 rows and registers the 16 results with the
+  // decoded row, and D1 picks the row. The pin cycle thus has one AND-OR of 16 behind the column decode.
   always_comb begin
     for (int r = 0; r < READS; r++) begin
-      for (int h = 0; h < HALF_ROWS; h++) begin
-        read_row[r][h] = read_tag[r*TAG_W+COLUMN_W +: HALF_ROW_W] == HALF_ROW_W'(h);
+      for (int h = 0; h < ROWS; h++) begin
+        read_row[r][h] = read_tag[r*TAG_W+COLUMN_W +: ROW_W] == ROW_W'(h);
       end
       for (int l = 0; l < COLUMNS; l++) begin
         read_column[r][l] = read_tag[r*TAG_W +: COLUMN_W] == COLUMN_W'(l);
@@ -172,12 +169,6 @@ module sanya_rs_scoreboard
         row_ready[r][h] = |(read_column[r] & ready_next[h*COLUMNS +: COLUMNS]);
         for (int b = 0; b < TILE_W; b++) begin
           row_producer[r][b][h] = |(read_column[r] & producer_next[b][h*COLUMNS +: COLUMNS]);
-        end
-      end
-      for (int m = 0; m < 2; m++) begin
-        half_ready[r][m] = |(read_row[r] & row_ready[r][m*HALF_ROWS +: HALF_ROWS]);
-        for (int b = 0; b < TILE_W; b++) begin
-          half_producer[r][m][b] = |(read_row[r] & row_producer[r][b][m*HALF_ROWS +: HALF_ROWS]);
         end
       end
     end
@@ -197,8 +188,9 @@ module sanya_rs_scoreboard
   // D0 READ REGISTERS
   // A read made while the core is in reset belongs to a lane that the reset has made invalid, so these need none.
   always_ff @(posedge clk) begin
-    early_ready <= half_ready;
-    early_producer <= half_producer;
+    early_row <= read_row;
+    early_ready <= row_ready;
+    early_producer <= row_producer;
     early_clear <= read_clear;
   end
 
@@ -213,12 +205,14 @@ module sanya_rs_scoreboard
   end
 
   // D1 RESULT
-  // A tag cleared by the previous group takes that lane's target from the pending register. The producer is
-  // matched against the reader's pair before the select, so the select is the last step.
+  // The registered row picks one of the 16 results. A tag cleared by the previous group takes that lane's target
+  // from the pending register.
   always_comb begin
     for (int r = 0; r < READS; r++) begin
-      table_ready[r] = early_ready[r][read_half_d0[r]];
-      table_producer[r] = early_producer[r][read_half_d0[r]];
+      table_ready[r] = |(early_row[r] & early_ready[r]);
+      for (int b = 0; b < TILE_W; b++) begin
+        table_producer[r][b] = |(early_row[r] & early_producer[r][b]);
+      end
       read_ready[r] = table_ready[r] & ~read_cleared[r];
       read_first[r] = ~read_cleared[r] & (table_producer[r] == {read_type_d0[r*TYPE_W +: TYPE_W], 1'b0});
       read_second[r] = ~read_cleared[r] & (table_producer[r] == {read_type_d0[r*TYPE_W +: TYPE_W], 1'b1});

@@ -193,13 +193,65 @@ proc flops_driving {pattern {only 0}} {
   return $flops
 }
 
-# SPINE REGISTER BANK
-# The bank drives the tiles' spine inputs, and with them the scoreboard and the steering
-# snoop at the west end and tag_out_* at the east edge. Left to itself, the placer draws it
-# west towards the scoreboard, whose logic is far larger, and puts the eastern tiles and the
-# tag outputs out of reach. It is fixed in the middle of the spine.
-set die_middle [expr {double([[$block getDieArea] xMax]) / $dbu / 2}]
-place_bank spine_bank [flops_driving *u_tile/spine_*] $die_middle $spine_middle $::env(BANK_WIDTH)
+# SPINE REGISTER BANKS
+# Two equal banks load the tiles' results. The west bank drives the spine inputs of tiles 0
+# to 3 and the scoreboard's sets, the east bank those of tiles 4 to 7 and tag_out_* on the
+# east edge. Left to itself, the placer draws both west towards the scoreboard, whose logic
+# is far larger. Each is fixed in the spine midway along its loads: the west bank between
+# the ends of its tiles' spine pins, the east bank between its tiles' first spine pin and
+# the east edge.
+proc tile_index {name} {
+  if {[regexp {gen_tile\\?\[([0-9]+)\\?\]} $name -> index]} {
+    return $index
+  }
+  return -1
+}
+
+proc spine_pins_of {first last} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set index [tile_index [$inst getName]]
+    if {![[$inst getMaster] isBlock] || $index < $first || $index > $last} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match spine_* [[$iterm getMTerm] getName]]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc bank_of {first last} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [$inst findITerm QN] eq "NULL"} {
+      continue
+    }
+    foreach load [lsearch -all -inline -glob [loads_of [$inst findITerm QN]] */spine_*] {
+      set index [tile_index $load]
+      if {$index >= $first && $index <= $last} {
+        lappend flops $inst
+        break
+      }
+    }
+  }
+  return $flops
+}
+
+set west_pins [lmap iterm [spine_pins_of 0 3] {expr {double([[$iterm getBBox] xMin]) / $dbu}}]
+set east_pins [lmap iterm [spine_pins_of 4 7] {expr {double([[$iterm getBBox] xMin]) / $dbu}}]
+set west_middle [expr {([tcl::mathfunc::min {*}$west_pins] + [tcl::mathfunc::max {*}$west_pins]) / 2}]
+set east_middle [expr {([tcl::mathfunc::min {*}$east_pins] + $east_end) / 2}]
+set west_bank [bank_of 0 3]
+set east_bank [bank_of 4 7]
+if {[llength $west_bank] != [llength $east_bank]} {
+  error "spine banks: [llength $west_bank] flip-flops in the west bank, [llength $east_bank] in the east"
+}
+place_bank west_spine_bank $west_bank $west_middle $spine_middle $::env(BANK_WIDTH)
+place_bank east_spine_bank $east_bank $east_middle $spine_middle $::env(BANK_WIDTH)
 
 # LANE REGISTERS
 # The six lanes leave D1 in registers that drive the lane inputs of all eight tiles, which

@@ -27,6 +27,13 @@ blackbox sanya_tile
 read_slang --top $design --ignore-assertions --unroll-limit=100000 {*}$::env(RTL)
 hierarchy -check -top $design
 
+# SPINE BANKS
+# The two spine banks are equal registers on the same inputs, and synthesis would merge
+# them into one that drives the whole spine.
+yosys proc
+select -assert-count 4 {t:$*dff*} {n:*u_spine.bus_*} {n:*u_spine.east_*} %u %i
+setattr -set keep 1 {t:$*dff*} {n:*u_spine.bus_*} {n:*u_spine.east_*} %u %i
+
 # GENERIC SYNTHESIS
 synth -top $design -flatten -noabc
 opt -purge
