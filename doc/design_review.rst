@@ -146,5 +146,5 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
      - The spine register bank sits in the middle of the die and drives ``tag_out_*`` on the east edge, 330 um away, with 1,078 - 720 = 358 ps less its clock-to-output. The spine inputs of tile 7 miss in the same way.
      - serious
      - Two equal banks load the same inputs. The west bank feeds tiles 0 to 3 and the scoreboard, the east bank tiles 4 to 7 and ``tag_out_*``, and each is fixed midway along its loads. Synthesis keeps both banks. The far inputs cost little, since in run P4 tile 7's result reached the west end with 165 ps of slack.
-     - Bench (every output of both banks is compared); top placement at the slow corner
+     - Bench and mutants; top placement at the slow corner
      - fixed in RTL, -187.9 ps and -162.6 ps before (run P4)
