@@ -134,6 +134,8 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 top-bumps: $(TOP_BUILD)/bumps.toml
+	@cmp -s $< signoff/sanya_rs.bumps.toml \
+	  || (echo "bumps: signoff/sanya_rs.bumps.toml differs from $<"; exit 1)
 
 # SYNTHESIS
 TOP_SYNTH_FILES = $(sort $(TOP_RTL) $(TOP_TILE_RTL)) flow/sanya_rs/synth.tcl
@@ -200,7 +202,8 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds
 	$(call top_run,GDS,6_gds,env CELL_LEFS='$(TOP_GDS_LEFS)' CELL_GDS='$(TOP_GDS_FILES)' $(KLAYOUT) -r flow/gds.py)
 
 # BUMPS
-# The bump pattern, written as the supply sources of the top's sign-off configuration.
+# The bump pattern, written as the supply sources of the top's sign-off configuration. The
+# configuration includes a committed copy, which must equal what the floorplan gives.
 TOP_BUMPS_FILES = scripts/bumps.tcl $(TOP_BUILD)/2_floorplan.odb
 $(TOP_BUILD)/stamps/bumps: $(TOP_BUMPS_FILES) FORCE
 	$(call stamp,$(TOP_BUMPS_FILES),$(call top_env,$(TOP_BUMPS)))

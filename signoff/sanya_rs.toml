@@ -1,5 +1,7 @@
-include = "signoff/sanya_rs.limits.toml"
+include = ["signoff/sanya_rs.limits.toml", "signoff/sanya_rs.bumps.toml"]
 design = "designs/sanya_rs.json"
+# The top carries eight tiles in its layout, so its tools get three times the usual time.
+patience = 3
 
 [files]
 synth = "build/sanya_rs/1_synth.v"
