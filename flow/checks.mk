@@ -58,3 +58,14 @@ pictures: $(TILE_BUILD)/6_final.gds
 	PICTURE_LAYERS=$(KIT)/KLayout/asap7.lyp PICTURE_SHOW="M4 M5 M6" \
 	  PICTURE_GDS=$(TILE_BUILD)/6_final.gds PICTURE_OUT=runs/sanya_tile.png \
 	  PICTURE_WIDTH=1200 PICTURE_HEIGHT=420 $(KLAYOUT) -r scripts/layout_picture.py
+
+# RELEASE RUN
+# Both levels from RTL to GDS, the sign-off command on each, then the checks of our own.
+# The tile's run must pass before the top's, whose levels check reads it.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory tile
+	$(SIGNOFF) signoff/sanya_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/sanya_tile
+	$(MAKE) --no-print-directory top
+	$(SIGNOFF) signoff/sanya_rs.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/sanya_rs
+	$(MAKE) --no-print-directory check-sim-tile check-sim-top checks-levels checks-levels-fault

@@ -57,6 +57,21 @@ proc read_constraints {parasitics} {
   }
 }
 
+# Electrical repair with the slew and capacitance margins. Repair leaves a net under case
+# analysis alone, and at the top test_mode runs the length of the die to all eight tiles,
+# so its case analysis is lifted for this step. Timing keeps it, because test_mode also
+# selects the raw reset in the reset synchronizers.
+proc repair_electrical {} {
+  set static [expr {[info exists ::env(TEST_MODE_STATIC)] && $::env(TEST_MODE_STATIC)}]
+  if {$static} {
+    unset_case_analysis [get_ports test_mode]
+  }
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+  if {$static} {
+    set_case_analysis 0 [get_ports test_mode]
+  }
+}
+
 proc report_stage {stage} {
   set reports $::env(STAGE_DIR)/reports
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \

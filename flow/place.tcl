@@ -24,7 +24,7 @@ foreach region [$block getRegions] {
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+repair_electrical
 detailed_placement
 estimate_parasitics -placement
 

@@ -16,7 +16,7 @@ report_stage global_route
 
 # REPAIR ON ROUTED WIRES
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+repair_electrical
 repair_timing -setup -hold -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -repair_tns 100
 detailed_placement

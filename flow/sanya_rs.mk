@@ -90,14 +90,16 @@ TOP_MAX_LAYER = M7
 TOP_CLOCK_MIN_LAYER = M4
 TOP_LAYER_ADJUSTMENT = 0.25
 
-# The flow times scan_en for hold only (see flow/load.tcl), and gives the tiles' clock pins
-# their insertion delay as ideal latency until the tree is built.
+# The flow times scan_en for hold only, buffers the static test_mode net (see flow/load.tcl),
+# and gives the tiles' clock pins their insertion delay as ideal latency until the tree is
+# built.
 TOP_SCAN_EN_SETUP = 0
+TOP_TEST_MODE_STATIC = 1
 TOP_IDEAL_LATENCY_TCL = flow/sanya_rs/latency.tcl
 
 # STAGE SETTINGS
 top_env = env $(foreach name,$(1),$(name)='$(TOP_$(name))')
-TOP_COMMON = DESIGN STAGE_DIR FLOW_HOME SDC SLOW_LIBS FAST_LIBS RC_TCL DONT_USE SCAN_EN_SETUP IDEAL_LATENCY_TCL TILE_SLOW_LIB
+TOP_COMMON = DESIGN STAGE_DIR FLOW_HOME SDC SLOW_LIBS FAST_LIBS RC_TCL DONT_USE SCAN_EN_SETUP TEST_MODE_STATIC IDEAL_LATENCY_TCL TILE_SLOW_LIB
 TOP_SYNTH = DESIGN STAGE_DIR FLOW_HOME CELL_LIBS DONT_USE RTL TILE_RTL PERIOD DFF_LIB TIE_HIGH TIE_LOW MIN_BUFFER
 TOP_FLOORPLAN = $(TOP_COMMON) TECH_LEF CELL_LEFS TILE_LEF SITE SPINE CHANNEL MARGIN_WEST MARGIN_EAST \
   ROW_STAGGER TILE_HALO BUMP_PITCH TAP_CELL TAP_DISTANCE TIE_HIGH TIE_LOW MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER \
