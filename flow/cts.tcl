@@ -5,8 +5,12 @@ read_constraints placement
 set_dont_use $::env(DONT_USE)
 
 # CLOCK TREE
+set extra {}
+if {[info exists ::env(CTS_ARGS)]} {
+  set extra $::env(CTS_ARGS)
+}
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$extra
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

@@ -41,7 +41,8 @@ proc read_constraints {parasitics} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
   }
-  if {!$tree && [info exists ::env(IDEAL_LATENCY_TCL)]} {
+  if {[info exists ::env(IDEAL_LATENCY_TCL)]} {
+    set ::ideal_latency [expr {!$tree}]
     source $::env(IDEAL_LATENCY_TCL)
   }
 

@@ -20,6 +20,12 @@ foreach pin {clk ring_clk} {
   if {![llength $pins]} {
     error "latency: no tile pin $pin"
   }
+  # Once the tree is built the pins take their propagated arrival, and the latency set
+  # before it in the same session must go.
+  if {!$::ideal_latency} {
+    unset_clock_latency $pins
+    continue
+  }
   set_clock_latency -min [expr {-$early}] $pins
   set_clock_latency -max [expr {-$late}] $pins
   puts [format "latency: %d tile %s pins at -%.1f ps (early) and -%.1f ps (late)" [llength $pins] $pin $early $late]
