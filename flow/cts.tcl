@@ -22,8 +22,12 @@ set ::clock_tree_built 1
 read_constraints placement
 
 # TIMING REPAIR
+set tns 100
+if {[info exists ::env(REPAIR_TNS)]} {
+  set tns $::env(REPAIR_TNS)
+}
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -repair_tns 100
+  -repair_tns $tns
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -17,8 +17,12 @@ report_stage global_route
 # REPAIR ON ROUTED WIRES
 global_route -start_incremental
 repair_electrical
+set tns 100
+if {[info exists ::env(REPAIR_TNS)]} {
+  set tns $::env(REPAIR_TNS)
+}
 repair_timing -setup -hold -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -repair_tns 100
+  -repair_tns $tns
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/route.congestion_repaired.rpt
 estimate_parasitics -global_routing

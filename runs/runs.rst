@@ -106,6 +106,16 @@ Each row names the commit of the run's inputs. The early runs were made while th
      - not run
      - not run
      - 6,034 cells, 107,775 die
+   * - P5
+     - top
+     - e1f6bec (placement), 1aad649 (tree on)
+     - placement
+     - -162.0
+     - -28,938
+     - before the tree
+     - not run
+     - not run
+     - 7,366 cells, 107,775 die
 
 Tile
 ----
@@ -256,3 +266,67 @@ Timed from registers only, so that ``scan_en`` drops out, the worst path into ea
 - D1 now meets its budget at placement.
 - The spine register bank in the middle of the die reaches neither end in time: ``tag_out_*`` on the east edge, 330 um away, with 358 ps less its clock-to-output, and the spine inputs of the eastern tiles with 320 ps. A copy of the ten bus registers for each half of the spine, each loaded from the same inputs and placed nearer its loads, is the candidate.
 - ``scan_en`` is left free in the flow so that hold repair covers the chains, and its setup arcs into the tiles are then timed at the functional clock. Sign-off holds it by case analysis in the functional mode and times it at 100 MHz in shift mode, so these paths only cost repair time here.
+
+P5: registered row reads, two spine banks, the tile's own views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of e1f6bec answers review rows 16 and 17. Each scoreboard read registers its column of all 16 rows and the decoded row in the dispatch cycle, and D1 picks the row. The spine register is two banks, fixed at x = 187.8 um (tiles 0 to 3 and the scoreboard) and x = 534.3 um (tiles 4 to 7 and ``tag_out_*``). Synthesis gave 40,881 cells and 3,778 flip-flops. The bench, coverage (100% of 511 lines and 120 branches) and mutants (30 of 30 caught) pass on this RTL.
+
+This is the first top placement on the routed tile's own views instead of the trial abstract. Those views count the tile's 226 ps clock tree into every arc, so until the tree is built the flow gives the tiles' clock pins that insertion delay as a negative ideal latency (``flow/sanya_rs/latency.tcl``). The flow's report after placement:
+
+::
+
+   place: setup WNS -162.0 ps TNS -28938.1 ps (slow), hold WNS -198.7 ps (fast), 54652 cells,
+          7365.6 um2, utilization 6.9%, SLVT 15.9%
+
+The utilization counts the tiles' area in the core, which the report leaves out of the cell area. Grouped by start and end, the worst paths from registers read:
+
+::
+
+   take_lane, take_valid -> tiles 0 and 6 (a 520 ps slew)              -162.0 ps
+   u_scoreboard.early_row -> u_credit.free_count (D1)                  -158.0 ps
+   lane_flags_tag -> tile lane inputs                                  -145.9 ps
+   lane_dst_tag -> u_scoreboard.early_producer                         -117.8 ps
+   dispatch_src1_tag -> u_scoreboard.early_producer                    -105.7 ps
+
+- The dispatch-cycle read improved from -202.6 ps to -105.7 ps. What remains is the column decode on RVT gates, the fan-out, and the wire from the AND-OR to its register.
+- D1 now misses by 158 ps. The row pick costs about 140 ps including a slow OR4, and about 200 ps of wire lies between the scoreboard and the steering logic inside the west-end region, which holds 33,524 cells over 158 um of spine.
+- ``lane_dst_tag`` also serves as the scoreboard's pending clear: synthesis merged the two equal registers, so a flip-flop with 33 fF of load feeds both the tiles and the scoreboard.
+- The take and lane registers drive their tiles through weak cells with slews up to 520 ps. The electrical repair after global routing fixes slews.
+- ``test_mode`` reached all eight tiles unbuffered (1.3 ns of slew), because repair leaves a net under case analysis alone. The flow now lifts the case analysis for its electrical repair (commit 7347d8c), from the routing stage on in this run.
+
+Clock tree trials on this placement
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first tree showed -750 ps at the tiles' spine inputs: the ideal latency set before the tree stayed on the tile clock pins in the same session. It is now lifted once the tree exists (commit 1aad649). With that fixed, trees built by the flow's clock tree step and timed without repair gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - registers, 5% to 95%
+     - tile clock pins
+     - earliest and latest register
+     - WNS
+   * - default, with level balancing
+     - not listed
+     - not listed
+     - 401 and 935 ps
+     - -200.0 ps
+   * - clusters of 20 sinks within 30 um
+     - 647 to 740 ps
+     - 437 to 488 ps
+     - 379 and 971 ps
+     - -228.6 ps
+   * - no obstruction awareness
+     - 673 to 756 ps
+     - 444 to 495 ps
+     - 401 and 935 ps
+     - -199.1 ps
+   * - buffers every 80 um
+     - 604 to 680 ps
+     - 371 to 478 ps
+     - 337 and 843 ps
+     - -231.2 ps
+
+The tiles' clock pins arrive their 226 ps insertion delay ahead of the registers, as the tree builder intends. The fixed register banks at the ends of the spine are the outliers: the east bank and the load-tag registers are clocked up to 200 ps after the bulk, and the west bank about 250 ps before it. The worst path in every trial was D1 (``early_row`` to ``free_count``), not a clock effect. The flow builds the tree with buffers every 80 um.
