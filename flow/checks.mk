@@ -52,12 +52,17 @@ ci:
 	@sh scripts/ci_summary.sh $(CHECK_BUILD)/ci.txt
 
 # LAYOUT PICTURES
-# The tile is drawn on M4 to M6 only, where its tag buses and grid show.
-.PHONY: pictures
+# The tile is drawn on M4 to M6 only, where its tag buses and grid show. The top is drawn on
+# M4, M6 and M7, where the spine's wires and the tiles' grids show.
+.PHONY: pictures top-pictures
 pictures: $(TILE_BUILD)/6_final.gds
 	PICTURE_LAYERS=$(KIT)/KLayout/asap7.lyp PICTURE_SHOW="M4 M5 M6" \
 	  PICTURE_GDS=$(TILE_BUILD)/6_final.gds PICTURE_OUT=runs/sanya_tile.png \
 	  PICTURE_WIDTH=1200 PICTURE_HEIGHT=420 $(KLAYOUT) -r scripts/layout_picture.py
+top-pictures: $(TOP_BUILD)/6_final.gds
+	PICTURE_LAYERS=$(KIT)/KLayout/asap7.lyp PICTURE_SHOW="M4 M6 M7" \
+	  PICTURE_GDS=$(TOP_BUILD)/6_final.gds PICTURE_OUT=runs/sanya_rs.png \
+	  PICTURE_WIDTH=1600 PICTURE_HEIGHT=400 $(KLAYOUT) -r scripts/layout_picture.py
 
 # RELEASE RUN
 # Both levels from RTL to GDS, the sign-off command on each, then the checks of our own.

@@ -21,7 +21,11 @@ set tns 100
 if {[info exists ::env(REPAIR_TNS)]} {
   set tns $::env(REPAIR_TNS)
 }
-repair_timing -setup -hold -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+set kinds {-setup -hold}
+if {[info exists ::env(REPAIR_SETUP)] && !$::env(REPAIR_SETUP)} {
+  set kinds {-hold}
+}
+repair_timing {*}$kinds -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -repair_tns $tns
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/route.congestion_repaired.rpt

@@ -93,10 +93,12 @@ TOP_MIN_LAYER = M2
 TOP_MAX_LAYER = M7
 TOP_CLOCK_MIN_LAYER = M4
 TOP_LAYER_ADJUSTMENT = 0.25
-# The top still misses setup by over 100 ps in D1 (run P5), where repair of all 1,649
-# violating endpoints after the tree ran for over 20 minutes on one core without a first
-# report, so the repairs after the tree and after global routing work on the worst tenth.
+# The top still misses setup by over 100 ps in D1 (run P5), which needs RTL. There, setup
+# repair after the tree ran for over 25 minutes without finishing its first pass, even on
+# the worst tenth of the endpoints, so after the tree and after global routing the top
+# repairs hold only.
 TOP_REPAIR_TNS = 10
+TOP_REPAIR_SETUP = 0
 
 # The flow times scan_en for hold only, buffers the static test_mode net (see flow/load.tcl),
 # and gives the tiles' clock pins their insertion delay as ideal latency until the tree is
@@ -114,8 +116,8 @@ TOP_FLOORPLAN = $(TOP_COMMON) TECH_LEF CELL_LEFS TILE_LEF SITE SPINE CHANNEL MAR
   BANK_WIDTH LANE_BANK_WIDTH GRID_TCL PINS_TCL REGISTERS_TCL REGIONS_TCL REGION_FILL REGION_MIN_LENGTH
 TOP_SCAN = $(TOP_COMMON) DENSITY
 TOP_PLACE = $(TOP_COMMON) DENSITY SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
-TOP_CTS = $(TOP_COMMON) CLOCK_BUFFERS CLOCK_ROOT CTS_ARGS SETUP_MARGIN HOLD_MARGIN REPAIR_TNS
-TOP_ROUTE = $(TOP_COMMON) MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS
+TOP_CTS = $(TOP_COMMON) CLOCK_BUFFERS CLOCK_ROOT CTS_ARGS SETUP_MARGIN HOLD_MARGIN REPAIR_TNS REPAIR_SETUP
+TOP_ROUTE = $(TOP_COMMON) MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
 TOP_SLVT = $(TOP_COMMON) RCX_RULES FINAL_SETUP_MARGIN
 TOP_FINAL = $(TOP_COMMON) FILL_CELLS RCX_RULES
 TOP_GDS = DESIGN STAGE_DIR TECH_LEF GDS_LEFS GDS_FILES KLAYOUT_TECH

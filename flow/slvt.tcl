@@ -14,8 +14,23 @@ write_spef $out/5_route.spef
 set ::clock_tree_built 1
 read_constraints $out/5_route.spef
 
+# The swaps stop at a quarter of the cells in SLVT, which keeps the share under the 28%
+# limit with room for the final repairs.
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] eq "CORE" && [string match *_ASAP7_75t_* $name]} {
+    incr cells
+    if {[string match *_SL $name]} {
+      incr slvt
+    }
+  }
+}
+set budget [expr {int(0.25 * $cells) - $slvt}]
+
 set swaps {}
-for {set pass 0} {$pass < 10} {incr pass} {
+for {set pass 0} {$pass < 10 && [llength $swaps] / 2 < $budget} {incr pass} {
   set before [llength $swaps]
   set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
     -endpoint_path_count 1 -slack_max $::env(FINAL_SETUP_MARGIN)]
@@ -26,6 +41,9 @@ for {set pass 0} {$pass < 10} {incr pass} {
         continue
       }
       set twin [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+      if {[llength $swaps] / 2 >= $budget} {
+        break
+      }
       if {$twin ne "NULL" && [$inst swapMaster $twin]} {
         lappend swaps [$inst getName] [$twin getName]
       }
