@@ -148,3 +148,15 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
      - Two equal banks load the same inputs. The west bank feeds tiles 0 to 3 and the scoreboard, the east bank tiles 4 to 7 and ``tag_out_*``, and each is fixed midway along its loads. Synthesis keeps both banks. The far inputs cost little, since in run P4 tile 7's result reached the west end with 165 ps of slack.
      - Bench and mutants; top placement at the slow corner
      - fixed in RTL, -187.9 ps and -162.6 ps before (run P4)
+   * - 18
+     - With the row pick in D1, the producer read reaches the steering through the pick (an AND-OR of 16 and a slow OR4) and about 200 ps of wire across the west-end region, whose scoreboard holds most of the top's 33,500 region cells. D1 misses from ``u_scoreboard.early_row`` to ``u_credit.free_count`` and the take registers.
+     - serious
+     - Not yet fixed. Only the producer read feeds the steering choice, while the ready bit goes straight to the lane registers. Candidates are a producer table read of its own, placed beside the steering, and keeping the scoreboard's pending registers apart from the lane registers, which trial P5b showed to help the dispatch cycle.
+     - Top placement and the routed top at the slow corner
+     - open, -158.0 ps at placement (run P5)
+   * - 19
+     - The scoreboard, steering and D0 registers, about 33,500 cells, are packed into the west end of the 60 um spine, a strip about 2.6 times longer than tall. Global routing overflows by 409,834 on the horizontal layers (M2 63.6%, M4 57.3% used) while M3, M5 and M7 stay under 21%, and three quarters of the overflow lies in that strip.
+     - serious
+     - Not yet fixed. The candidate is a west block of the full die height for the scoreboard and steering, with the tile columns moved east by its width, so that the block is about square and its wires can use the vertical layers. The die grows by about that width, and the pin, bump and grid scripts follow from the outline.
+     - Trial global route of the top
+     - open, 409,834 overflow (run P5)

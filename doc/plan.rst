@@ -108,7 +108,9 @@ The top places two rows of four tiles either side of a horizontal spine, with ch
 The spine height comes from its wire count. The six lanes carry 61 bits each (366 wires) from the west end to every tile, the tile result buses and the ten spine buses take about 160, and the credits, takes and ring about 100. The issue payload (56 bits per port) runs east from each tile, so the count grows towards the east end, where about 450 payload bits and the 72 ``tag_out_*`` bits join the lanes and tags: about 1,050 wires cross a cut there. The horizontal layers for long wires are M4 (48 nm pitch) and M6 (64 nm pitch). A spine of height *h* um holds *h* / 0.048 + *h* / 0.064 tracks, of which the grid takes about a fifth. At 50 um that is about 1,460 free tracks, or 72% used at the east end. At 60 um it is about 1,750, or 60%, which meets the plan's aim of keeping M4 and M6 under 60% after the grid. We therefore plan 60 um and confirm it at global route. With 144 um by 48 um tiles, the die is about 4 x 144 + 3 x 10 = 606 um wide plus margins, and 2 x 48 + 60 = 156 um high plus margins, so about 620 um by 170 um.
 
 - West end: dispatch input registers, scoreboard (about 75 um of spine), steering, credits, ring controller.
-- Centre: spine tag registers and the lane drivers.
+- Spine: the two spine register banks, one per half, and the lane drivers midway along the lane pins.
+
+The 60 um spine holds the long wires, but not the west-end logic. In run P5 the scoreboard and steering took about 33,500 cells in a strip 158 um long, and global routing overflowed by 409,834 on the horizontal layers while the vertical ones stayed under 21% used (review row 19). The floorplan therefore still has to change: the next candidate is a west block of the full die height for this logic, with the tile columns moved east by its width.
 - East end: load-tag input registers and the ``tag_out_*`` and ``issue_*`` drivers.
 
 Power grid

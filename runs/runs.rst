@@ -108,14 +108,24 @@ Each row names the commit of the run's inputs. The early runs were made while th
      - 6,034 cells, 107,775 die
    * - P5
      - top
-     - e1f6bec (placement), 1aad649 (tree on)
+     - e1f6bec (placement), 970c4ac (tree)
+     - clock tree; trial global route
+     - -238.0
+     - -122,455
+     - -129.3
+     - 409,834
+     - not run
+     - 7,731 cells, 107,775 die
+   * - P5b
+     - top, trial
+     - e1f6bec with two flow changes, see P5
      - placement
-     - -162.0
-     - -28,938
+     - -233.0
+     - -19,244
      - before the tree
      - not run
      - not run
-     - 7,366 cells, 107,775 die
+     - 6,614 cells, 107,775 die
 
 Tile
 ----
@@ -218,6 +228,12 @@ The first sign-off run of this database failed in routing and drc on 13,700 mark
 The mutation check of the first T5 run left two survivors (17, ``spine_valid[2]`` stuck at 1 in the write-port snoop, and 19, ``!write_second`` stuck at 1 in entry 9). The bench gained a run for them (``+test=write``, commit de4023f), and the next mutation check of the tile (``--only lock,design,bench,mutants``) left none.
 
 The detailed route took 2 hours 10 minutes at 8 threads, with 10,782 markers after its first pass, most of the time in the stubborn-tile passes. T4's route time was not recorded, so we cannot yet say whether the denser M5 grid caused this.
+
+The top's RTL changed after T5 (e1f6bec), and the tile's bench is the top's bench, so the tile's sign-off run was repeated on the same T5 database with that RTL. It gave the same figures:
+
+::
+
+   SIGNOFF PASS sanya_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 Top
 ---
@@ -330,3 +346,55 @@ The first tree showed -750 ps at the tiles' spine inputs: the ideal latency set 
      - -231.2 ps
 
 The tiles' clock pins arrive their 226 ps insertion delay ahead of the registers, as the tree builder intends. The fixed register banks at the ends of the spine are the outliers: the east bank and the load-tag registers are clocked up to 200 ps after the bulk, and the west bank about 250 ps before it. The worst path in every trial was D1 (``early_row`` to ``free_count``), not a clock effect. The flow builds the tree with buffers every 80 um.
+
+Clock tree stage and a trial global route
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Setup repair after the tree ran for over 25 minutes on the worst tenth of 1,649 violating endpoints without finishing its first pass, and was stopped. The top's setup misses need RTL (review row 18), so the top now repairs only hold after the tree (commit 970c4ac). Hold repair put in 3,377 buffers and left the load-tag registers at the east edge, which the tree clocks about 200 ps late, at -136 ps:
+
+::
+
+   cts: setup WNS -238.0 ps TNS -122455.1 ps (slow), hold WNS -129.3 ps (fast), 58777 cells,
+        7731.0 um2, utilization 7.2%, SLVT 14.9%
+
+The routing stage's global route did not converge: after 35 minutes it was in its ninth of 50 extra iterations, at about three minutes each, and it was stopped. Trial global routes of the tree's database, with the extra iterations switched off and congestion allowed, give the overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer adjustment
+     - M2 (H)
+     - M3 (V)
+     - M4 (H)
+     - M5 (V)
+     - M6 (H)
+     - M7 (V)
+     - total overflow
+   * - 0.25, the flow's
+     - 63.6%, 200,300
+     - 20.5%, 2,155
+     - 57.3%, 163,211
+     - 19.9%, 3,989
+     - 41.1%, 40,042
+     - 4.9%, 137
+     - 409,834
+   * - 0.10
+     - 52.9%, 146,401
+     - 18.6%, 1,840
+     - 51.5%, 131,619
+     - 17.2%, 3,252
+     - 33.0%, 28,990
+     - 2.1%, 12
+     - 312,114
+
+Each cell gives the layer's usage and its overflow. The horizontal layers are full and the vertical ones nearly idle. Of the overflow in the congestion report, 75% lies between x = 50 and 150 um, in the west-end region, where the scoreboard and steering fill a strip 60 um tall and 158 um long, so nearly every net there runs east-west. P3, with a 50 um spine and no region, gave almost the same total (409,784), so a taller spine alone does not cure it. Review row 19 has the consequence for the floorplan. The top was not routed in this session.
+
+Trial P5b: kept pending registers and a denser region
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A placement of the same RTL tried two changes at once: synthesis kept the scoreboard's pending registers apart from the lane registers (``setattr -set keep 1`` on ``u_scoreboard.pending_*`` flip-flops, as for the spine banks), and the west-end region was filled to 55% instead of 45%, which shortened it from 158.5 um to 129.6 um. The report after placement reads -233.0 ps and -19,244 ps.
+
+- The ``lane_dst_tag`` group is gone, and the dispatch-cycle read improves to -94.3 ps (ready) and -69.4 ps (producer).
+- D1 gets worse: ``early_row`` to ``take_lane`` -233.0 ps, to ``free_count`` -201.4 ps.
+
+Neither change is in the flow of record. The kept pending registers are worth taking into the next synthesis. The denser region is not.

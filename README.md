@@ -4,7 +4,7 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 ![Routed tile](runs/sanya_tile.png)
 
-The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean. The top is placed on its floorplan and misses setup by 203 ps in the dispatch cycle and on the spine's way to `tag_out_*` (run P4); it has no clock tree, routing or GDS yet. The open items are listed in `signoff/pending`.
+The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894, run again on the RTL of e1f6bec), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean. The top is placed and has its clock tree (run P5), but misses setup by 238 ps in the D1 steering cycle and cannot be routed yet: global routing overflows by 409,834 on the horizontal layers in the west-end region, which needs a new floorplan. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -13,15 +13,17 @@ The design is **not signed off**. The tile is signed off on its own: its sign-of
 | throughput, virus | 6.0 micro-ops per cycle | 6.000 | bench `test=virus`, sign-off T5 |
 | tile setup, SS | >= 0 ps | +9.7 ps | T5, sign-off |
 | tile hold, FF | >= 0 ps | +7.6 ps | T5, sign-off |
-| top setup, SS | >= 0 ps | -202.6 ps at placement | P4, flow report |
+| top setup, SS | >= 0 ps | -162.0 ps at placement, -238.0 ps after the tree (no setup repair) | P5, flow report |
+| top hold, FF | >= 0 ps | -129.3 ps after the tree, at the east-edge load-tag registers | P5, flow report |
+| top global routing | no overflow | 409,834, on M2, M4 and M6 in the west-end region | P5, trial global route |
 | skew within a tile | <= 80 ps | 26.5 ps on `clk` | T5, sign-off `clock_skew_ns` and `make clock-skew LEVELS_DESIGN=sanya_tile` |
-| skew across the hierarchy | <= 100 ps | not measured, the top has no clock tree | |
+| skew across the hierarchy | <= 100 ps | not measured, the top is not routed; its tree clocks 90% of the registers within 76 ps, the spine banks at the ends up to 270 ps apart | P5, tree trials |
 | static IR drop, 1.25 x virus power | <= 3% per rail, tile share 0.4% and top 2.0% at the virus power | tile alone 0.29% at the virus power, 0.36% VDD and 0.30% VSS at 1.25 times; top not analysed | T5, sign-off `ir` and `make ir-instances LEVELS_DESIGN=sanya_tile` |
-| SLVT share | <= 28% of cells | tile 14.6%, top 17.4% at placement | T5 `make slvt-share LEVELS_DESIGN=sanya_tile`, P4 flow report |
+| SLVT share | <= 28% of cells | tile 14.6%, top 14.9% after the tree | T5 `make slvt-share LEVELS_DESIGN=sanya_tile`, P5 flow report |
 | tile utilization, routed | 52% | 51.5% with taps | T5, sign-off `placement` and `make tile-utilization LEVELS_DESIGN=sanya_tile` |
 | flat timing across the levels | setup and hold >= 0 in both modes | tile alone met; top not routed | T5, `make flat-timing LEVELS_DESIGN=sanya_tile` |
 | tile cells | about 24,000 | 24,044 synthesized at 27 entries | T3 |
-| top cells | 28,000 estimated | 39,056 synthesized | P4 |
+| top cells | 28,000 estimated | 40,881 synthesized (3,778 flip-flops) | P5 |
 | virus power, one tile | | 10.62 mW at the typical corner | T5, sign-off `power` |
 | scan chains, tile | every chain shifts | 2,213 on `clk`, 37 on `ring_clk`, pass | T5 netlist, `make check-sim-tile` |
 | reset, four-state | no control output unknown | tile pass; top not run | T5 netlist, `make check-sim-tile` |
@@ -50,7 +52,9 @@ The flow needs the machine's `signoff` command (the project's sign-off), OpenROA
 | command | result |
 |---|---|
 | `make tile` | tile from RTL to GDS and its timing views |
-| `make top-place` | top through placement on the tile's views |
+| `make top-place`, `make top` | top through placement, or to GDS, on the tile's views |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the checks of our own (the top does not get through global routing yet) |
+| `make pictures`, `make top-pictures` | the layout pictures in `runs/` |
 | `make ci` | the checks that run on every landing |
 | `make check-sim-tile`, `make check-sim-top` | scan shift through every chain and the four-state reset check on the final netlists, with their bad-input cases |
 | `make checks-levels`, `make checks-levels-fault` | flat timing, clock skew, SLVT share, tile utilization and IR per tile instance from the sign-off runs of both levels, and the same checks on bad inputs (`LEVELS_DESIGN=sanya_tile` for the tile alone) |
@@ -63,6 +67,7 @@ It runs the bench, coverage and mutants at the top, the tile's bench, the tile t
 
 ## Status
 
-- Done: specification, model, RTL of both levels at full size, bench (eleven runs, 6.000 micro-ops per cycle), mutants and coverage, the tile from RTL to GDS with every sign-off check passing (T5), the tile's scan shift, four-state reset, flat timing, skew, SLVT, utilization and IR checks, top synthesis, floorplan with the 60 um spine and the west-end region, bump pattern and placement.
-- Open: top setup in the dispatch cycle and on the way to `tag_out_*` (RTL work, see run P4 in `runs/runs.rst`), the top's clock tree, routing, GDS and views, the top's IR drop, skew across the hierarchy, flat timing, per-instance IR and the top's scan and reset checks. Each is a row in `signoff/pending` with its figure.
+- Done: specification, model, RTL of both levels at full size, bench (eleven runs, 6.000 micro-ops per cycle), mutants (30 of 30 caught at the top) and coverage (100% of lines and branches) in CI, the tile from RTL to GDS with every sign-off check passing (T5), the tile's scan shift, four-state reset, flat timing, skew, SLVT, utilization and IR checks, top synthesis, floorplan with the 60 um spine and the west-end region, the bump pattern as the top's supply sources, top placement and clock tree on the tile's own views (P5).
+- Open: top setup in D1 (review row 18) and the top's global routing congestion in the west-end region (review row 19), then the top's routing, GDS, sign-off run, IR drop, skew across the hierarchy, flat timing, per-instance IR and the top's scan and reset checks. Each is a row in `signoff/pending` with its figure.
+- RTL freeze is not declared: the D1 miss still calls for an RTL change at the top.
 - The flow's placement stage stops on an unconnected supply. Unconstrained endpoints and constraints that match nothing are caught by the early sign-off run in `make ci`.
