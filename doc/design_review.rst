@@ -157,6 +157,6 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
    * - 19
      - The scoreboard, steering and D0 registers, about 33,500 cells, are packed into the west end of the 60 um spine, a strip about 2.6 times longer than tall. Global routing overflows by 409,834 on the horizontal layers (M2 63.6%, M4 57.3% used) while M3, M5 and M7 stay under 21%, and three quarters of the overflow lies in that strip.
      - serious
-     - Not yet fixed. The candidate is a west block of the full die height for the scoreboard and steering, with the tile columns moved east by its width, so that the block is about square and its wires can use the vertical layers. The die grows by about that width, and the pin, bump and grid scripts follow from the outline.
-     - Trial global route of the top
-     - open, 409,834 overflow (run P5)
+     - Not yet fixed. A west block of the full die height, 72 um wide, with the tile columns moved east (trial P5c), cut the overflow at placement from 392,708 to 157,130, but what is left lies in the block, and setup got worse by 109 ps because the pins stayed in the block's middle. Candidates are a wider block with the dispatch pins spread over its edge, and a scoreboard read structure with less wire.
+     - Trial global routes of the top
+     - open, 409,834 overflow after the tree (run P5), 157,130 at placement with the west block (trial P5c)

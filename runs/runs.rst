@@ -126,6 +126,16 @@ Each row names the commit of the run's inputs. The early runs were made while th
      - not run
      - not run
      - 6,614 cells, 107,775 die
+   * - P5c
+     - top, trial
+     - netlist of P5, west block of 72 um
+     - placement; trial global route
+     - -270.7
+     - -91,548
+     - before the tree
+     - 157,130
+     - not run
+     - 7,357 cells, 119,393 die
 
 Tile
 ----
@@ -398,3 +408,35 @@ A placement of the same RTL tried two changes at once: synthesis kept the scoreb
 - D1 gets worse: ``early_row`` to ``take_lane`` -233.0 ps, to ``free_count`` -201.4 ps.
 
 Neither change is in the flow of record. The kept pending registers are worth taking into the next synthesis. The denser region is not.
+
+Trial P5c: a west block of the full die height
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The netlist of P5 was placed again with the tile columns moved 72 um east (``TOP_WEST_BLOCK = 72``, die 737.0 um by 162.0 um) and the region made a block of the die's full height west of the tiles, 76.6 um wide, which its cells fill to 35%. The dispatch pins stayed on the spine's 58 um of the west edge. A global route of each placed database, with extra iterations switched off and congestion allowed, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - M2 (H)
+     - M4 (H)
+     - M6 (H)
+     - M3, M5, M7 (V)
+     - total overflow
+     - setup after placement
+   * - P5, region in the spine
+     - 63.2%, 192,431
+     - 55.8%, 156,144
+     - 40.9%, 38,549
+     - 20.1%, 20.0%, 4.7%
+     - 392,708
+     - -162.0 ps
+   * - P5c, west block
+     - 51.7%, 62,993
+     - 44.3%, 56,621
+     - 33.6%, 14,706
+     - 21.0%, 21.5%, 8.6%
+     - 157,130
+     - -270.7 ps
+
+The block takes 60% of the overflow away, and what is left still lies in it (78% between x = 0 and 100 um). Timing gets worse, because the dispatch-cycle cones now spread over the block's full height while the pins stay in its middle (worst path into ``u_scoreboard.early_producer``). Neither floorplan routes. The scoreboard's wiring, 18 reads over a table of 256 entries with four bits each, needs either a wider and pin-spread west block or a read structure with less wire, which review row 19 now records. The option stays in the flow at 0.

@@ -40,7 +40,12 @@ set stagger [expr {$step * round($::env(ROW_STAGGER) / $step)}]
 set spine [expr {$row_pair * ceil($::env(SPINE) / $row_pair)}]
 set tile_rows [expr {$row_pair * ceil($tile_height / $row_pair)}]
 set margin $row_pair
-set west [expr {$step * ceil($::env(MARGIN_WEST) / $step)}]
+set west_block 0.0
+if {[info exists ::env(WEST_BLOCK)]} {
+  set west_block $::env(WEST_BLOCK)
+}
+set west [expr {$step * ceil(($::env(MARGIN_WEST) + $west_block) / $step)}]
+set columns_west $west
 set east [expr {$step * ceil($::env(MARGIN_EAST) / $step)}]
 set die_width [expr {$west + $stagger + 3 * $column_pitch + $tile_width + $east}]
 set die_width [expr {$step * ceil($die_width / $step)}]

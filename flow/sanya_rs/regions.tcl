@@ -54,11 +54,18 @@ foreach {name inst} [array get members] {
 
 set spine_length [expr {max($::env(REGION_MIN_LENGTH), $area / $::env(REGION_FILL) / $spine)}]
 set spine_east [expr {$step * ceil(($margin + $spine_length) / $step)}]
+set region_bottom $spine_bottom
+set region_top $spine_top
+if {$west_block > 0} {
+  set spine_east [expr {$columns_west - $::env(MARGIN_WEST) / 2}]
+  set region_bottom $margin
+  set region_top [expr {$die_height - $margin}]
+}
 
 set region [odb::dbRegion_create $block west_end]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($margin * $dbu)}] [expr {round($spine_bottom * $dbu)}] \
-  [expr {round($spine_east * $dbu)}] [expr {round($spine_top * $dbu)}]
+odb::dbBox_create $region [expr {round($margin * $dbu)}] [expr {round($region_bottom * $dbu)}] \
+  [expr {round($spine_east * $dbu)}] [expr {round($region_top * $dbu)}]
 set group [odb::dbGroup_create $region west_end]
 foreach {name inst} [array get members] {
   $group addInst $inst
