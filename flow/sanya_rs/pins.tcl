@@ -163,7 +163,18 @@ proc place_edge {pins x} {
   }
 }
 
+# With a west block the west pins spread over the block's edge, clear of the die's corners.
+set east_low $low
+set east_high $high
+if {$west_block > 0} {
+  set spread [expr {($high - $low) * $::env(WEST_PIN_SPREAD) / 2}]
+  set middle [expr {($high + $low) / 2}]
+  set low [expr {max($margin + 1.0, $middle - $spread)}]
+  set high [expr {min($die_height - $margin - 1.0, $middle + $spread)}]
+}
 place_edge $west [expr {$pin_length / 2}]
+puts [format "pins: %d west between y %.2f and %.2f um on M4 and M6" [llength $west] $low $high]
+set low $east_low
+set high $east_high
 place_edge $east [expr {$die_width - $pin_length / 2}]
-puts [format "pins: %d west and %d east between y %.2f and %.2f um on M4 and M6" \
-  [llength $west] [llength $east] $low $high]
+puts [format "pins: %d east between y %.2f and %.2f um on M4 and M6" [llength $east] $low $high]
