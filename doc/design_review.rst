@@ -157,6 +157,6 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
    * - 19
      - The scoreboard, steering and D0 registers, about 33,500 cells, are packed into the west end of the 60 um spine, a strip about 2.6 times longer than tall. Global routing overflows by 409,834 on the horizontal layers (M2 63.6%, M4 57.3% used) while M3, M5 and M7 stay under 21%, and three quarters of the overflow lies in that strip.
      - serious
-     - Not yet fixed. A west block of the full die height, 72 um wide, with the tile columns moved east (trial P5c), cut the overflow at placement from 392,708 to 157,130, but what is left lies in the block, and setup got worse by 109 ps because the pins stayed in the block's middle. Candidates are a wider block with the dispatch pins spread over its edge, and a scoreboard read structure with less wire.
+     - Not yet fixed. A west block of the full die height, 72 um wide, with the tile columns moved east (trial P5c), cut the overflow at placement from 392,708 to 157,130, but what is left lies in the block, and setup got worse by 109 ps because the pins stayed in the block's middle. A 110 um block with the west pins spread over 140 um of its edge (trial P5d) left 103,854 with setup at -189.3 ps. The remaining candidate is a scoreboard read structure with less wire.
      - Trial global routes of the top
-     - open, 409,834 overflow after the tree (run P5), 157,130 at placement with the west block (trial P5c)
+     - open, 409,834 overflow after the tree (run P5); 157,130 and 103,854 at placement with west blocks (trials P5c, P5d)

@@ -15,7 +15,7 @@ The design is **not signed off**. The tile is signed off on its own: its sign-of
 | tile hold, FF | >= 0 ps | +7.6 ps | T5, sign-off |
 | top setup, SS | >= 0 ps | -162.0 ps at placement, -238.0 ps after the tree (no setup repair) | P5, flow report |
 | top hold, FF | >= 0 ps | -129.3 ps after the tree, at the east-edge load-tag registers | P5, flow report |
-| top global routing | no overflow | 409,834, on M2, M4 and M6 in the west-end region; 157,130 at placement with a 72 um full-height west block | P5 and P5c, trial global routes |
+| top global routing | no overflow | 409,834, on M2, M4 and M6 in the west-end region; 103,854 at placement with a 110 um full-height west block and spread pins | P5 and P5d, trial global routes |
 | skew within a tile | <= 80 ps | 26.5 ps on `clk` | T5, sign-off `clock_skew_ns` and `make clock-skew LEVELS_DESIGN=sanya_tile` |
 | skew across the hierarchy | <= 100 ps | not measured, the top is not routed; its tree clocks 90% of the registers within 76 ps, and the spine banks and load-tag registers up to 270 ps from the rest | P5, tree trials |
 | static IR drop, 1.25 x virus power | <= 3% per rail, tile share 0.4% and top 2.0% at the virus power | tile alone 0.29% at the virus power, 0.36% VDD and 0.30% VSS at 1.25 times; top not analysed | T5, sign-off `ir` and `make ir-instances LEVELS_DESIGN=sanya_tile` |
