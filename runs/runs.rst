@@ -456,4 +456,4 @@ The netlist of P5 was placed again with the tile columns moved 72 um east (``TOP
      - 103,854
      - -189.3 ps
 
-The block takes 60% of the overflow away, and what is left still lies in it (78% between x = 0 and 100 um). Timing gets worse, because the dispatch-cycle cones now spread over the block's full height while the pins stay in its middle (worst path into ``u_scoreboard.early_producer``). A second trial, P5d, widened the block to 110 um (die 775.0 um by 162.0 um, the region filled to 23%) and spread the 438 west pins over 140 um of the edge (``TOP_WEST_PIN_SPREAD = 2.4``, commit 8812c85). Setup came back to -189.3 ps with a lower TNS than P5 (-22,644 ps against -28,938 ps), and the overflow fell to 103,854, now with some on M3 (23,693) next to the spread pins. Two thirds of what the congestion report lists lies between x = 50 and 100 um, in the block. None of the three floorplans routes. The scoreboard's wiring, 18 reads over a table of 256 entries with four bits each, needs either a wider and pin-spread west block or a read structure with less wire, which review row 19 now records. The option stays in the flow at 0.
+The block takes 60% of the overflow away, and what is left still lies in it (78% between x = 0 and 100 um). Timing gets worse, because the dispatch-cycle cones now spread over the block's full height while the pins stay in its middle (worst path into ``u_scoreboard.early_producer``). A second trial, P5d, widened the block to 110 um (die 775.0 um by 162.0 um, the region filled to 23%) and spread the 438 west pins over 140 um of the edge (``TOP_WEST_PIN_SPREAD = 2.4``, commit 8812c85). Setup came back to -189.3 ps with a lower TNS than P5 (-22,644 ps against -28,938 ps), and the overflow fell to 103,854, now with some on M3 (23,693) next to the spread pins. Two thirds of what the congestion report lists lies between x = 50 and 100 um, in the block. None of the three floorplans routes. The scoreboard's wiring, 18 reads over a table of 256 entries with four bits each, needs a still wider block or a read structure with less wire, which review row 19 records. The option stays in the flow at 0.
