@@ -8,18 +8,31 @@ set_dont_use $::env(DONT_USE)
 # Every port that switches gets its own buffer beside the pin.
 buffer_ports
 
+set block [ord::get_db_block]
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(DENSITY)
+# Routability-driven placement inflates cells where the estimated routing demand exceeds
+# the supply.
+set modes {-timing_driven}
+if {[info exists ::env(ROUTABILITY)] && $::env(ROUTABILITY)} {
+  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+  set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
+  lappend modes -routability_driven
+}
+global_placement {*}$modes -density $::env(DENSITY)
 
 # Regions guide global placement only. With the top's west-end region kept, detailed
 # placement ran 30 minutes without placing its repair buffers, so legalization and repair
 # work from the global placement without it.
-set block [ord::get_db_block]
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
+}
+# The floorplan's reserve stripes (flow/sanya_rs/regions.tcl) only spread global placement.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
 }
 estimate_parasitics -placement
 

@@ -71,3 +71,22 @@ foreach {name inst} [array get members] {
   $group addInst $inst
 }
 puts [format "region: west_end, %d cells, %.0f um2, spine to x %.1f um" [array size members] $area $spine_east]
+
+# RESERVE STRIPES
+# The scoreboard's read muxes need more wire than their cells' area gives: with the global
+# density alone, the placer packs the west block's cells to 60-80% against its east side and
+# leaves its west half empty, and the horizontal layers there overflow (trial P5d). Upright
+# placement blockages over a share of the block, one every 5.4 um, keep that share of it free
+# of cells, so that the cells spread over the whole block. Placement removes them after
+# global placement (flow/place.tcl). They block no routing layer.
+if {$west_block > 0 && [info exists ::env(REGION_RESERVE)] && $::env(REGION_RESERVE) > 0} {
+  set pitch 5.4
+  set width [expr {$step / 8.0 * round($pitch * $::env(REGION_RESERVE) / ($step / 8.0))}]
+  set count 0
+  for {set x [expr {$margin + $pitch - $width}]} {$x + $width <= $spine_east} {set x [expr {$x + $pitch}]} {
+    odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($region_bottom * $dbu)}] \
+      [expr {round(($x + $width) * $dbu)}] [expr {round($region_top * $dbu)}]
+    incr count
+  }
+  puts [format "reserve: %d stripes %.3f um wide every %.1f um in the west block" $count $width $pitch]
+}
