@@ -44,7 +44,12 @@ estimate_parasitics -placement
 # SETUP REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 detailed_placement
-improve_placement
+# The improver swaps cells for wirelength over any distance. On the top it pulled the
+# spread west-block cells back together and took setup from -153 to -455 ps (trial F3),
+# so the top leaves it out.
+if {![info exists ::env(IMPROVE_PLACEMENT)] || $::env(IMPROVE_PLACEMENT)} {
+  improve_placement
+}
 optimize_mirroring
 check_placement
 

@@ -10,7 +10,15 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
 pin_access
-global_route -congestion_report_file $out/reports/route.congestion.rpt -verbose
+# A run that is allowed to leave congestion stops global routing after a few rounds and
+# detailed routing after a few iterations, so that a dirty layout exists to be judged.
+set congestion {}
+set drt_limit {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+  set congestion {-allow_congestion -congestion_iterations 10}
+  set drt_limit {-droute_end_iter 8}
+}
+global_route {*}$congestion -congestion_report_file $out/reports/route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route
 
@@ -28,12 +36,12 @@ if {[info exists ::env(REPAIR_SETUP)] && !$::env(REPAIR_SETUP)} {
 repair_timing {*}$kinds -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -repair_tns $tns
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/route.congestion_repaired.rpt
+global_route -end_incremental {*}[lrange $congestion 0 0] -congestion_report_file $out/reports/route.congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage global_route_repaired
 
 # DETAILED ROUTING
 detailed_route -output_drc $out/reports/route.drc.rpt -output_maze $out/reports/route.maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1 {*}$drt_limit
 check_placement
 write_db $out/5_route.odb
