@@ -46,7 +46,8 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 detailed_placement
 # The improver swaps cells for wirelength over any distance. On the top it pulled the
 # spread west-block cells back together and took setup from -153 to -455 ps (trial F3),
-# so the top leaves it out.
+# but without it the longer wires overflowed global routing three times as much (trials
+# G1 and G2), so both levels keep it.
 if {![info exists ::env(IMPROVE_PLACEMENT)] || $::env(IMPROVE_PLACEMENT)} {
   improve_placement
 }

@@ -15,8 +15,8 @@ pin_access
 set congestion {}
 set drt_limit {}
 if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
-  set congestion {-allow_congestion -congestion_iterations 10}
-  set drt_limit {-droute_end_iter 8}
+  set congestion {-allow_congestion -congestion_iterations 5}
+  set drt_limit {-droute_end_iter 4}
 }
 global_route {*}$congestion -congestion_report_file $out/reports/route.congestion.rpt -verbose
 estimate_parasitics -global_routing

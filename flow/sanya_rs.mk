@@ -78,7 +78,7 @@ TOP_DENSITY = 0.60
 # Routability-driven global placement (review row 19).
 TOP_ROUTABILITY = 0
 # The wirelength improver after legalization (see flow/place.tcl).
-TOP_IMPROVE_PLACEMENT = 0
+TOP_IMPROVE_PLACEMENT = 1
 TOP_SETUP_MARGIN = 0
 TOP_HOLD_MARGIN = 15
 # Route and final margins as the tile's, for the same reasons (extraction reads setup

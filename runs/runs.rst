@@ -457,3 +457,54 @@ The netlist of P5 was placed again with the tile columns moved 72 um east (``TOP
      - -189.3 ps
 
 The block takes 60% of the overflow away, and what is left still lies in it (78% between x = 0 and 100 um). Timing gets worse, because the dispatch-cycle cones now spread over the block's full height while the pins stay in its middle (worst path into ``u_scoreboard.early_producer``). A second trial, P5d, widened the block to 110 um (die 775.0 um by 162.0 um, the region filled to 23%) and spread the 438 west pins over 140 um of the edge (``TOP_WEST_PIN_SPREAD = 2.4``, commit 8812c85). Setup came back to -189.3 ps with a lower TNS than P5 (-22,644 ps against -28,938 ps), and the overflow fell to 103,854, now with some on M3 (23,693) next to the spread pins. Two thirds of what the congestion report lists lies between x = 50 and 100 um, in the block. None of the three floorplans routes. The scoreboard's wiring, 18 reads over a table of 256 entries with four bits each, needs a still wider block or a read structure with less wire, which review row 19 records. The option stays in the flow at 0.
+
+Trials E and F: spreading the west block
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A map of P5d's placement in bins of 10 by 20 um shows why the block still overflows: its cells fill the east half of the block (x = 60 to 115 um) to 55-83% of the row area, and the west half is empty. The nets in the overflowing gcells are the buffer trees of the scoreboard's fan-outs, each table bit to 18 reads and each column decode to 64 row multiplexers. The trials below, all on the netlist of P5 with the tile's views, try to spread these cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - floorplan and placement
+     - setup after placement
+     - overflow at a trial global route
+   * - E1
+     - block 110 um, global density 0.35
+     - -828 ps before setup repair, HPWL 60% above P5d; stopped
+     - not run
+   * - E2
+     - block 110 um, global density 0.28
+     - global placement diverged (GPL-0307)
+     - not run
+   * - E3
+     - no block, region in the spine filled to 30%, global density 0.30
+     - global placement did not converge (overflow 0.73 after 850 iterations); stopped
+     - not run
+   * - F1
+     - block 110 um, routability-driven global placement (``TOP_ROUTABILITY = 1``)
+     - -210.2 ps, TNS -21,315 ps
+     - 92,724 (M2 20,571, M4 39,981)
+   * - F2
+     - block 110 um, a quarter of the block blocked by upright stripes during global placement (``TOP_REGION_RESERVE = 0.25``)
+     - -169.2 ps after repair, -469.0 ps after the wirelength improver
+     - 194,240
+   * - F3
+     - block 140 um, 40% reserve stripes
+     - -152.8 ps after repair, -455.5 ps after the wirelength improver
+     - 145,402
+   * - G1
+     - F3 without the wirelength improver
+     - -152.3 ps, TNS -102,701 ps
+     - 465,758
+   * - G2
+     - F2 without the wirelength improver
+     - -170.1 ps, TNS -127,988 ps
+     - 620,054
+
+- A lower global density spreads every cell of the top, the spine's too, and global placement either diverges or lengthens the wires by 60%.
+- Routability-driven placement inflated cells by under 2% a round, since its estimate saw the worst 1% of the gcells at only 1.14 times their capacity, and took 11% off the overflow.
+- The reserve stripes spread the block's cells during global placement. The flow's wirelength improver (``improve_placement``) then swapped them back together over any distance: it cut the HPWL objective by 25% and took setup from -153 ps to -455 ps. The worst path after it has an OR4 driving 32 fF at a 372 ps slew. Without the improver (commit 18df039, trials G1 and G2) setup stays near its value after repair, but the spread cells need so much more wire that the overflow triples and reaches into the spine (M2 62-73% used). The improver is back in the top's flow.
+- Spreading the scoreboard's logic costs more wire than it frees: the best placements remain the compact ones, P5d (103,854) and F1 (92,724). The overflow follows from the amount of wire in the table's reads, which is a matter for the RTL (review row 19).
+- Of the overflow that the congestion report lists (52,201 for F1), 15,000 to 31,000 lies in gcells of zero capacity along the tiles' pin edges, where the router reaches the tiles' M5 pins.
