@@ -23,22 +23,25 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # REPAIR ON ROUTED WIRES
-global_route -start_incremental
-repair_electrical
-set tns 100
-if {[info exists ::env(REPAIR_TNS)]} {
-  set tns $::env(REPAIR_TNS)
+# A dirty route has no routed wires worth repairing on: it goes straight to detailed routing.
+if {$congestion eq {}} {
+  global_route -start_incremental
+  repair_electrical
+  set tns 100
+  if {[info exists ::env(REPAIR_TNS)]} {
+    set tns $::env(REPAIR_TNS)
+  }
+  set kinds {-setup -hold}
+  if {[info exists ::env(REPAIR_SETUP)] && !$::env(REPAIR_SETUP)} {
+    set kinds {-hold}
+  }
+  repair_timing {*}$kinds -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+    -repair_tns $tns
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/reports/route.congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  report_stage global_route_repaired
 }
-set kinds {-setup -hold}
-if {[info exists ::env(REPAIR_SETUP)] && !$::env(REPAIR_SETUP)} {
-  set kinds {-hold}
-}
-repair_timing {*}$kinds -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -repair_tns $tns
-detailed_placement
-global_route -end_incremental {*}[lrange $congestion 0 0] -congestion_report_file $out/reports/route.congestion_repaired.rpt
-estimate_parasitics -global_routing
-report_stage global_route_repaired
 
 # DETAILED ROUTING
 detailed_route -output_drc $out/reports/route.drc.rpt -output_maze $out/reports/route.maze.log \
