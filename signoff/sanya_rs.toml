@@ -22,6 +22,17 @@ lef = "build/sanya_tile/views/sanya_tile.lef"
 gds = "build/sanya_tile/6_final.gds"
 lib = { slow = "build/sanya_tile/views/sanya_tile_SS.lib", typical = "build/sanya_tile/views/sanya_tile_TT.lib", fast = "build/sanya_tile/views/sanya_tile_FF.lib" }
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_tile[*].u_tile.ring_enable", "u_controller.affinity_control", "u_controller.u_credit_copy.acknowledge", "u_controller.u_credit_copy.request", "u_controller.core_in_reset"]
+reason = "single control bits, each into a two-flop synchronizer of the other clock: each tile's ring-domain enable into u_credit's enable synchronizer, the ring-written affinity control bit into clk, the credit copy's handshake bits, and the core-reset flag that the ring's status register reads"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_controller.u_credit_copy.hold"]
+to = ["u_controller.credit_shadow"]
+reason = "the credit shadow loads the hold register only while the synchronized acknowledge equals the request, and the core side changes the hold register only after it sees the request change"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
