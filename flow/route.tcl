@@ -10,12 +10,14 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
 pin_access
-# A run that is allowed to leave congestion stops global routing after a few rounds and
-# detailed routing after a few iterations, so that a dirty layout exists to be judged.
+# A run that is allowed to leave congestion skips the extra rounds of global routing and
+# stops detailed routing after a few iterations, so that a dirty layout exists to be judged.
+# With overflow left, the extra rounds restart each time they drop one clock net's
+# non-default rule, at two to three minutes a restart (465 clock nets on the top).
 set congestion {}
 set drt_limit {}
 if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
-  set congestion {-allow_congestion -congestion_iterations 5}
+  set congestion {-allow_congestion -congestion_iterations 0}
   set drt_limit {-droute_end_iter 4}
 }
 global_route {*}$congestion -congestion_report_file $out/reports/route.congestion.rpt -verbose
