@@ -30,8 +30,13 @@ set kinds {-setup -hold}
 if {[info exists ::env(REPAIR_SETUP)] && !$::env(REPAIR_SETUP)} {
   set kinds {-hold}
 }
-repair_timing {*}$kinds -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -repair_tns $tns
+# CTS_REPAIR = 0 leaves repair out: the top's hold repair after the tree ran for over 90
+# minutes without finishing on the placement of trial P5d, which leaves no time for a
+# first full pass.
+if {![info exists ::env(CTS_REPAIR)] || $::env(CTS_REPAIR)} {
+  repair_timing {*}$kinds -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+    -repair_tns $tns
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

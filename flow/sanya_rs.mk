@@ -67,16 +67,16 @@ TOP_REGION_FILL = 0.45
 TOP_REGION_MIN_LENGTH = 60.0
 # A west block of this width and the die's full height takes the region instead of the
 # west end of the spine, and the tile columns move east by its width (review row 19).
-TOP_WEST_BLOCK = 0
+TOP_WEST_BLOCK = 110
 # With a west block, the west pins spread over this many times the spine's height.
-TOP_WEST_PIN_SPREAD = 1.0
+TOP_WEST_PIN_SPREAD = 2.4
 # With a west block, this share of its area is kept free of cells during global placement.
 TOP_REGION_RESERVE = 0
 
 # PLACEMENT
 TOP_DENSITY = 0.60
 # Routability-driven global placement (review row 19).
-TOP_ROUTABILITY = 0
+TOP_ROUTABILITY = 1
 # The wirelength improver after legalization (see flow/place.tcl).
 TOP_IMPROVE_PLACEMENT = 1
 TOP_SETUP_MARGIN = 0
@@ -97,6 +97,8 @@ TOP_CLOCK_ROOT = $(TILE_CLOCK_ROOT)
 # tightest spread of register arrivals of the settings tried on the placed top (P5): 604 to
 # 680 ps for 90% of the registers against 647 to 740 ps with the default distance.
 TOP_CTS_ARGS = -distance_between_buffers 80
+# The first full pass leaves timing repair after the tree out (see flow/cts.tcl).
+TOP_CTS_REPAIR = 0
 
 # ROUTING
 # The top routes signals on M2 to M7 and only M7 crosses a tile. M8 and M9 carry power.
@@ -105,7 +107,7 @@ TOP_MAX_LAYER = M7
 TOP_CLOCK_MIN_LAYER = M4
 TOP_LAYER_ADJUSTMENT = 0.25
 # 1 lets global routing end with overflow and bounds detailed routing, for a dirty layout.
-TOP_ROUTE_ALLOW_CONGESTION = 0
+TOP_ROUTE_ALLOW_CONGESTION = 1
 # The top still misses setup by over 100 ps in D1 (run P5), which needs RTL. There, setup
 # repair after the tree ran for over 25 minutes without finishing its first pass, even on
 # the worst tenth of the endpoints, so after the tree and after global routing the top
@@ -129,7 +131,7 @@ TOP_FLOORPLAN = $(TOP_COMMON) TECH_LEF CELL_LEFS TILE_LEF SITE SPINE CHANNEL MAR
   BANK_WIDTH LANE_BANK_WIDTH GRID_TCL PINS_TCL REGISTERS_TCL REGIONS_TCL REGION_FILL REGION_MIN_LENGTH WEST_BLOCK WEST_PIN_SPREAD REGION_RESERVE
 TOP_SCAN = $(TOP_COMMON) DENSITY
 TOP_PLACE = $(TOP_COMMON) DENSITY SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN ROUTABILITY IMPROVE_PLACEMENT MIN_LAYER MAX_LAYER LAYER_ADJUSTMENT
-TOP_CTS = $(TOP_COMMON) CLOCK_BUFFERS CLOCK_ROOT CTS_ARGS SETUP_MARGIN HOLD_MARGIN REPAIR_TNS REPAIR_SETUP
+TOP_CTS = $(TOP_COMMON) CLOCK_BUFFERS CLOCK_ROOT CTS_ARGS CTS_REPAIR SETUP_MARGIN HOLD_MARGIN REPAIR_TNS REPAIR_SETUP
 TOP_ROUTE = $(TOP_COMMON) MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT ROUTE_ALLOW_CONGESTION ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
 TOP_SLVT = $(TOP_COMMON) RCX_RULES FINAL_SETUP_MARGIN
 TOP_FINAL = $(TOP_COMMON) FILL_CELLS RCX_RULES
