@@ -157,6 +157,6 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
    * - 19
      - The scoreboard, steering and D0 registers, about 33,500 cells, are packed into the west end of the 60 um spine, a strip about 2.6 times longer than tall. Global routing overflows by 409,834 on the horizontal layers (M2 63.6%, M4 57.3% used) while M3, M5 and M7 stay under 21%, and three quarters of the overflow lies in that strip.
      - serious
-     - Not yet fixed. A west block of the full die height, 72 um wide, with the tile columns moved east (trial P5c), cut the overflow at placement from 392,708 to 157,130, but what is left lies in the block, and setup got worse by 109 ps because the pins stayed in the block's middle. A 110 um block with the west pins spread over 140 um of its edge (trial P5d) left 103,854 with setup at -189.3 ps. The remaining candidate is a scoreboard read structure with less wire.
-     - Trial global routes of the top
-     - open, 409,834 overflow after the tree (run P5); 157,130 and 103,854 at placement with west blocks (trials P5c, P5d)
+     - Not yet fixed. A west block of the full die height, 72 um wide, with the tile columns moved east (trial P5c), cut the overflow at placement from 392,708 to 157,130, but what is left lies in the block, and setup got worse by 109 ps because the pins stayed in the block's middle. A 110 um block with the west pins spread over 140 um of its edge (trial P5d) left 103,854 with setup at -189.3 ps, and routability-driven placement on it 92,724 (trial F1), which the flow now uses. Spreading the block's cells further, by a lower density or by blocked stripes, lengthened the wires more than it freed tracks (trials E1 to G2, up to 620,054). The overflow follows from the amount of wire in the table's reads: each of the 1,024 table bits feeds 18 read multiplexers and each read's column decode feeds 64, through buffer trees. The candidate fix is in the RTL: three copies of the table, one for each source slot, each read by the six lanes and written by every set and clear, which cuts each bit's fan-out from 18 to 6 and lets the copies lie apart.
+     - Trial global routes of the top; the routed top (run P6)
+     - open, 96,676 overflow at the global route of run P6; the top's layout is routed with overflow and detailed-routing violations

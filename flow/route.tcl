@@ -46,7 +46,14 @@ if {$congestion eq {}} {
 }
 
 # DETAILED ROUTING
-detailed_route -output_drc $out/reports/route.drc.rpt -output_maze $out/reports/route.maze.log \
-  -drc_report_iter_step 5 -verbose 1 {*}$drt_limit
+# ROUTE_DETAILED = 0 writes the database after global routing, without signal wires. On the
+# top, with the global route's overflow left, the first detailed-routing iteration took 12
+# minutes and 25 GB for its first 10% (run P6), so the first full pass stops here.
+if {![info exists ::env(ROUTE_DETAILED)] || $::env(ROUTE_DETAILED)} {
+  detailed_route -output_drc $out/reports/route.drc.rpt -output_maze $out/reports/route.maze.log \
+    -drc_report_iter_step 5 -verbose 1 {*}$drt_limit
+} else {
+  puts "route: no detailed routing; the database has no signal wires"
+}
 check_placement
 write_db $out/5_route.odb
