@@ -41,11 +41,17 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells [lsort -unique $physical] $out/6_final.v
 
 # PARASITICS AND TIMING
-define_process_corner -ext_model_index 0 X
+# Without detailed routing (ROUTE_DETAILED = 0) the report uses placement estimates.
 set ::clock_tree_built 1
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/6_final.spef
-read_constraints $out/6_final.spef
+if {[info exists ::env(ROUTE_DETAILED)] && !$::env(ROUTE_DETAILED)} {
+  read_constraints placement
+  puts "final: no detailed routing, no extraction; timing from placement estimates"
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/6_final.spef
+  read_constraints $out/6_final.spef
+}
 
 report_clock_skew > $out/reports/final.skew.txt
 report_stage final

@@ -8,6 +8,12 @@ read_db $out/5_route.odb
 # same size, whose layout and pins are alike, so that no wire changes. The list is applied
 # by the final stage to a fresh copy of the routed database, because extraction drops the
 # router's patches from the one in memory.
+# Without detailed routing (ROUTE_DETAILED = 0) there are no wires to extract, and no swaps.
+if {[info exists ::env(ROUTE_DETAILED)] && !$::env(ROUTE_DETAILED)} {
+  close [open $out/5_slvt.txt w]
+  puts "slvt: no detailed routing, no cells moved to SLVT"
+  exit
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/5_route.spef
