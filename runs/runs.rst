@@ -146,6 +146,16 @@ Each row names the commit of the run's inputs. The early runs were made while th
      - 103,854
      - not run
      - 6,628 cells, 125,551 die
+   * - P6
+     - top, first full pass
+     - 16610fd (placement and tree), 1cb88a0 (route stopped after global routing, final), GDS of the commit after 1cb88a0
+     - global route; final database and GDS without signal wires; sign-off run in parts
+     - -313.9 after the tree, -422.7 at global route
+     - -130,930 after the tree
+     - -294.5 after the tree
+     - 96,676
+     - not run (no detailed routing)
+     - 6,722 cells, 125,551 die
 
 Tile
 ----
@@ -508,3 +518,23 @@ A map of P5d's placement in bins of 10 by 20 um shows why the block still overfl
 - The reserve stripes spread the block's cells during global placement. The flow's wirelength improver (``improve_placement``) then swapped them back together over any distance: it cut the HPWL objective by 25% and took setup from -153 ps to -455 ps. The worst path after it has an OR4 driving 32 fF at a 372 ps slew. Without the improver (commit 18df039, trials G1 and G2) setup stays near its value after repair, but the spread cells need so much more wire that the overflow triples and reaches into the spine (M2 62-73% used). The improver is back in the top's flow.
 - Spreading the scoreboard's logic costs more wire than it frees: the best placements remain the compact ones, P5d (103,854) and F1 (92,724). The overflow follows from the amount of wire in the table's reads, which is a matter for the RTL (review row 19).
 - Of the overflow that the congestion report lists (52,201 for F1), 15,000 to 31,000 lies in gcells of zero capacity along the tiles' pin edges, where the router reaches the tiles' M5 pins.
+
+P6: first full pass of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist of P5 on the floorplan of P5d (a 110 um west block of the full die height, the west pins spread over 140 um, die 775.0 um by 162.0 um, 125,551 um2), with routability-driven global placement (trial F1). The flow's reports:
+
+::
+
+   place:        setup WNS -210.2 ps TNS -21315.3 ps (slow), hold WNS -198.7 ps (fast), 49167 cells, 6596.6 um2
+   cts:          setup WNS -313.9 ps TNS -130929.5 ps (slow), hold WNS -294.5 ps (fast), 49956 cells, 6722.2 um2, SLVT 11.9%
+   global_route: setup WNS -422.7 ps TNS -215962.6 ps (slow), hold WNS -189.0 ps (fast)
+   global route: overflow 96,676 (M2 22,782, M3 17,391, M4 40,442, M5 6,617, M6 6,720, M7 2,724)
+
+- Timing repair after the tree is left out (``TOP_CTS_REPAIR = 0``). On P5d's placement the hold repair ran for over 90 minutes without printing a second line, and was stopped.
+- After the tree the worst setup paths run from the east-edge load-tag registers (x = 772 um) to the west bank and to the snoop registers of the dispatch cycle in the west block, about 700 um away (-313.9 ps). The west block lengthened the die by 110 um, and with it these wires. The worst hold paths end at the same load-tag registers, which the tree clocks about 300 ps after the registers' mean arrival, against ``tag_in_*`` inputs timed from that mean (-294.5 ps).
+- The routing stage ran global routing without extra rounds: with overflow left, each failed round dropped one clock net's non-default rule and started again, at two to three minutes a restart. Detailed routing then took 12 minutes and 25 GB for the first 10% of its first iteration and was stopped, since it would not have ended in the session. The flow's first full pass now stops after global routing (``TOP_ROUTE_DETAILED = 0``): the final database and the GDS hold the placement, the tree's cells, the power grid and the tiles, and no signal wires.
+- The first GDS of the top put the four mirrored tiles of the south row one tile height too low. The stream writer had resolved the tile's LEF path from the DEF's folder, did not find it, and mirrored a macro without a size. It now gets absolute LEF paths and places every tile again from the DEF, checking that each lands on its DEF corner.
+
+The sign-off run of P6 was made in three parts with ``--only``, each with its own ``--out``, so that they ran side by side: the logic checks (``build/signoff/rs_logic``), the layout and timing checks (``build/signoff/sanya_rs``) and power with IR drop (``build/signoff/rs_power``). Bench, coverage and mutants of the same RTL come from the CI run. DRC and LVS were not run on a layout without signal wires. The results are listed in ``signoff/pending`` and below.
+
