@@ -4,7 +4,9 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 ![Routed tile](runs/sanya_tile.png)
 
-The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894, run again on the RTL of e1f6bec), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean. The top is placed and has its clock tree (run P5), but misses setup by 238 ps in the D1 steering cycle and cannot be routed yet: global routing overflows by 409,834 on the horizontal layers in the west-end region, which needs a new floorplan. The open items are listed in `signoff/pending`.
+The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894, run again on the RTL of e1f6bec), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean. The top has had its first full pass (run P6): placed on a floorplan with a 110 um west block, clock tree, global routing, and a final database and GDS that hold the placement, the tree, the power grid and the eight tiles but no signal wires, since global routing still overflows by 96,676 and detailed routing could not finish. Its sign-off run passes the logic, placement, grid, macro and level checks and leaves every check that needs wires open. Setup misses by 313.9 ps after the tree and hold by 294.5 ps (flow estimates). The open items are listed in `signoff/pending`.
+
+`runs/sanya_rs.png` shows M4, M6 and M7 of the top's GDS of run P6 (drawn by `make top-pictures`): the west block with its grid at the left, the two rows of four tiles and the spine between them, without signal wires.
 
 ## Targets and results
 
@@ -13,17 +15,18 @@ The design is **not signed off**. The tile is signed off on its own: its sign-of
 | throughput, virus | 6.0 micro-ops per cycle | 6.000 | bench `test=virus`, sign-off T5 |
 | tile setup, SS | >= 0 ps | +9.7 ps | T5, sign-off |
 | tile hold, FF | >= 0 ps | +7.6 ps | T5, sign-off |
-| top setup, SS | >= 0 ps | -162.0 ps at placement, -238.0 ps after the tree (no setup repair) | P5, flow report |
-| top hold, FF | >= 0 ps | -129.3 ps after the tree, at the east-edge load-tag registers | P5, flow report |
-| top global routing | no overflow | 409,834, on M2, M4 and M6 in the west-end region; 103,854 at placement with a 110 um full-height west block and spread pins | P5 and P5d, trial global routes |
+| top setup, SS | >= 0 ps | -210.2 ps at placement, -313.9 ps after the tree (no timing repair after it), -422.7 ps at global route; not judged by sign-off, which finds no routed net | P6, flow report |
+| top hold, FF | >= 0 ps | -294.5 ps after the tree, at the east-edge load-tag registers (no hold repair) | P6, flow report |
+| top global routing | no overflow | 96,676 (M4 40,442, M2 22,782, M3 17,391) | P6, global route |
+| top detailed routing | no violations | not run to the end: the first iteration took 12 minutes and 25 GB for its first 10% | P6 |
 | skew within a tile | <= 80 ps | 26.5 ps on `clk` | T5, sign-off `clock_skew_ns` and `make clock-skew LEVELS_DESIGN=sanya_tile` |
-| skew across the hierarchy | <= 100 ps | not measured, the top is not routed; its tree clocks 90% of the registers within 76 ps, and the spine banks and load-tag registers up to 270 ps from the rest | P5, tree trials |
+| skew across the hierarchy | <= 100 ps | not measured: the top's sign-off run has no parasitics without signal wires (`make clock-skew` fails on the missing SPEF); the flow's tree clocks the east-edge load-tag registers about 300 ps after the registers' mean | P6 |
 | static IR drop, 1.25 x virus power | <= 3% per rail, tile share 0.4% and top 2.0% at the virus power | tile alone 0.29% at the virus power, 0.36% VDD and 0.30% VSS at 1.25 times; top not analysed | T5, sign-off `ir` and `make ir-instances LEVELS_DESIGN=sanya_tile` |
-| SLVT share | <= 28% of cells | tile 14.6%, top 14.9% after the tree | T5 `make slvt-share LEVELS_DESIGN=sanya_tile`, P5 flow report |
+| SLVT share | <= 28% of cells | 14.1% of all 254,562 placed cells (tile 14.6%, top 11.9%) | T5 and P6, `make slvt-share` |
 | tile utilization, routed | 52% | 51.5% with taps | T5, sign-off `placement` and `make tile-utilization LEVELS_DESIGN=sanya_tile` |
-| flat timing across the levels | setup and hold >= 0 in both modes | tile alone met; top not routed | T5, `make flat-timing LEVELS_DESIGN=sanya_tile` |
+| flat timing across the levels | setup and hold >= 0 in both modes | tile alone met; across the levels not run, since the top has no SPEF (`make flat-timing` fails on it) | T5, `make flat-timing LEVELS_DESIGN=sanya_tile`; P6 |
 | tile cells | about 24,000 | 24,044 synthesized at 27 entries | T3 |
-| top cells | 28,000 estimated | 40,881 synthesized (3,778 flip-flops) | P5 |
+| top cells | 28,000 estimated | 40,881 synthesized (3,778 flip-flops), 49,962 placed after the tree | P5, P6 |
 | virus power, one tile | | 10.62 mW at the typical corner | T5, sign-off `power` |
 | scan chains, tile | every chain shifts | 2,213 on `clk`, 37 on `ring_clk`, pass | T5 netlist, `make check-sim-tile` |
 | reset, four-state | no control output unknown | tile pass; top not run | T5 netlist, `make check-sim-tile` |
@@ -52,8 +55,8 @@ The flow needs the machine's `signoff` command (the project's sign-off), OpenROA
 | command | result |
 |---|---|
 | `make tile` | tile from RTL to GDS and its timing views |
-| `make top-place`, `make top` | top through placement, or to GDS, on the tile's views |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the checks of our own (the top does not get through global routing yet) |
+| `make top-place`, `make top` | top through placement, or to its final database and GDS, on the tile's views; the top's first full pass stops after global routing (`TOP_ROUTE_DETAILED = 0`), so its GDS has no signal wires |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the checks of our own (the top's run leaves the checks that need wires open) |
 | `make pictures`, `make top-pictures` | the layout pictures in `runs/` |
 | `make ci` | the checks that run on every landing |
 | `make check-sim-tile`, `make check-sim-top` | scan shift through every chain and the four-state reset check on the final netlists, with their bad-input cases |
@@ -67,7 +70,8 @@ It runs the bench, coverage and mutants at the top, the tile's bench, the tile t
 
 ## Status
 
-- Done: specification, model, RTL of both levels at full size, bench (eleven runs, 6.000 micro-ops per cycle), mutants (30 of 30 caught at the top) and coverage (100% of lines and branches) in CI, the tile from RTL to GDS with every sign-off check passing (T5), the tile's scan shift, four-state reset, flat timing, skew, SLVT, utilization and IR checks, top synthesis, floorplan with the 60 um spine and the west-end region, the bump pattern as the top's supply sources, top placement and clock tree on the tile's own views (P5).
-- Open: top setup in D1 (review row 18) and the top's global routing congestion in the west-end region (review row 19), then the top's routing, GDS, sign-off run, IR drop, skew across the hierarchy, flat timing, per-instance IR and the top's scan and reset checks. Each is a row in `signoff/pending` with its figure.
-- RTL freeze is not declared: the D1 miss still calls for an RTL change at the top.
+- Done: specification, model, RTL of both levels at full size, bench (eleven runs, 6.000 micro-ops per cycle), mutants (30 of 30 caught at the top) and coverage (100% of lines and branches) in CI, the tile from RTL to GDS with every sign-off check passing (T5), the tile's scan shift, four-state reset, flat timing, skew, SLVT, utilization and IR checks, top synthesis, the west-block floorplan, the bump pattern as the top's supply sources, and the top's first full pass (P6): placement, clock tree, global routing, final database and GDS without signal wires, and its sign-off run in three parts (logic, layout and timing, power and IR).
+- Passed at the top in P6: lock, design, size, structure, crossings, placement, grid, macros and levels (against the tile's passing run); SLVT share over both levels (14.1%).
+- Open at the top: routing (96,676 overflow at global route, no detailed routing, review row 19), and with it DRC, LVS, extraction and every timing check; setup (review row 18 and the load-tag paths) and hold; equivalence, where tile 0's scan inputs follow the layout's chain order; skew across the hierarchy, flat timing and per-instance IR. Each is a row in `signoff/pending` with its figure.
+- RTL freeze is not declared: rows 18 and 19 still call for RTL changes at the top (a producer read beside the steering, and a scoreboard in three copies with less wire per bit).
 - The flow's placement stage stops on an unconnected supply. Unconstrained endpoints and constraints that match nothing are caught by the early sign-off run in `make ci`.
