@@ -240,3 +240,10 @@ $(TOP_BUILD)/stamps/bumps: $(TOP_BUMPS_FILES) FORCE
 	$(call stamp,$(TOP_BUMPS_FILES),$(call top_env,$(TOP_BUMPS)))
 $(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/stamps/bumps
 	$(call top_run,BUMPS,bumps,$(OPENROAD) scripts/bumps.tcl)
+
+# The stream writer's block placement guard must refuse a DEF with two mirrored tiles on
+# one column (tests/cases/gds_block_misplaced.sh).
+.PHONY: top-gds-fault
+top-gds-fault: $(TOP_BUILD)/6_final.gds
+	@$(call top_env,$(TOP_GDS)) CELL_LEFS='$(TOP_GDS_LEFS)' CELL_GDS='$(TOP_GDS_FILES)' \
+	  sh tests/cases/gds_block_misplaced.sh $(TOP_BUILD) $(BUILD)/checks/gds_fault
