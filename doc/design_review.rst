@@ -153,10 +153,17 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
      - serious
      - Not yet fixed. Only the producer read feeds the steering choice, while the ready bit goes straight to the lane registers. Candidates are a producer table read of its own, placed beside the steering, and keeping the scoreboard's pending registers apart from the lane registers, which trial P5b showed to help the dispatch cycle.
      - Top placement and the routed top at the slow corner
-     - open, -158.0 ps at placement (run P5)
+     - open, -158.0 ps at placement (run P5); on the west-block floorplan the take and lane registers' slews lead at placement (-210.2 ps, run P6)
    * - 19
      - The scoreboard, steering and D0 registers, about 33,500 cells, are packed into the west end of the 60 um spine, a strip about 2.6 times longer than tall. Global routing overflows by 409,834 on the horizontal layers (M2 63.6%, M4 57.3% used) while M3, M5 and M7 stay under 21%, and three quarters of the overflow lies in that strip.
      - serious
      - Not yet fixed. A west block of the full die height, 72 um wide, with the tile columns moved east (trial P5c), cut the overflow at placement from 392,708 to 157,130, but what is left lies in the block, and setup got worse by 109 ps because the pins stayed in the block's middle. A 110 um block with the west pins spread over 140 um of its edge (trial P5d) left 103,854 with setup at -189.3 ps, and routability-driven placement on it 92,724 (trial F1), which the flow now uses. Spreading the block's cells further, by a lower density or by blocked stripes, lengthened the wires more than it freed tracks (trials E1 to G2, up to 620,054). The overflow follows from the amount of wire in the table's reads: each of the 1,024 table bits feeds 18 read multiplexers and each read's column decode feeds 64, through buffer trees. The candidate fix is in the RTL: three copies of the table, one for each source slot, each read by the six lanes and written by every set and clear, which cuts each bit's fan-out from 18 to 6 and lets the copies lie apart.
      - Trial global routes of the top; the routed top (run P6)
-     - open, 96,676 overflow at the global route of run P6; the top's layout is routed with overflow and detailed-routing violations
+     - open, 96,676 overflow at the global route of run P6; detailed routing did not finish, and the top's final database has no signal wires
+   * - 20
+     - With the west block, the die is 775 um long. The load-tag registers sit at the east edge, level with the ``tag_in_*`` pins, and feed both spine banks and the snoop registers of the dispatch cycle in the west block, about 700 um away (-313.9 ps after the tree in run P6). The tree also clocks them about 300 ps after the registers' mean arrival, against which the ``tag_in_*`` budgets are timed, so their inputs miss hold by 294.5 ps.
+     - serious
+     - Not yet fixed. Candidates: load-tag registers placed midway, with the pin-to-register wire inside the 391 ps that the inputs leave, and the snoop taken from the west spine bank's inputs there; a clock tap for the east-edge registers balanced to the registers' mean.
+     - The routed top at the slow and fast corners
+     - open, -313.9 ps setup and -294.5 ps hold after the tree (run P6, flow estimates)
+

@@ -110,7 +110,7 @@ The spine height comes from its wire count. The six lanes carry 61 bits each (36
 - West end: dispatch input registers, scoreboard (about 75 um of spine), steering, credits, ring controller.
 - Spine: the two spine register banks, one per half, and the lane drivers midway along the lane pins.
 
-The 60 um spine holds the long wires, but not the west-end logic. In run P5 the scoreboard and steering took about 33,500 cells in a strip 158 um long, and global routing overflowed by 409,834 on the horizontal layers while the vertical ones stayed under 21% used (review row 19). The floorplan therefore still has to change. A west block of the full die height, 72 um wide, with the tile columns moved east, took 60% of the overflow away in trial P5c but not all of it, and cost setup because the dispatch pins stayed in the block's middle. A 110 um block with the west pins spread over its edge (trial P5d) left a quarter of the overflow and about P5's setup.
+The 60 um spine holds the long wires, but not the west-end logic. In run P5 the scoreboard and steering took about 33,500 cells in a strip 158 um long, and global routing overflowed by 409,834 on the horizontal layers while the vertical ones stayed under 21% used (review row 19). The floorplan therefore has a west block of the full die height, 110 um wide, west of the tile columns, which holds that logic, with the west pins spread over 140 um of its edge (``TOP_WEST_BLOCK``, ``TOP_WEST_PIN_SPREAD``). The die is then 775.0 um by 162.0 um. With routability-driven placement this leaves 96,676 overflow at global route (run P6), still too much to route. Spreading the block's cells further lengthened the wires more than it freed tracks (trials E1 to G2), so the remaining fix is a scoreboard read with less wire (review row 19). The longer die also stretches the path from the east-edge load-tag registers to the dispatch-cycle snoop in the west block to about 700 um (review row 20).
 - East end: load-tag input registers and the ``tag_out_*`` and ``issue_*`` drivers.
 
 Power grid
