@@ -124,10 +124,9 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN ORDER
-# Each chain enters at the north end of the west edge and must end at tile 0, whose scan
-# pins face the spine from the north-west. The top's part therefore runs east through the
-# southern half of the spine and back west through its northern half, each half in
-# columns 4 um wide that it walks alternately up and down. The tiles follow, 0 to 7.
+# The top's part of each chain runs east through the southern half of the die and back
+# west through its northern half, each half in columns 4 um wide that it walks alternately
+# up and down, and ends next to the scan_out pins on the west edge.
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set column_width 4000
@@ -151,19 +150,11 @@ proc chain_order {insts} {
   return [lmap entry $sorted {lindex $entry 3}]
 }
 
-# The tile that heads the tile part of the chains.
-set first_tile ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [regexp {gen_tile\\?\[0\\?\]} [$inst getName]]} {
-    set first_tile $inst
-  }
-}
-if {$first_tile eq ""} {
-  error "tile 0 not found"
-}
-
 # STITCHING
-# The RTL joins scan_in straight to tile 0. The top's flip-flops go in between.
+# The RTL joins scan_in to tile 0, each tile to the next, and tile 7 to scan_out. The top's
+# flip-flops go between tile 7 and scan_out, so that every tile input stays as the RTL has
+# it and only the scan_out ports are rewired (equivalence compares the tiles' inputs; the
+# first pass, P6, put them ahead of tile 0 and failed there).
 set report [open $out/reports/scan_chains.txt w]
 foreach chain [lsort [dict keys $flops]] {
   set order {}
@@ -178,23 +169,29 @@ foreach chain [lsort [dict keys $flops]] {
     }
   }
 
-  set tile_input [$first_tile findITerm "scan_in\[$chain\]"]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  if {[$tile_input getNet] ne $net} {
-    error "scan_in\[$chain\] does not reach tile 0"
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net [$port getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
   }
-  $tile_input disconnect
+  if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock]} {
+    error "scan_out\[$chain\] is not driven by a tile"
+  }
+  $port disconnect
   foreach inst $order {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
   }
-  $tile_input connect $net
+  $port connect $net
 
-  puts $report "chain $chain [lindex $chain_clocks $chain] [llength $order]"
+  puts $report "chain $chain [lindex $chain_clocks $chain] [llength $order] after [[$driver getInst] getName]"
   foreach inst $order {
     puts $report "  [$inst getName]"
   }
-  puts "scan: chain $chain on [lindex $chain_clocks $chain], [llength $order] top flip-flops ahead of the tiles"
+  puts "scan: chain $chain on [lindex $chain_clocks $chain], [llength $order] top flip-flops after the tiles"
 }
 close $report
 
