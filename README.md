@@ -28,8 +28,8 @@ The design is **not signed off**. The tile is signed off on its own: its sign-of
 | tile cells | about 24,000 | 24,044 synthesized at 27 entries | T3 |
 | top cells | 28,000 estimated | 40,881 synthesized (3,778 flip-flops), 49,962 placed after the tree | P5, P6 |
 | virus power, one tile | | 10.62 mW at the typical corner | T5, sign-off `power` |
-| scan chains, tile | every chain shifts | 2,213 on `clk`, 37 on `ring_clk`, pass | T5 netlist, `make check-sim-tile` |
-| reset, four-state | no control output unknown | tile pass; top not run | T5 netlist, `make check-sim-tile` |
+| scan chains | every chain shifts | tile 2,213 on `clk` and 37 on `ring_clk`; top with its tiles 21,437 on `clk` and 337 on `ring_clk`; all pass | T5 and P6 netlists, `make check-sim-tile`, `make check-sim-top` |
+| reset, four-state | no control output unknown | tile and top pass | T5 and P6 netlists, `make check-sim-tile`, `make check-sim-top` |
 
 The runs and the commits they were made from are listed in `runs/runs.rst`. The picture above shows M4 to M6 of the tile of run T5, drawn by `make pictures` (`scripts/layout_picture.py`).
 
@@ -71,7 +71,7 @@ It runs the bench, coverage and mutants at the top, the tile's bench, the tile t
 ## Status
 
 - Done: specification, model, RTL of both levels at full size, bench (eleven runs, 6.000 micro-ops per cycle), mutants (30 of 30 caught at the top) and coverage (100% of lines and branches) in CI, the tile from RTL to GDS with every sign-off check passing (T5), the tile's scan shift, four-state reset, flat timing, skew, SLVT, utilization and IR checks, top synthesis, the west-block floorplan, the bump pattern as the top's supply sources, and the top's first full pass (P6): placement, clock tree, global routing, final database and GDS without signal wires, and its sign-off run in three parts (logic, layout and timing, power and IR).
-- Passed at the top in P6: lock, design, size, structure, crossings, placement, grid, macros and levels (against the tile's passing run); SLVT share over both levels (14.1%).
+- Passed at the top in P6: lock, design, size, structure, crossings, gate-level simulation, placement, grid, macros and levels (against the tile's passing run); the scan shift of both chains through the top and its tiles, the four-state reset check, and the SLVT share over both levels (14.1%).
 - Open at the top: routing (96,676 overflow at global route, no detailed routing, review row 19), and with it DRC, LVS, extraction and every timing check; setup (review row 18 and the load-tag paths) and hold; equivalence, where tile 0's scan inputs follow the layout's chain order; skew across the hierarchy, flat timing and per-instance IR. Each is a row in `signoff/pending` with its figure.
 - RTL freeze is not declared: rows 18 and 19 still call for RTL changes at the top (a producer read beside the steering, and a scoreboard in three copies with less wire per bit).
 - The flow's placement stage stops on an unconnected supply. Unconstrained endpoints and constraints that match nothing are caught by the early sign-off run in `make ci`.
