@@ -538,3 +538,29 @@ The netlist of P5 on the floorplan of P5d (a 110 um west block of the full die h
 
 The sign-off run of P6 was made in three parts with ``--only``, each with its own ``--out``, so that they ran side by side: the logic checks (``build/signoff/rs_logic``), the layout and timing checks (``build/signoff/sanya_rs``) and power with IR drop (``build/signoff/rs_power``). Bench, coverage and mutants of the same RTL come from the CI run. DRC and LVS were not run on a layout without signal wires. The results are listed in ``signoff/pending`` and below.
 
+.. list-table:: Sign-off run of P6, in three parts
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size
+     - pass (synthesis 40,881 cells)
+   * - structure, crossings, gate-level simulation, placement, grid, macros, levels
+     - every item passed; each check failed only on its row in ``signoff/pending``, written before the run, and the rows are removed
+   * - equiv, rtl
+     - 2 of 3,936 macro inputs differ: ``gen_tile[0].u_tile/scan_in[0]`` and ``[1]``, which the layout's chains drive from the top's last scan flip-flop where the RTL ties them to the scan ports. The scan stage now puts the top's flip-flops after the tiles (commit a16f53a, trial P7)
+   * - routing
+     - all 50,823 signal nets open, since there is no detailed routing
+   * - corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, power, ir
+     - not judged: extraction finds no routed net
+   * - goals
+     - not measured in the layout part, which has no bench; the bench of the same RTL gives 6.000 micro-ops per cycle in the CI run
+   * - record
+     - no row in ``runs/signoff.csv`` for the top
+   * - antenna, frozen, rebuilt, faults
+     - not applicable (the kit has no antenna rules; nothing is frozen, rebuilt or listed as a fault)
+   * - drc, lvs
+     - DRC started on the GDS without signal wires (see below); LVS not run
+
+The checks of our own on P6: the scan shift passes through both chains of the top and its tiles (21,437 flip-flops on ``clk``, 337 on ``ring_clk``, no mismatch), the four-state reset check passes, and the SLVT share over both levels is 14.1% of 254,562 placed cells (``make check-sim-top``, ``make slvt-share``). Flat timing and skew across the levels fail on the missing SPEF of the top, and the IR check per instance has no top IR result to read.
+
