@@ -560,7 +560,7 @@ The sign-off run of P6 was made in three parts with ``--only``, each with its ow
    * - antenna, frozen, rebuilt, faults
      - not applicable (the kit has no antenna rules; nothing is frozen, rebuilt or listed as a fault)
    * - drc, lvs
-     - DRC started on the GDS without signal wires (see below); LVS not run
+     - DRC on the GDS without signal wires was stopped after 30 of 266 windows (30 minutes), which gave 45,733 items: V7.M8.AUX.2 28,983, V2.M3.AUX.2 8,465, V6.M7.AUX.2 2,732, V5.M6.AUX.2 1,321, V4.M5.AUX.2 1,114. The first says that the grid's V7 cuts are not as wide as the 2.0 um M8 straps they join, a fault of the top's grid design. LVS not run
 
 The checks of our own on P6: the scan shift passes through both chains of the top and its tiles (21,437 flip-flops on ``clk``, 337 on ``ring_clk``, no mismatch), the four-state reset check passes, and the SLVT share over both levels is 14.1% of 254,562 placed cells (``make check-sim-top``, ``make slvt-share``). Flat timing and skew across the levels fail on the missing SPEF of the top, and the IR check per instance has no top IR result to read.
 
