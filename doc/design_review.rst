@@ -166,4 +166,10 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
      - Not yet fixed. Candidates: load-tag registers placed midway, with the pin-to-register wire inside the 391 ps that the inputs leave, and the snoop taken from the west spine bank's inputs there; a clock tap for the east-edge registers balanced to the registers' mean.
      - The routed top at the slow and fast corners
      - open, -313.9 ps setup and -294.5 ps hold after the tree (run P6, flow estimates)
+   * - 21
+     - The top's grid joins its M7 and M8 straps with arrays of V7 cuts under 2.0 um M8 straps. The kit's deck wants each V7 as wide as the M8 it meets (V7.M8.AUX.2), and a partial DRC of the top's GDS finds 28,983 such items in 30 of 266 windows, with the same kind at V6, V5, V4 and V2.
+     - serious
+     - Not yet fixed. Candidates: M8 and M9 straps of a width the cuts can match, and add_pdn_connect with a cut pitch, as the tool notes give for ASAP7 above M6.
+     - DRC of the top's GDS
+     - open, partial DRC of run P6
 
