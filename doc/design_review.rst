@@ -169,7 +169,7 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
    * - 21
      - The top's grid joins its M7 and M8 straps with arrays of V7 cuts under 2.0 um M8 straps. The kit's deck wants each V7 as wide as the M8 it meets (V7.M8.AUX.2), and a partial DRC of the top's GDS finds 28,983 such items in 30 of 266 windows, with the same kind at V6, V5, V4 and V2.
      - serious
-     - Not yet fixed. Candidates: M8 and M9 straps of a width the cuts can match, and add_pdn_connect with a cut pitch, as the tool notes give for ASAP7 above M6.
+     - Not yet fixed. Candidates: M8 and M9 straps of a width that the cuts can match, and via arrays at a cut pitch that the deck accepts (add_pdn_connect -cut_pitch).
      - DRC of the top's GDS
      - open, partial DRC of run P6
 
