@@ -72,6 +72,6 @@ It runs the bench, coverage and mutants at the top, the tile's bench, the tile t
 
 - Done: specification, model, RTL of both levels at full size, bench (eleven runs, 6.000 micro-ops per cycle), mutants (30 of 30 caught at the top) and coverage (100% of lines and branches) in CI, the tile from RTL to GDS with every sign-off check passing (T5), the tile's scan shift, four-state reset, flat timing, skew, SLVT, utilization and IR checks, top synthesis, the west-block floorplan, the bump pattern as the top's supply sources, and the top's first full pass (P6): placement, clock tree, global routing, final database and GDS without signal wires, and its sign-off run in three parts (logic, layout and timing, power and IR).
 - Passed at the top in P6: lock, design, size, structure, crossings, gate-level simulation, placement, grid, macros and levels (against the tile's passing run); the scan shift of both chains through the top and its tiles, the four-state reset check, and the SLVT share over both levels (14.1%).
-- Open at the top: routing (96,676 overflow at global route, no detailed routing, review row 19), and with it DRC, LVS, extraction and every timing check; setup (review row 18 and the load-tag paths) and hold; equivalence, where tile 0's scan inputs follow the layout's chain order; skew across the hierarchy, flat timing and per-instance IR. Each is a row in `signoff/pending` with its figure.
+- Open at the top: routing (96,676 overflow at global route, no detailed routing, review row 19), and with it LVS, extraction and every timing check; DRC, where a partial run finds the grid's via cuts narrower than the M8 straps (review row 21); setup (review row 18 and the load-tag paths) and hold; equivalence, where tile 0's scan inputs follow the layout's chain order; skew across the hierarchy, flat timing and per-instance IR. Each is a row in `signoff/pending` with its figure.
 - RTL freeze is not declared: rows 18 and 19 still call for RTL changes at the top (a producer read beside the steering, and a scoreboard in three copies with less wire per bit).
 - The flow's placement stage stops on an unconnected supply. Unconstrained endpoints and constraints that match nothing are caught by the early sign-off run in `make ci`.
