@@ -564,5 +564,5 @@ The sign-off run of P6 was made in three parts with ``--only``, each with its ow
 
 The checks of our own on P6: the scan shift passes through both chains of the top and its tiles (21,437 flip-flops on ``clk``, 337 on ``ring_clk``, no mismatch), the four-state reset check passes, and the SLVT share over both levels is 14.1% of 254,562 placed cells (``make check-sim-top``, ``make slvt-share``). Flat timing and skew across the levels fail on the missing SPEF of the top, and the IR check per instance has no top IR result to read.
 
-Trial P7, the scan order after P6 (commit a16f53a), repeats P6 from the scan stage with the top's flip-flops after the tiles in each chain. Its scan stage stitched both chains after tile 7. Its placement had not finished when these records were written, so P6 stays the top's run of record.
+Trial P7, the scan order after P6 (commit a16f53a), repeats P6 from the scan stage with the top's flip-flops after the tiles in each chain. Its scan stage stitched both chains after tile 7. It was stopped in placement's setup repair, which had run for over 30 minutes, to leave the machine to the check of this landing, so P6 stays the top's run of record.
 
