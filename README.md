@@ -4,7 +4,7 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 ![Routed tile](runs/sanya_tile.png)
 
-The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894, run again on the RTL of e1f6bec), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean. The top has had its first full pass (run P6): placed on a floorplan with a 110 um west block, clock tree, global routing, and a final database and GDS that hold the placement, the tree, the power grid and the eight tiles but no signal wires, since global routing still overflows by 96,676 and detailed routing could not finish. Its sign-off run passes the logic, placement, grid, macro and level checks and leaves every check that needs wires open. Setup misses by 313.9 ps after the tree and hold by 294.5 ps (flow estimates). The open items are listed in `signoff/pending`.
+The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894, run again on the RTL of e1f6bec), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean. The top has had its first full pass (run P6): placed on a floorplan with a 110 um west block, clock tree, global routing, and a final database and GDS that hold the placement, the tree, the power grid and the eight tiles but no signal wires, since global routing still overflows by 96,676 and detailed routing could not finish. Its sign-off run passes the structure, crossing, gate-level simulation, placement, grid, macro and level checks, misses equivalence at two scan inputs of tile 0, and leaves every check that needs wires open. Setup misses by 313.9 ps after the tree and hold by 294.5 ps (flow estimates). The open items are listed in `signoff/pending`.
 
 `runs/sanya_rs.png` shows M4, M6 and M7 of the top's GDS of run P6 (drawn by `make top-pictures`): the west block with its grid at the left, the two rows of four tiles and the spine between them, without signal wires.
 
@@ -21,7 +21,7 @@ The design is **not signed off**. The tile is signed off on its own: its sign-of
 | top detailed routing | no violations | not run to the end: the first iteration took 12 minutes and 25 GB for its first 10% | P6 |
 | skew within a tile | <= 80 ps | 26.5 ps on `clk` | T5, sign-off `clock_skew_ns` and `make clock-skew LEVELS_DESIGN=sanya_tile` |
 | skew across the hierarchy | <= 100 ps | not measured: the top's sign-off run has no parasitics without signal wires (`make clock-skew` fails on the missing SPEF); the flow's tree clocks the east-edge load-tag registers about 300 ps after the registers' mean | P6 |
-| static IR drop, 1.25 x virus power | <= 3% per rail, tile share 0.4% and top 2.0% at the virus power | tile alone 0.29% at the virus power, 0.36% VDD and 0.30% VSS at 1.25 times; top not analysed | T5, sign-off `ir` and `make ir-instances LEVELS_DESIGN=sanya_tile` |
+| static IR drop, 1.25 x virus power | <= 3% per rail, tile share 0.4% and top 2.0% at the virus power | tile alone 0.29% at the virus power, 0.36% VDD and 0.30% VSS at 1.25 times; top not analysed, since its power step needs extracted wires (P6) | T5, sign-off `ir` and `make ir-instances LEVELS_DESIGN=sanya_tile` |
 | SLVT share | <= 28% of cells | 14.1% of all 254,562 placed cells (tile 14.6%, top 11.9%) | T5 and P6, `make slvt-share` |
 | tile utilization, routed | 52% | 51.5% with taps | T5, sign-off `placement` and `make tile-utilization LEVELS_DESIGN=sanya_tile` |
 | flat timing across the levels | setup and hold >= 0 in both modes | tile alone met; across the levels not run, since the top has no SPEF (`make flat-timing` fails on it) | T5, `make flat-timing LEVELS_DESIGN=sanya_tile`; P6 |
