@@ -199,7 +199,7 @@ Diagnosis:
 - The crossings and structure failures of this run were configuration: the occupancy handshake had no ``[[crossing]]`` entry and the tile's unused ``test_mode`` port was not listed. Both are now in ``signoff/sanya_tile.toml``.
 
 T4: the same RTL through the committed flow
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tile was taken to GDS again from the floorplan, with the flow scripts as committed in 7a60ffe. Its grid has 14 M5 strap pairs at 10.8 um and 5 M6 strap pairs at 10.4 um. After the repair at global routing the setup slack read +29 ps, and detailed routing took it to -14 ps. The sign-off run gave ``SIGNOFF OPEN`` with 23 checks passed:
 
