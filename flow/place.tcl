@@ -19,6 +19,18 @@ if {[info exists ::env(ROUTABILITY)] && $::env(ROUTABILITY)} {
   set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
   lappend modes -routability_driven
 }
+# Padding keeps free sites beside every cell, in global placement and in legalization, so
+# that the west block's cells spread over the whole block: without it the placer packs
+# them to 50-60% against the block's east side, leaves its west 45 um empty, and global
+# routing overflows where they stand (run P6, review row 19).
+set padding 0
+if {[info exists ::env(PADDING)]} {
+  set padding $::env(PADDING)
+}
+if {$padding > 0} {
+  lappend modes -pad_left $padding -pad_right $padding
+  set_placement_padding -global -left $padding -right $padding
+}
 global_placement {*}$modes -density $::env(DENSITY)
 
 # Regions guide global placement only. With the top's west-end region kept, detailed
@@ -52,6 +64,8 @@ if {![info exists ::env(IMPROVE_PLACEMENT)] || $::env(IMPROVE_PLACEMENT)} {
   improve_placement
 }
 optimize_mirroring
+# The wirelength improver does not keep the padding, so the check ignores it.
+set_placement_padding -global -left 0 -right 0
 check_placement
 
 # SUPPLY CONNECTIONS

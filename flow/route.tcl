@@ -9,7 +9,12 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
-pin_access
+# Pin access serves detailed routing only (4 minutes and 31 minutes of CPU on the top in
+# run P6), so a run without detailed routing leaves it out.
+set detailed [expr {![info exists ::env(ROUTE_DETAILED)] || $::env(ROUTE_DETAILED)}]
+if {$detailed} {
+  pin_access
+}
 # A run that is allowed to leave congestion skips the extra rounds of global routing and
 # stops detailed routing after a few iterations, so that a dirty layout exists to be judged.
 # With overflow left, the extra rounds restart each time they drop one clock net's
@@ -49,7 +54,7 @@ if {$congestion eq {}} {
 # ROUTE_DETAILED = 0 writes the database after global routing, without signal wires. On the
 # top, with the global route's overflow left, the first detailed-routing iteration took 12
 # minutes and 25 GB for its first 10% (run P6), so the first full pass stops here.
-if {![info exists ::env(ROUTE_DETAILED)] || $::env(ROUTE_DETAILED)} {
+if {$detailed} {
   detailed_route -output_drc $out/reports/route.drc.rpt -output_maze $out/reports/route.maze.log \
     -drc_report_iter_step 5 -verbose 1 {*}$drt_limit
 } else {

@@ -162,8 +162,13 @@ proc place_bank {name flops x_middle y_middle width} {
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 
 # LOAD-TAG REGISTERS
-# The load-return tags have 720 ps outside the block and arrive on the east edge, so their
-# registers sit at the east end of the spine, level with their pins.
+# The load-return tags have 720 ps outside the block, which leaves 391 ps inside, and
+# arrive on the east edge. Their registers feed both spine banks and the dispatch-cycle
+# snoop in the west block. Fixed at the east edge, level with their pins, they were 700 um
+# from the snoop, and the tree clocked them about 300 ps after the registers' mean arrival
+# (run P6, review row 20). They are fixed midway between the pins and the tile columns'
+# west end, so that the pin-to-register wire and the register-to-snoop wire each span
+# about half the die.
 set load_registers [flops_fed_by {string match tag_in_*}]
 set pin_heights {}
 foreach bterm [$block getBTerms] {
@@ -173,7 +178,11 @@ foreach bterm [$block getBTerms] {
 }
 set east_end [expr {double([[$block getCoreArea] xMax]) / $dbu}]
 set pin_middle [expr {([tcl::mathfunc::min {*}$pin_heights] + [tcl::mathfunc::max {*}$pin_heights]) / 2}]
-place_bank load_tags $load_registers [expr {$east_end - 1.0 - $::env(BANK_WIDTH) / 2}] $pin_middle $::env(BANK_WIDTH)
+set load_middle [expr {($east_end + $columns_west) / 2}]
+if {$pin_middle < $spine_bottom || $pin_middle > $spine_top} {
+  set pin_middle [expr {($spine_bottom + $spine_top) / 2}]
+}
+place_bank load_tags $load_registers $load_middle $pin_middle $::env(BANK_WIDTH)
 
 # The flip-flops that drive tile pins whose names match a pattern. With only set, those that
 # drive nothing else.
