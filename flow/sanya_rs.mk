@@ -75,8 +75,11 @@ TOP_REGION_RESERVE = 0
 
 # PLACEMENT
 TOP_DENSITY = 0.60
-# Free sites kept on either side of each cell during placement (see flow/place.tcl).
-TOP_PADDING ?= 0
+# Free sites kept on either side of each cell during placement (see flow/place.tcl). Two
+# sites spread the west block's cells from x = 50-115 um at 50-60% to x = 30-120 um at
+# 30-50%, and took the trial global route's overflow from 99,675 to 79,548 (trials P8a and
+# P8c); one site made global placement diverge (trial P8b, HPWL 3.1 million um).
+TOP_PADDING ?= 2
 # Routability-driven global placement (review row 19).
 TOP_ROUTABILITY = 1
 # The wirelength improver after legalization (see flow/place.tcl).
@@ -101,6 +104,8 @@ TOP_CLOCK_ROOT = $(TILE_CLOCK_ROOT)
 TOP_CTS_ARGS = -distance_between_buffers 80
 # The first full pass leaves timing repair after the tree out (see flow/cts.tcl).
 TOP_CTS_REPAIR = 0
+# Slew and load repair ahead of the tree (see flow/cts.tcl).
+TOP_PRE_CTS_REPAIR = 1
 
 # ROUTING
 # The top routes signals on M2 to M7 and only M7 crosses a tile. M8 and M9 carry power.
@@ -127,6 +132,10 @@ TOP_TEST_MODE_STATIC = 1
 TOP_IDEAL_LATENCY_TCL = flow/sanya_rs/latency.tcl
 
 # STAGE SETTINGS
+# The top's stages run at a fixed thread count, since placement and routing repeat exactly
+# only at the same count. Runs P1 to P8 ran at 4 threads, P9 and later at 6.
+TOP_THREADS ?= 6
+TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 top_env = env $(foreach name,$(1),$(name)='$(TOP_$(name))')
 TOP_COMMON = DESIGN STAGE_DIR FLOW_HOME SDC SLOW_LIBS FAST_LIBS RC_TCL DONT_USE SCAN_EN_SETUP TEST_MODE_STATIC IDEAL_LATENCY_TCL TILE_SLOW_LIB
 TOP_SYNTH = DESIGN STAGE_DIR FLOW_HOME CELL_LIBS DONT_USE RTL TILE_RTL PERIOD DFF_LIB TIE_HIGH TIE_LOW MIN_BUFFER
@@ -135,7 +144,7 @@ TOP_FLOORPLAN = $(TOP_COMMON) TECH_LEF CELL_LEFS TILE_LEF SITE SPINE CHANNEL MAR
   BANK_WIDTH LANE_BANK_WIDTH GRID_TCL PINS_TCL REGISTERS_TCL REGIONS_TCL REGION_FILL REGION_MIN_LENGTH WEST_BLOCK WEST_PIN_SPREAD REGION_RESERVE
 TOP_SCAN = $(TOP_COMMON) DENSITY
 TOP_PLACE = $(TOP_COMMON) DENSITY PADDING SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN ROUTABILITY IMPROVE_PLACEMENT MIN_LAYER MAX_LAYER LAYER_ADJUSTMENT
-TOP_CTS = $(TOP_COMMON) CLOCK_BUFFERS CLOCK_ROOT CTS_ARGS CTS_REPAIR SETUP_MARGIN HOLD_MARGIN REPAIR_TNS REPAIR_SETUP
+TOP_CTS = $(TOP_COMMON) CLOCK_BUFFERS CLOCK_ROOT CTS_ARGS CTS_REPAIR PRE_CTS_REPAIR SETUP_MARGIN HOLD_MARGIN REPAIR_TNS REPAIR_SETUP
 TOP_ROUTE = $(TOP_COMMON) MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT ROUTE_ALLOW_CONGESTION ROUTE_DETAILED ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
 TOP_SLVT = $(TOP_COMMON) RCX_RULES FINAL_SETUP_MARGIN ROUTE_DETAILED
 TOP_FINAL = $(TOP_COMMON) FILL_CELLS RCX_RULES ROUTE_DETAILED
@@ -184,49 +193,49 @@ TOP_FLOORPLAN_FILES = flow/sanya_rs/floorplan.tcl flow/load.tcl $(TOP_SDC) $(TOP
 $(TOP_BUILD)/stamps/floorplan: $(TOP_FLOORPLAN_FILES) FORCE
 	$(call stamp,$(TOP_FLOORPLAN_FILES),$(call top_env,$(TOP_FLOORPLAN)))
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan
-	$(call top_run,FLOORPLAN,2_floorplan,$(OPENROAD) flow/sanya_rs/floorplan.tcl)
+	$(call top_run,FLOORPLAN,2_floorplan,$(TOP_OPENROAD) flow/sanya_rs/floorplan.tcl)
 
 # SCAN
 TOP_SCAN_FILES = flow/sanya_rs/scan.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_IDEAL_LATENCY_TCL) $(TOP_BUILD)/2_floorplan.odb
 $(TOP_BUILD)/stamps/scan: $(TOP_SCAN_FILES) FORCE
 	$(call stamp,$(TOP_SCAN_FILES),$(call top_env,$(TOP_SCAN)))
 $(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/stamps/scan
-	$(call top_run,SCAN,2_scan,$(OPENROAD) flow/sanya_rs/scan.tcl)
+	$(call top_run,SCAN,2_scan,$(TOP_OPENROAD) flow/sanya_rs/scan.tcl)
 
 # PLACEMENT
 TOP_PLACE_FILES = flow/place.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_IDEAL_LATENCY_TCL) $(TOP_BUILD)/2_scan.odb
 $(TOP_BUILD)/stamps/place: $(TOP_PLACE_FILES) FORCE
 	$(call stamp,$(TOP_PLACE_FILES),$(call top_env,$(TOP_PLACE)))
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place
-	$(call top_run,PLACE,3_place,$(OPENROAD) flow/place.tcl)
+	$(call top_run,PLACE,3_place,$(TOP_OPENROAD) flow/place.tcl)
 
 # CLOCK TREE
 TOP_CTS_FILES = flow/cts.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_IDEAL_LATENCY_TCL) $(TOP_BUILD)/3_place.odb
 $(TOP_BUILD)/stamps/cts: $(TOP_CTS_FILES) FORCE
 	$(call stamp,$(TOP_CTS_FILES),$(call top_env,$(TOP_CTS)))
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
-	$(call top_run,CTS,4_cts,$(OPENROAD) flow/cts.tcl)
+	$(call top_run,CTS,4_cts,$(TOP_OPENROAD) flow/cts.tcl)
 
 # ROUTING
 TOP_ROUTE_FILES = flow/route.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/4_cts.odb
 $(TOP_BUILD)/stamps/route: $(TOP_ROUTE_FILES) FORCE
 	$(call stamp,$(TOP_ROUTE_FILES),$(call top_env,$(TOP_ROUTE)))
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
-	$(call top_run,ROUTE,5_route,$(OPENROAD) flow/route.tcl)
+	$(call top_run,ROUTE,5_route,$(TOP_OPENROAD) flow/route.tcl)
 
 # SLVT SWAPS ON EXTRACTED WIRES
 TOP_SLVT_FILES = flow/slvt.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/5_route.odb
 $(TOP_BUILD)/stamps/slvt: $(TOP_SLVT_FILES) FORCE
 	$(call stamp,$(TOP_SLVT_FILES),$(call top_env,$(TOP_SLVT)))
 $(TOP_BUILD)/5_slvt.txt: $(TOP_BUILD)/stamps/slvt
-	$(call top_run,SLVT,5_slvt,$(OPENROAD) flow/slvt.tcl)
+	$(call top_run,SLVT,5_slvt,$(TOP_OPENROAD) flow/slvt.tcl)
 
 # FINAL
 TOP_FINAL_FILES = flow/final.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_slvt.txt
 $(TOP_BUILD)/stamps/final: $(TOP_FINAL_FILES) FORCE
 	$(call stamp,$(TOP_FINAL_FILES),$(call top_env,$(TOP_FINAL)))
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/final
-	$(call top_run,FINAL,6_final,$(OPENROAD) flow/final.tcl)
+	$(call top_run,FINAL,6_final,$(TOP_OPENROAD) flow/final.tcl)
 
 TOP_GDS_STAGE_FILES = flow/gds.py $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
 $(TOP_BUILD)/stamps/gds: $(TOP_GDS_STAGE_FILES) FORCE
@@ -241,7 +250,7 @@ TOP_BUMPS_FILES = scripts/bumps.tcl $(TOP_BUILD)/2_floorplan.odb
 $(TOP_BUILD)/stamps/bumps: $(TOP_BUMPS_FILES) FORCE
 	$(call stamp,$(TOP_BUMPS_FILES),$(call top_env,$(TOP_BUMPS)))
 $(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/stamps/bumps
-	$(call top_run,BUMPS,bumps,$(OPENROAD) scripts/bumps.tcl)
+	$(call top_run,BUMPS,bumps,$(TOP_OPENROAD) scripts/bumps.tcl)
 
 # The stream writer's block placement guard must refuse a DEF with two mirrored tiles on
 # one column (tests/cases/gds_block_misplaced.sh).

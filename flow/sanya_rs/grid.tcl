@@ -12,8 +12,12 @@ set core_y [expr {double([$core yMin]) / $dbu}]
 
 # M5 STRAPS
 # The spine's M5 straps run up to the tiles' pin edges. They take the x offset, in track
-# steps over one pitch, at which the fewest tile pins stand in their way.
-set m5_width 0.12
+# steps over one pitch, at which the fewest tile pins stand in their way. They are 0.216 um
+# wide, as in the tile, so that pdngen joins them with the kit's wide V4 and V5 cuts, each
+# as wide as the strap it meets, as the deck's V*.M*.AUX.2 rules want: with 0.12 um straps
+# and arrays of small cuts, a partial DRC of run P6 found 8,465 V2, 1,321 V5 and about
+# 1,000 V4 items in 30 of 266 windows (review row 21).
+set m5_width 0.216
 set m5_spacing 0.072
 set m5_pitch 10.8
 set m5_clearance 0.072
@@ -69,9 +73,13 @@ set m6_offset [expr {fmod($first_pair - $core_y, $m6_pitch)}]
 
 # M7 TO M9 STRAPS
 # M7 takes the current from the M8 straps down to the spine's M6 straps and to the tiles'
-# M6 pins. M8 and M9 carry power only, at 2 um, the widest the kit allows, and every 25 um
-# bump covers three or four M9 straps of its own net.
-set m7_width 0.544
+# M6 pins. It is 0.288 um wide, as the M6 straps and pins are, which is the one width for
+# which the kit has a wide V6 cut that spans the M7 strap (V6.M7.AUX.2: 2,732 items with
+# 0.544 um straps and arrays of small cuts in the partial DRC of run P6). Each M7 segment
+# carries its current at most half the M8 pitch, 3.2 um. M8 and M9 carry power only, at
+# 2 um, the widest the kit allows, and every 25 um bump covers three or four M9 straps of
+# its own net.
+set m7_width 0.288
 set m7_spacing 0.544
 set m7_pitch 10.8
 set upper_width 2.0
@@ -92,8 +100,8 @@ add_pdn_stripe -grid top -layer M9 -width $upper_width -spacing $upper_spacing -
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-# pdngen spaces V6 cuts 34 nm apart, and the deck wants 45 nm.
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+# The wide V6 rows would stand 34 nm apart, and the deck wants 45 nm (V6.S.1-2-3).
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 # The default V8 arrays break the deck's wide-metal rules on M8 and M9.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
@@ -108,7 +116,7 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells [$master getName
   -halo [lrepeat 4 $::env(TILE_HALO)]
 add_pdn_stripe -grid tiles -layer M7 -width $m7_width -spacing $m7_spacing -pitch $tile_m7_pitch \
   -offset [format %.3f $tile_m7_offset] -starts_with POWER
-add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid tiles -layers {M7 M8}
 pdngen
 
