@@ -9,6 +9,12 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
+# Per-layer adjustments, where given, replace the global one on their layers.
+if {[info exists ::env(LAYER_ADJUSTMENTS)]} {
+  foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 # Pin access serves detailed routing only (4 minutes and 31 minutes of CPU on the top in
 # run P6), so a run without detailed routing leaves it out.
 set detailed [expr {![info exists ::env(ROUTE_DETAILED)] || $::env(ROUTE_DETAILED)}]
