@@ -157,19 +157,24 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
    * - 19
      - The scoreboard, steering and D0 registers, about 33,500 cells, are packed into the west end of the 60 um spine, a strip about 2.6 times longer than tall. Global routing overflows by 409,834 on the horizontal layers (M2 63.6%, M4 57.3% used) while M3, M5 and M7 stay under 21%, and three quarters of the overflow lies in that strip.
      - serious
-     - Not yet fixed. A west block of the full die height, 72 um wide, with the tile columns moved east (trial P5c), cut the overflow at placement from 392,708 to 157,130, but what is left lies in the block, and setup got worse by 109 ps because the pins stayed in the block's middle. A 110 um block with the west pins spread over 140 um of its edge (trial P5d) left 103,854 with setup at -189.3 ps, and routability-driven placement on it 92,724 (trial F1), which the flow now uses. Spreading the block's cells further, by a lower density or by blocked stripes, lengthened the wires more than it freed tracks (trials E1 to G2, up to 620,054). The overflow follows from the amount of wire in the table's reads: each of the 1,024 table bits feeds 18 read multiplexers and each read's column decode feeds 64, through buffer trees. The candidate fix is in the RTL: three copies of the table, one for each source slot, each read by the six lanes and written by every set and clear, which cuts each bit's fan-out from 18 to 6 and lets the copies lie apart.
-     - Trial global routes of the top; the routed top (run P6)
-     - open, 96,676 overflow at the global route of run P6; detailed routing did not finish, and the top's final database has no signal wires
+     - A west block of the full die height, 110 um wide, with the west pins spread over 140 um of its edge and routability-driven placement, cut the overflow to 92,724 (trials P5c, P5d, F1). The placer still packed the block's cells to 50-60% against its east side and left its west 45 um empty. Padding of two sites beside every cell spreads them over x = 30 to 120 um and cut the trial overflow to 79,548 (trials P8a, P8c), and global-route adjustments of 0.1 on M4 to M7, which carry no cell pins, to 52,280, of which the west block keeps about 6,000 in the congestion report and the gcells along the tiles' pin edges about 17,500. Lower density and blocked stripes lengthened the wires more than they freed tracks (trials E1 to G2). The candidate RTL fix of three copies of the table, one for each source slot, was weighed and not taken: each bit's fan-out falls from 18 to 6, but with the copies side by side the number of bit-to-multiplexer connections stays at 18,432, and a Steiner estimate of each bit's net (length about the square root of its pin count times the area it spans) gives the same total wire, 1,024 nets of 18 pins against 3,072 nets of 6 pins over a third of the area, while the sets and clears have to reach three tables.
+     - Trial global routes of the top; the routed top
+     - open: 52,280 overflow in the trial global route of P8c's placement; run P9 carries the fixes
    * - 20
      - With the west block, the die is 775 um long. The load-tag registers sit at the east edge, level with the ``tag_in_*`` pins, and feed both spine banks and the snoop registers of the dispatch cycle in the west block, about 700 um away (-313.9 ps after the tree in run P6). The tree also clocks them about 300 ps after the registers' mean arrival, against which the ``tag_in_*`` budgets are timed, so their inputs miss hold by 294.5 ps.
      - serious
-     - Not yet fixed. Candidates: load-tag registers placed midway, with the pin-to-register wire inside the 391 ps that the inputs leave, and the snoop taken from the west spine bank's inputs there; a clock tap for the east-edge registers balanced to the registers' mean.
-     - The routed top at the slow and fast corners
-     - open, -313.9 ps setup and -294.5 ps hold after the tree (run P6, flow estimates)
+     - The floorplan fixes the load-tag registers midway between their pins and the tile columns' west end (x = 447 um), so that the pin-to-register wire, inside the 391 ps that the inputs leave, and the register-to-snoop wire each span about half the die (commit 7db5026).
+     - The routed top at the slow and fast corners; run P9 after the tree
+     - fixed in the floorplan, not yet judged after the tree
    * - 21
      - The top's grid joins its M7 and M8 straps with arrays of V7 cuts under 2.0 um M8 straps. The kit's deck wants each V7 as wide as the M8 it meets (V7.M8.AUX.2), and a partial DRC of the top's GDS finds 28,983 such items in 30 of 266 windows, with the same kind at V6, V5, V4 and V2.
      - serious
-     - Not yet fixed. Candidates: M8 and M9 straps of a width that the cuts can match, and via arrays at a cut pitch that the deck accepts (add_pdn_connect -cut_pitch).
+     - In part. The tile's grid, which passes the deck, uses the kit's wide cuts, each as wide as the strap it meets. The top's M5 straps are now 0.216 um and its M7 straps 0.288 um, as the tile's M5 and M6 are, so that pdngen takes the kit's wide V4, V5 and V6 rules, with V6 rows 48 nm apart (commit ecd00a5). The kit has no wide rule for V7 or V8, so the V7 arrays under the M8 straps remain.
      - DRC of the top's GDS
-     - open, partial DRC of run P6
-
+     - open for V7; V2 to V6 not yet judged on the new grid
+   * - 22
+     - At placement the top counts each tile's insertion delay twice at the tile inputs: the flow gave the tiles' clock pins the view's insertion (191 ps) as a negative ideal latency, and OpenSTA also moves an ideal capture at a block by the view's clock tree path. Run P6's worst placed path, ``take_valid[13]`` into tile 6, read -210.2 ps at placement and +47.5 ps after the tree, and placement's setup repair worked on paths that were not short.
+     - serious
+     - The tile pins get the insertion as their late latency only, which a setup check uses on the launch side (commit ecd00a5). On P6's placement the worst path then reads -128.5 ps, a tile's result into the east spine bank, followed by D1's lane registers (row 18).
+     - Run P9 at placement and after the tree
+     - fixed in the flow

@@ -42,7 +42,7 @@ Wakeup and select
 
 The tile's loop is the critical path and cannot be pipelined. In cycle *N* the age matrix grants the oldest requesting entry, an AND-OR mux reads its destination tag, and the tag is compared with every stored source of the tile. A dependent source is ready at the end of *N* and its micro-op can issue in *N*\ +1. The loop runs from the ready flip-flops through request, select, tag mux and comparators back to the ready flip-flops, all inside one tile. At 24 entries it has 72 stored sources, each with ten comparators.
 
-Between tiles the tag is registered three times: in the tile's result register at the end of *N*, in the spine register of its half of the die at the end of *N*\ +1, and in the ready flip-flops of the other tiles at the end of *N*\ +2. A consumer in another tile therefore issues in *N*\ +3. Load tags take the east-edge register in place of the tile's result register and join the same spine banks, so all ten buses leave the spine together.
+Between tiles the tag is registered three times: in the tile's result register at the end of *N*, in the spine register of its half of the die at the end of *N*\ +1, and in the ready flip-flops of the other tiles at the end of *N*\ +2. A consumer in another tile therefore issues in *N*\ +3. Load tags take the load-tag register, midway along the spine, in place of the tile's result register and join the same spine banks, so all ten buses leave the spine together.
 
 A tile has one result bus. Micro-ops with two- and three-cycle results reserve a slot in a short pending vector, and select grants the oldest ready entry only if its slot is free. Refusing the grant, instead of picking a younger entry, keeps issue oldest-first and lets the pending slots drain within three cycles.
 
@@ -110,8 +110,8 @@ The spine height comes from its wire count. The six lanes carry 61 bits each (36
 - West end: dispatch input registers, scoreboard (about 75 um of spine), steering, credits, ring controller.
 - Spine: the two spine register banks, one per half, and the lane drivers midway along the lane pins.
 
-The 60 um spine holds the long wires, but not the west-end logic. In run P5 the scoreboard and steering took about 33,500 cells in a strip 158 um long, and global routing overflowed by 409,834 on the horizontal layers while the vertical ones stayed under 21% used (review row 19). The floorplan therefore has a west block of the full die height, 110 um wide, west of the tile columns, which holds that logic, with the west pins spread over 140 um of its edge (``TOP_WEST_BLOCK``, ``TOP_WEST_PIN_SPREAD``). The die is then 775.0 um by 162.0 um. With routability-driven placement this leaves 96,676 overflow at global route (run P6), still too much to route. Spreading the block's cells further lengthened the wires more than it freed tracks (trials E1 to G2), so the remaining fix is a scoreboard read with less wire (review row 19). The longer die also stretches the path from the east-edge load-tag registers to the dispatch-cycle snoop in the west block to about 700 um (review row 20).
-- East end: load-tag input registers and the ``tag_out_*`` and ``issue_*`` drivers.
+The 60 um spine holds the long wires, but not the west-end logic. In run P5 the scoreboard and steering took about 33,500 cells in a strip 158 um long, and global routing overflowed by 409,834 on the horizontal layers while the vertical ones stayed under 21% used (review row 19). The floorplan therefore has a west block of the full die height, 110 um wide, west of the tile columns, which holds that logic, with the west pins spread over 140 um of its edge (``TOP_WEST_BLOCK``, ``TOP_WEST_PIN_SPREAD``). The die is then 775.0 um by 162.0 um. With routability-driven placement this leaves 96,676 overflow at global route (run P6), still too much to route. Lower density and blocked stripes lengthened the wires more than they freed tracks (trials E1 to G2). Padding of two sites beside each cell spreads the block's cells over its width, and global-route adjustments of 0.1 on M4 to M7 leave 52,280 trial overflow, most of it along the tiles' pin edges (trials P8a to P8c, review row 19). The longer die also stretched the path from the load-tag registers, which stood at the east edge, to the dispatch-cycle snoop in the west block to about 700 um, so they now stand midway along the spine (review row 20).
+- East end: the ``tag_out_*`` and ``issue_*`` drivers. The load-tag input registers stand midway along the spine (review row 20).
 
 Power grid
 ----------

@@ -156,6 +156,36 @@ Each row names the commit of the run's inputs. The early runs were made while th
      - 96,676
      - not run (no detailed routing)
      - 6,722 cells, 125,551 die
+   * - P8a
+     - top, trial
+     - netlist of P5, load-tag registers midway, 7db5026
+     - placement; trial global route
+     - -242.5
+     - -28,792
+     - before the tree
+     - 99,675
+     - not run
+     - 6,632 cells, 125,551 die
+   * - P8b
+     - top, trial
+     - as P8a, padding of one site
+     - global placement diverged (HPWL 3.1 million um); stopped in setup repair
+     - not reached
+     - not reached
+     - before the tree
+     - not run
+     - not run
+     - not reached
+   * - P8c
+     - top, trial
+     - as P8a, padding of two sites
+     - placement; trial global route
+     - -182.0
+     - -38,410
+     - before the tree
+     - 79,548; 52,280 with M4 to M7 at 0.1
+     - not run
+     - 6,959 cells, 125,551 die
 
 Tile
 ----
@@ -565,4 +595,20 @@ The sign-off run of P6 was made in three parts with ``--only``, each with its ow
 The checks of our own on P6: the scan shift passes through both chains of the top and its tiles (21,437 flip-flops on ``clk``, 337 on ``ring_clk``, no mismatch), the four-state reset check passes, and the SLVT share over both levels is 14.1% of 254,562 placed cells (``make check-sim-top``, ``make slvt-share``). Flat timing and skew across the levels fail on the missing SPEF of the top, and the IR check per instance has no top IR result to read.
 
 Trial P7, the scan order after P6 (commit a16f53a), repeats P6 from the scan stage with the top's flip-flops after the tiles in each chain. Its scan stage stitched both chains after tile 7. It was stopped in placement's setup repair, which had run for over 30 minutes, to leave the machine to the check of this landing, so P6 stays the top's run of record.
+
+Trials P8: the west block's density, the load-tag registers and the ideal latency
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A density map of P6's placement in 10 um bins shows the west block's 33,524 region cells (4,289 um\ :sup:`2`, 23% of the block) packed to 50-60% between x = 50 and 115 um, with the block's west 45 um empty. Of the congestion report's overflow, x = 50 to 100 um holds 35,608 of 52,860 (trial P8a, the same floorplan). An HPWL count of P6's nets by place puts 485,000 um of the top's 1.5 million um in the block, 920,000 um east of it (the lane, spine and issue wires over the tiles) and 94,000 um in nets that cross its edge.
+
+- The load-tag registers are now fixed midway between their east-edge pins and the tile columns' west end, at x = 447 um (commit 7db5026, review row 20).
+- Padding keeps free sites beside every cell in global placement and legalization (``TOP_PADDING``). Two sites (P8c) spread the block's cells over x = 30 to 120 um at 30-50%, cut the trial global route's overflow from 99,675 (P8a, no padding) to 79,548, and took M3's share from 16,316 to 5,998; the wire grew by 9% (GR demand 2.90 million against 2.67 million). One site (P8b) made global placement diverge. The flow now pads by two sites.
+- On P8c's placement, a global route with 0.1 in place of 0.25 as the adjustment of M4 to M7, which carry no cell pins, ended with 52,280 overflow: M4 36,129, M2 10,509 and under 2,000 on each other layer. The west block's share of the congestion report fell from 18,091 to 5,963, and 17,531 of the 24,780 listed lie in gcells of no capacity along the tiles' pin edges (y = 40 to 50 um and 110 to 120 um). The flow's global routing now uses these adjustments; routability-driven placement keeps 0.25.
+- The quick placements used to judge padding at first (non-timing-driven, no repair) gave 346,803 to 359,807 overflow, against about 100,000 for the stage's own placement of the same netlist, so padding was judged on the placement stage itself.
+
+The placement stage's timing of P6 turned out to count each tile's insertion delay twice at the tile inputs. ``flow/sanya_rs/latency.tcl`` gave the tiles' clock pins the view's insertion delay (191 ps) as a negative ideal latency, while OpenSTA already moves an ideal capture at a block by the view's clock tree path ("macro clock tree delay"). P6's worst placed path, ``take_valid[13]`` into tile 6, read -210.2 ps at placement and +47.5 ps on P6's database after the tree. On P6's placement the worst path read -144.6 ps with no latency at the tile pins and -128.5 ps with the insertion as the late latency only (the launch side of a setup check), which is what the flow now sets: ``tile_spine_tag[351]`` from a tile's result into the east spine bank, then the lane registers ``take_lane`` and ``take_valid`` of D1 (-106 to -72 ps, review row 18). At placement, hold at the tiles then reads optimistic; the flow repairs hold only after the tree.
+
+The placement stage ends with slew violations: on P6's placement, setup read -127.5 ps after repair and -210.2 ps after legalization and the wirelength improver, which moves cells over any distance after the repairs, and repair found 1,144 slew violations against the 320 ps limit, up to 715 ps at cells and 1,743 ps at tile pins (``ring_rst_n``), whose views carry no limit. The tree stage now repairs slews and loads again first, with the 320 ps limit on every pin (``TOP_PRE_CTS_REPAIR``). On P6's placement that inserted 2,115 buffers, left no violation, and left setup at -208.4 ps.
+
+The partial DRC of P6 also showed that the tile's grid, which passes the deck, joins its straps with the kit's wide cuts: 0.216 um M5 straps over single 216 x 24 nm V4 cuts and rows of 24 x 288 nm V5 cuts, each as wide as the strap it meets, while the top's 0.12 um M5 and 0.544 um M7 straps took arrays of small cuts. The top's M5 straps are now 0.216 um and its M7 straps 0.288 um, for which pdngen picks the kit's wide V4, V5 and V6 rules (checked on the floorplan of trial GR1, with V6 rows 48 nm apart); the V7 arrays under the M8 straps have no wide rule in the kit (review row 21).
 
