@@ -419,7 +419,7 @@ At the end of the grant cycle the granted entry's payload is written into the is
 Tag spine
 ---------
 
-The spine register holds ten buses, built as two equal banks that load the same values, one for each half of the die. Their valid bits are written at the end of every cycle and their tags when the incoming valid bit is 1. Port bus *p* takes ``result_*`` of tile *p*. Load bus *l* takes the east-edge register of ``tag_in_*`` lane *l*, which is itself written from the pins in the same way. ``tag_out_*`` of port *p* is port bus *p* of the spine register. The spine register feeds the tiles' spine inputs, the scoreboard sets and the D1 snoop.
+The spine register holds ten buses, built as two equal banks that load the same values, one for each half of the die. Their valid bits are written at the end of every cycle and their tags when the incoming valid bit is 1. Port bus *p* takes ``result_*`` of tile *p*. Load bus *l* takes the load-tag register of ``tag_in_*`` lane *l*, which is itself written from the pins in the same way and stands midway along the spine. ``tag_out_*`` of port *p* is port bus *p* of the spine register. The spine register feeds the tiles' spine inputs, the scoreboard sets and the D1 snoop.
 
 Ring
 ----
