@@ -5,6 +5,21 @@ set ::clock_tree_built 1
 read_constraints placement
 set_dont_use $::env(DONT_USE)
 
+# HOLD REPAIR AHEAD OF GLOBAL ROUTING
+# PRE_ROUTE_HOLD = 1 repairs hold on the placement estimate in this fresh session before
+# global routing. In the tree stage's own session the top's hold read -294.5 ps after the
+# tree (run P6), while a fresh session on the same database reads -16.7 ps (633 endpoints,
+# led by the load-tag registers' inputs); the cause in the tree stage is not yet found.
+# Hold repair in the tree stage had run for over 90 minutes on P5d's placement, while in a
+# fresh session on P6's tree it took 28 seconds and 845 buffers, to +15.0 ps.
+if {[info exists ::env(PRE_ROUTE_HOLD)] && $::env(PRE_ROUTE_HOLD)} {
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  estimate_parasitics -placement
+  report_stage pre_route
+}
+
 # GLOBAL ROUTING
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
