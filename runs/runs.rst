@@ -612,3 +612,5 @@ The placement stage ends with slew violations: on P6's placement, setup read -12
 
 The partial DRC of P6 also showed that the tile's grid, which passes the deck, joins its straps with the kit's wide cuts: 0.216 um M5 straps over single 216 x 24 nm V4 cuts and rows of 24 x 288 nm V5 cuts, each as wide as the strap it meets, while the top's 0.12 um M5 and 0.544 um M7 straps took arrays of small cuts. The top's M5 straps are now 0.216 um and its M7 straps 0.288 um, for which pdngen picks the kit's wide V4, V5 and V6 rules (checked on the floorplan of trial GR1, with V6 rows 48 nm apart); the V7 arrays under the M8 straps have no wide rule in the kit (review row 21).
 
+The tree stage's own report of P6 (setup -313.9 ps, hold -294.5 ps) is not what a fresh session reads on the same database with the same constraints: setup -264.5 ps (``scan_out[0]``, then the load-tag paths into the dispatch-cycle snoop at -253.8 ps) and hold -16.7 ps at 633 endpoints, led by the load-tag registers' inputs. The cause in the tree stage's session is not yet found. Hold repair in such a fresh session took 28 seconds and 845 buffers and left +15.0 ps, with setup unchanged, where in the tree stage on P5d's placement it had run for over 90 minutes. The route stage now starts with that hold repair (``TOP_PRE_ROUTE_HOLD``, commit efe12a8).
+
