@@ -4,17 +4,20 @@ read_db $out/3_place.odb
 read_constraints placement
 set_dont_use $::env(DONT_USE)
 
-# SLEW REPAIR AHEAD OF THE TREE
+# REPAIR AHEAD OF THE TREE
 # The wirelength improver runs after the placement stage's repairs and moves cells over any
 # distance. On the top's placement of run P6, legalization and the improver after setup
 # repair took setup from -127.5 to -210.2 ps and left 1,144 slew violations, with slews up
-# to 715 ps at cells and 1,743 ps at tile pins, whose views carry no limit of their own.
+# to 715 ps at cells and 1,743 ps at tile pins, whose views carry no limit of their own;
+# with the corrected ideal latency, run P9 went from +0.0 ps after repair to -143.2 ps.
 # PRE_CTS_REPAIR = 1 repairs slews and loads again before the tree, with the cells' 320 ps
-# limit on every pin, tile pins included. On P6's placement that took 2,115 buffers and
-# left setup as it was (-208.4 ps).
+# limit on every pin, tile pins included, and then setup.
 if {[info exists ::env(PRE_CTS_REPAIR)] && $::env(PRE_CTS_REPAIR)} {
   set_max_transition 320 [current_design]
   repair_electrical
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
   detailed_placement
   estimate_parasitics -placement
   report_stage pre_cts
