@@ -23,6 +23,27 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# NETS NAMED AFTER A PORT THEY NO LONGER REACH
+# The top's scan stage moves each scan_out port to the end of its chain, and the net that
+# the port leaves keeps the port's name. A netlist names a port and a net of one name as one
+# signal, so tile 7's scan_out and the chain's last flip-flop drove scan_out[0] and [1]
+# together in run P9's first netlist, which the structure check reads as two drivers. Each
+# such net is renamed before anything is written.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    set name [$net getName]
+    set new "${name}_inner"
+    regsub {^(.*)\[([0-9]+)\]$} $name {\1_inner[\2]} new
+    if {[$block findNet $new] ne "NULL"} {
+      error "final: cannot rename net $name, since $new exists"
+    }
+    $net rename $new
+    puts "final: net $name renamed $new, apart from its port"
+  }
+}
+
 # DATABASE, DEF AND NETLIST
 # These are written before the last extraction, which drops the router's patches.
 write_db $out/6_final.odb
