@@ -121,14 +121,16 @@ TOP_LAYER_ADJUSTMENT = 0.25
 TOP_LAYER_ADJUSTMENTS = M4 0.1 M5 0.1 M6 0.1 M7 0.1
 # 1 lets global routing end with overflow and bounds detailed routing, for a dirty layout.
 TOP_ROUTE_ALLOW_CONGESTION = 1
-# Hold repair in a fresh session ahead of global routing (see flow/route.tcl).
+# Hold and setup repair in a fresh session ahead of global routing (see flow/route.tcl).
 TOP_PRE_ROUTE_HOLD = 1
+TOP_PRE_ROUTE_SETUP = 1
 # 0 stops after global routing: the first full pass has no detailed routing (flow/route.tcl).
 TOP_ROUTE_DETAILED = 0
-# The top still misses setup by over 100 ps in D1 (run P5), which needs RTL. There, setup
-# repair after the tree ran for over 25 minutes without finishing its first pass, even on
-# the worst tenth of the endpoints, so after the tree and after global routing the top
-# repairs hold only.
+# Setup repair in the tree stage ran for over 25 minutes without finishing its first pass
+# on run P5, where D1 missed by over 100 ps, so the tree stage and the repair after global
+# routing repair hold only. On run P9's tree, in a fresh session after the hold repair, it
+# took 333 seconds from -119.0 to -5.2 ps with hold kept at +8.2 ps, so the route stage's
+# repair ahead of global routing repairs setup too (TOP_PRE_ROUTE_SETUP, flow/route.tcl).
 TOP_REPAIR_TNS = 10
 TOP_REPAIR_SETUP = 0
 
@@ -153,7 +155,7 @@ TOP_FLOORPLAN = $(TOP_COMMON) TECH_LEF CELL_LEFS TILE_LEF SITE SPINE CHANNEL MAR
 TOP_SCAN = $(TOP_COMMON) DENSITY
 TOP_PLACE = $(TOP_COMMON) DENSITY PADDING SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN ROUTABILITY IMPROVE_PLACEMENT MIN_LAYER MAX_LAYER LAYER_ADJUSTMENT
 TOP_CTS = $(TOP_COMMON) CLOCK_BUFFERS CLOCK_ROOT CTS_ARGS CTS_REPAIR PRE_CTS_REPAIR SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
-TOP_ROUTE = $(TOP_COMMON) PRE_ROUTE_HOLD MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION ROUTE_DETAILED ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
+TOP_ROUTE = $(TOP_COMMON) PRE_ROUTE_HOLD PRE_ROUTE_SETUP SETUP_MARGIN MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION ROUTE_DETAILED ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
 TOP_SLVT = $(TOP_COMMON) RCX_RULES FINAL_SETUP_MARGIN ROUTE_DETAILED
 TOP_FINAL = $(TOP_COMMON) FILL_CELLS RCX_RULES ROUTE_DETAILED
 TOP_GDS = DESIGN STAGE_DIR TECH_LEF GDS_LEFS GDS_FILES KLAYOUT_TECH GDS_BLOCKS
