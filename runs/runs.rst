@@ -186,6 +186,16 @@ Each row names the commit of the run's inputs. The early runs were made while th
      - 79,548; 52,280 with M4 to M7 at 0.1
      - not run
      - 6,959 cells, 125,551 die
+   * - P9
+     - top, second full pass
+     - fbcaa95 (every stage's inputs as in that commit)
+     - global route; final database and GDS without signal wires; sign-off run in parts
+     - 0.0 placed before the tree; -101.6 after the tree and repair; -329.3 at global route; -138.3 final estimate (reset input)
+     - -5,166 final estimate
+     - +8.3 final estimate
+     - 47,022
+     - not run (no detailed routing)
+     - 7,960 cells, 125,551 die
 
 Tile
 ----
@@ -613,4 +623,28 @@ The placement stage ends with slew violations: on P6's placement, setup read -12
 The partial DRC of P6 also showed that the tile's grid, which passes the deck, joins its straps with the kit's wide cuts: 0.216 um M5 straps over single 216 x 24 nm V4 cuts and rows of 24 x 288 nm V5 cuts, each as wide as the strap it meets, while the top's 0.12 um M5 and 0.544 um M7 straps took arrays of small cuts. The top's M5 straps are now 0.216 um and its M7 straps 0.288 um, for which pdngen picks the kit's wide V4, V5 and V6 rules (checked on the floorplan of trial GR1, with V6 rows 48 nm apart); the V7 arrays under the M8 straps have no wide rule in the kit (review row 21).
 
 The tree stage's own report of P6 (setup -313.9 ps, hold -294.5 ps) is not what a fresh session reads on the same database with the same constraints: setup -264.5 ps (``scan_out[0]``, then the load-tag paths into the dispatch-cycle snoop at -253.8 ps) and hold -16.7 ps at 633 endpoints, led by the load-tag registers' inputs. The cause in the tree stage's session is not yet found. Hold repair in such a fresh session took 28 seconds and 845 buffers and left +15.0 ps, with setup unchanged, where in the tree stage on P5d's placement it had run for over 90 minutes. The route stage now starts with that hold repair (``TOP_PRE_ROUTE_HOLD``, commit efe12a8).
+
+P9: second full pass of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist of P5 (synthesized again from the same RTL: 40,881 cells) through the flow of commit fbcaa95, at 6 threads: the scan chains after the tiles, the load-tag registers midway, padding of two sites, the setup-correct ideal latency at the tile pins, repair of slews and setup ahead of the tree, hold and setup repair in a fresh session ahead of global routing, global-route adjustments of 0.1 on M4 to M7, and the grid with the kit's wide V4 to V6 cuts. The flow's reports:
+
+::
+
+   place:        setup WNS -143.2 ps TNS -22874.0 ps (slow), hold WNS -9.1 ps (fast), 51108 cells, 6737.1 um2
+   pre_cts:      setup WNS 0.0 ps TNS 0.0 ps (slow), hold WNS -9.1 ps (fast), 53993 cells, 7592.2 um2, SLVT 11.3%
+   cts:          setup WNS -259.9 ps TNS -277983.4 ps (slow), hold WNS -129.1 ps (fast), 54788 cells, 7717.5 um2
+   pre_route:    setup WNS -101.6 ps TNS -86080.0 ps (slow), hold WNS 15.0 ps (fast), 58029 cells, 7960.0 um2, SLVT 14.1%
+   global_route: setup WNS -329.3 ps TNS -143794.9 ps (slow), hold WNS -35.6 ps (fast)
+   global route: overflow 47,022 (M2 21,972, M4 18,248, M6 5,484, M3 834, M5 327, M7 157)
+   final:        setup WNS -138.3 ps TNS -5165.5 ps (slow), hold WNS 8.3 ps (fast), placement estimates in a fresh session
+
+- Placed timing before the tree, with scan flip-flops, clock gates, the 5% derates and the uncertainties, is 0.0 ps at the slow corner after the repair ahead of the tree (TNS 0). The placement stage itself ends at -143.2 ps, after its wirelength improver; its setup repair had reached +0.0 ps.
+- The route stage repaired hold with 3,169 buffers (1,336 endpoints), then setup from the tree stage's view, then hold again with 2 buffers.
+- The final stage's estimate is led by ``rst_n`` into the core reset synchronizer (-138.3 ps, a recovery check), through four of the hold buffers that the repair put on the input, and then by tile 7's results into the dispatch-cycle snoop registers in the west block (-89.3 ps), about 650 um.
+- Global routing overflows by 47,022, half of P6's 96,676. The congestion report puts 26,951 of its 47,014 in the spine's bottom 10 um, along the south tiles' pin edge (the lane and spine wires into the south row), 11,934 in the west block, and 5,040 in gcells of no capacity.
+- As in P6, the tree and route stages' own sessions read timing differently from a fresh session on the same database: on the tree of P9, the tree stage read -259.9 ps from ``u_core_reset_sync.stage2`` to the scoreboard's table, where a fresh session reads -5.5 ps on that path and -105.8 ps at its worst. The cause is not yet found, and the figures above are each stage's own.
+- The first final netlist of P9 gave the structure check two drivers on each ``scan_out`` port: the scan stage moves the port to the end of its chain, and the net that it leaves kept the port's name, which the netlist writer prints as the port. The final stage now renames such nets (commit 20f99ea).
+
+A trial detailed route of P9's first global route (before the route stage was repeated with setup repair), at 6 threads and 28 GB, had reached 40% of its first iteration after about 35 minutes, with 93,280 violations at that point. It was still in that iteration when the machine was shut down, so its end is not known.
 

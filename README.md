@@ -4,9 +4,9 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 ![Routed tile](runs/sanya_tile.png)
 
-The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894, run again on the RTL of e1f6bec), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean. The top has had its first full pass (run P6): placed on a floorplan with a 110 um west block, clock tree, global routing, and a final database and GDS that hold the placement, the tree, the power grid and the eight tiles but no signal wires, since global routing still overflows by 96,676 and detailed routing could not finish. Its sign-off run passes the structure, crossing, gate-level simulation, placement, grid, macro and level checks, misses equivalence at two scan inputs of tile 0, and leaves every check that needs wires open. Setup misses by 313.9 ps after the tree and hold by 294.5 ps (flow estimates). The open items are listed in `signoff/pending`.
+The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894, run again on the RTL of e1f6bec), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean. The top has had two full passes; the second, run P9 (flow of commit fbcaa95), is its run of record: placed on a floorplan with a 110 um west block, clock tree, global routing, and a final database and GDS that hold the placement, the tree, the power grid and the eight tiles but no signal wires, since global routing still overflows by 47,022 and detailed routing is not yet part of the flow. Placed timing before the tree is 0.0 ps at the slow corner; after the tree and the route stage's repair the flow's estimates read -101.6 ps in that stage and -138.3 ps in the final stage (the reset input into its synchronizer), with hold at +8.3 ps. Its sign-off run passes the structure, crossing, equivalence, gate-level simulation, placement, grid, macro and level checks, and leaves every check that needs wires open. The open items are listed in `signoff/pending`.
 
-`runs/sanya_rs.png` shows M4, M6 and M7 of the top's GDS of run P6 (drawn by `make top-pictures`): the west block with its grid at the left, the two rows of four tiles and the spine between them, without signal wires.
+`runs/sanya_rs.png` shows M4, M6 and M7 of the top's GDS of run P9 (drawn by `make top-pictures`): the west block with its grid at the left, the two rows of four tiles and the spine between them, without signal wires.
 
 ## Targets and results
 
@@ -15,16 +15,16 @@ The design is **not signed off**. The tile is signed off on its own: its sign-of
 | throughput, virus | 6.0 micro-ops per cycle | 6.000 | bench `test=virus`, sign-off T5 |
 | tile setup, SS | >= 0 ps | +9.7 ps | T5, sign-off |
 | tile hold, FF | >= 0 ps | +7.6 ps | T5, sign-off |
-| top setup, SS | >= 0 ps | -210.2 ps at placement, -313.9 ps after the tree (no timing repair after it), -422.7 ps at global route; not judged by sign-off, which finds no routed net | P6, flow report |
-| top hold, FF | >= 0 ps | -294.5 ps after the tree, at the east-edge load-tag registers (no hold repair) | P6, flow report |
-| top global routing | no overflow | 96,676 (M4 40,442, M2 22,782, M3 17,391) | P6, global route |
-| top detailed routing | no violations | not run to the end: the first iteration took 12 minutes and 25 GB for its first 10% | P6 |
+| top setup, SS | >= 0 ps | 0.0 ps placed before the tree (after the repair ahead of it); -101.6 ps after the tree and the route stage's repair, -329.3 ps at global route, -138.3 ps in the final stage's estimate (`rst_n` into the reset synchronizer, then tile 7 into the dispatch-cycle snoop at -89.3 ps); not judged by sign-off, which finds no routed net | P9, flow report |
+| top hold, FF | >= 0 ps | +15.0 ps after the route stage's repair (3,171 hold buffers), -35.6 ps at global route, +8.3 ps in the final stage's estimate | P9, flow report |
+| top global routing | no overflow | 47,022 (M2 21,972, M4 18,248, M6 5,484); half in the spine's bottom rows along the south tiles' pins | P9, global route |
+| top detailed routing | no violations | not in the flow; a trial on P9's first global route reached 40% of its first iteration in about 35 minutes with 93,280 violations | P9 trial |
 | skew within a tile | <= 80 ps | 26.5 ps on `clk` | T5, sign-off `clock_skew_ns` and `make clock-skew LEVELS_DESIGN=sanya_tile` |
-| skew across the hierarchy | <= 100 ps | not measured: the top's sign-off run has no parasitics without signal wires (`make clock-skew` fails on the missing SPEF); the flow's tree clocks the east-edge load-tag registers about 300 ps after the registers' mean | P6 |
-| static IR drop, 1.25 x virus power | <= 3% per rail, tile share 0.4% and top 2.0% at the virus power | tile alone 0.29% at the virus power, 0.36% VDD and 0.30% VSS at 1.25 times; top not analysed, since its power step needs extracted wires (P6) | T5, sign-off `ir` and `make ir-instances LEVELS_DESIGN=sanya_tile` |
+| skew across the hierarchy | <= 100 ps | not measured: the top's sign-off run has no parasitics without signal wires (`make clock-skew` fails on the missing SPEF) | P9 |
+| static IR drop, 1.25 x virus power | <= 3% per rail, tile share 0.4% and top 2.0% at the virus power | tile alone 0.29% at the virus power, 0.36% VDD and 0.30% VSS at 1.25 times; top not analysed, since its power step needs extracted wires (P9) | T5, sign-off `ir` and `make ir-instances LEVELS_DESIGN=sanya_tile` |
 | SLVT share | <= 28% of cells | 14.1% of all 254,562 placed cells (tile 14.6%, top 11.9%) | T5 and P6, `make slvt-share` |
 | tile utilization, routed | 52% | 51.5% with taps | T5, sign-off `placement` and `make tile-utilization LEVELS_DESIGN=sanya_tile` |
-| flat timing across the levels | setup and hold >= 0 in both modes | tile alone met; across the levels not run, since the top has no SPEF (`make flat-timing` fails on it) | T5, `make flat-timing LEVELS_DESIGN=sanya_tile`; P6 |
+| flat timing across the levels | setup and hold >= 0 in both modes | tile alone met; across the levels not run, since the top has no SPEF (`make flat-timing` fails on it) | T5, `make flat-timing LEVELS_DESIGN=sanya_tile`; P9 |
 | tile cells | about 24,000 | 24,044 synthesized at 27 entries | T3 |
 | top cells | 28,000 estimated | 40,881 synthesized (3,778 flip-flops), 49,962 placed after the tree | P5, P6 |
 | virus power, one tile | | 10.62 mW at the typical corner | T5, sign-off `power` |
