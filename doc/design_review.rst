@@ -169,9 +169,9 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
    * - 21
      - The top's grid joins its M7 and M8 straps with arrays of V7 cuts under 2.0 um M8 straps. The kit's deck wants each V7 as wide as the M8 it meets (V7.M8.AUX.2), and a partial DRC of the top's GDS finds 28,983 such items in 30 of 266 windows, with the same kind at V6, V5, V4 and V2.
      - serious
-     - In part. The tile's grid, which passes the deck, uses the kit's wide cuts, each as wide as the strap it meets. The top's M5 straps are now 0.216 um and its M7 straps 0.288 um, as the tile's M5 and M6 are, so that pdngen takes the kit's wide V4, V5 and V6 rules, with V6 rows 48 nm apart (commit ecd00a5). The kit has no wide rule for V7 or V8, so the V7 arrays under the M8 straps remain.
-     - DRC of the top's GDS
-     - open for V7; V2 to V6 not yet judged on the new grid
+     - In part. The tile's grid, which passes the deck, uses the kit's wide cuts, each as wide as the strap it meets. The top's M5 straps are now 0.216 um and its M7 straps 0.288 um, as the tile's M5 and M6 are, so that pdngen takes the kit's wide V4, V5 and V6 rules, with V6 rows 48 nm apart (commit ecd00a5). The kit has no wide rule for V7 or V8, so the V7 arrays under the M8 straps remain. The sign-off command's DRC counts the V1 to V7 width rules (V2.M3.AUX.2 to V7.M8.AUX.2) among the rules that the platform's stock supply grids break too, and does not judge them; it fails only on rules that stock blocks do not break.
+     - DRC of the top's GDS by the sign-off command
+     - not yet judged on the new grid: the sign-off command's DRC has not run on the top
    * - 22
      - At placement the top counts each tile's insertion delay twice at the tile inputs: the flow gave the tiles' clock pins the view's insertion (191 ps) as a negative ideal latency, and OpenSTA also moves an ideal capture at a block by the view's clock tree path. Run P6's worst placed path, ``take_valid[13]`` into tile 6, read -210.2 ps at placement and +47.5 ps after the tree, and placement's setup repair worked on paths that were not short.
      - serious

@@ -41,15 +41,33 @@ set detailed [expr {![info exists ::env(ROUTE_DETAILED)] || $::env(ROUTE_DETAILE
 if {$detailed} {
   pin_access
 }
-# A run that is allowed to leave congestion skips the extra rounds of global routing and
-# stops detailed routing after a few iterations, so that a dirty layout exists to be judged.
-# With overflow left, the extra rounds restart each time they drop one clock net's
-# non-default rule, at two to three minutes a restart (465 clock nets on the top).
+# A run that is allowed to leave congestion ends global routing with overflow rather than
+# with an error, and stops detailed routing after a few iterations, so that a dirty layout
+# exists to be judged. Without an iteration count it also skips global routing's extra
+# rounds: with overflow left, they restart each time they drop one clock net's non-default
+# rule, at two to three minutes a restart (465 clock nets on the top). CONGESTION_ITERATIONS
+# bounds the extra rounds instead, and DRT_END_ITER the detailed router's iterations.
+# Without the extra rounds the top's global route kept 47,022 overflow (run P9); with them a
+# trial on P10's tree ended with none after ten rounds (11.5 minutes, runs P10).
 set congestion {}
 set drt_limit {}
+set repair_routed 1
 if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
-  set congestion {-allow_congestion -congestion_iterations 0}
+  set iterations 0
+  if {[info exists ::env(CONGESTION_ITERATIONS)]} {
+    set iterations $::env(CONGESTION_ITERATIONS)
+  }
+  set congestion [list -allow_congestion -congestion_iterations $iterations]
   set drt_limit {-droute_end_iter 4}
+  set repair_routed 0
+}
+if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+  set drt_limit [list -droute_end_iter $::env(DRT_END_ITER)]
+}
+# ROUTED_REPAIR = 1 repairs on the global routes even where congestion is allowed, for a
+# route whose extra rounds are expected to clear the overflow.
+if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR)} {
+  set repair_routed 1
 }
 global_route {*}$congestion -congestion_report_file $out/reports/route.congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -57,7 +75,7 @@ report_stage global_route
 
 # REPAIR ON ROUTED WIRES
 # A dirty route has no routed wires worth repairing on: it goes straight to detailed routing.
-if {$congestion eq {}} {
+if {$repair_routed} {
   global_route -start_incremental
   repair_electrical
   set tns 100

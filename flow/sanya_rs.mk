@@ -121,18 +121,26 @@ TOP_LAYER_ADJUSTMENT = 0.25
 TOP_LAYER_ADJUSTMENTS = M4 0.1 M5 0.1 M6 0.1 M7 0.1
 # 1 lets global routing end with overflow and bounds detailed routing, for a dirty layout.
 TOP_ROUTE_ALLOW_CONGESTION = 1
+# Extra rounds of global routing, which run P9 left out (see flow/route.tcl). A trial on the
+# tree of run P10 cleared the overflow in ten of them. With them the route is repaired on
+# the global routes as on the tile.
+TOP_CONGESTION_ITERATIONS = 30
+TOP_ROUTED_REPAIR = 1
 # Hold and setup repair in a fresh session ahead of global routing (see flow/route.tcl).
 TOP_PRE_ROUTE_HOLD = 1
 TOP_PRE_ROUTE_SETUP = 1
-# 0 stops after global routing: the first full pass has no detailed routing (flow/route.tcl).
-TOP_ROUTE_DETAILED = 0
+# 0 stops after global routing, as the first and second full passes did (runs P6 and P9).
+TOP_ROUTE_DETAILED = 1
+# Detailed routing stops after this many iterations, so that a run ends in the session.
+TOP_DRT_END_ITER = 30
 # Setup repair in the tree stage ran for over 25 minutes without finishing its first pass
-# on run P5, where D1 missed by over 100 ps, so the tree stage and the repair after global
-# routing repair hold only. On run P9's tree, in a fresh session after the hold repair, it
-# took 333 seconds from -119.0 to -5.2 ps with hold kept at +8.2 ps, so the route stage's
-# repair ahead of global routing repairs setup too (TOP_PRE_ROUTE_SETUP, flow/route.tcl).
+# on run P5, where D1 missed by over 100 ps, so the tree stage repairs hold only. On run P9's
+# tree, in a fresh session after the hold repair, it took 333 seconds from -119.0 to -5.2 ps
+# with hold kept at +8.2 ps, so the route stage's repair ahead of global routing repairs
+# setup too (TOP_PRE_ROUTE_SETUP, flow/route.tcl), and from run P10, whose global route has
+# no detours, so does the repair on the global routes.
 TOP_REPAIR_TNS = 10
-TOP_REPAIR_SETUP = 0
+TOP_REPAIR_SETUP = 1
 
 # The flow times scan_en for hold only, buffers the static test_mode net (see flow/load.tcl),
 # and gives the tiles' clock pins their insertion delay as ideal latency until the tree is
@@ -143,8 +151,8 @@ TOP_IDEAL_LATENCY_TCL = flow/sanya_rs/latency.tcl
 
 # STAGE SETTINGS
 # The top's stages run at a fixed thread count, since placement and routing repeat exactly
-# only at the same count. Runs P1 to P8 ran at 4 threads, P9 and later at 6.
-TOP_THREADS ?= 6
+# only at the same count. Runs P1 to P8 ran at 4 threads, P9 at 6, P10 and later at 8.
+TOP_THREADS ?= 8
 TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 top_env = env $(foreach name,$(1),$(name)='$(TOP_$(name))')
 TOP_COMMON = DESIGN STAGE_DIR FLOW_HOME SDC SLOW_LIBS FAST_LIBS RC_TCL DONT_USE SCAN_EN_SETUP TEST_MODE_STATIC IDEAL_LATENCY_TCL TILE_SLOW_LIB
@@ -155,7 +163,7 @@ TOP_FLOORPLAN = $(TOP_COMMON) TECH_LEF CELL_LEFS TILE_LEF SITE SPINE CHANNEL MAR
 TOP_SCAN = $(TOP_COMMON) DENSITY
 TOP_PLACE = $(TOP_COMMON) DENSITY PADDING SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN ROUTABILITY IMPROVE_PLACEMENT MIN_LAYER MAX_LAYER LAYER_ADJUSTMENT
 TOP_CTS = $(TOP_COMMON) CLOCK_BUFFERS CLOCK_ROOT CTS_ARGS CTS_REPAIR PRE_CTS_REPAIR SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
-TOP_ROUTE = $(TOP_COMMON) PRE_ROUTE_HOLD PRE_ROUTE_SETUP SETUP_MARGIN MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION ROUTE_DETAILED ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
+TOP_ROUTE = $(TOP_COMMON) PRE_ROUTE_HOLD PRE_ROUTE_SETUP SETUP_MARGIN MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION CONGESTION_ITERATIONS ROUTED_REPAIR ROUTE_DETAILED DRT_END_ITER ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
 TOP_SLVT = $(TOP_COMMON) RCX_RULES FINAL_SETUP_MARGIN ROUTE_DETAILED
 TOP_FINAL = $(TOP_COMMON) FILL_CELLS RCX_RULES ROUTE_DETAILED
 TOP_GDS = DESIGN STAGE_DIR TECH_LEF GDS_LEFS GDS_FILES KLAYOUT_TECH GDS_BLOCKS
