@@ -60,17 +60,17 @@ set_output_delay {*}$ring -max 2500 [get_ports {scan_out[1]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
 
 # ASYNCHRONOUS RESETS
-# rst_n and ring_rst_n are asserted asynchronously and leave through a two-flop reset
-# synchronizer in their own domain (plan, clocks and resets). In this mode each reaches only
-# the asynchronous clear pins of its synchronizer's two flip-flops, which retime the release,
-# so the input keeps a bound instead of a recovery and removal check against the clock's
-# edge: the wire from the pin to the synchronizer within the cycle that the input budget
-# leaves. The removal check had put hold buffers on rst_n that then broke its recovery
-# check (run P9: -138.3 ps in the final stage's estimate).
+# rst_n is asserted asynchronously and leaves through a two-flop reset synchronizer (plan,
+# clocks and resets). In this mode it reaches only the asynchronous clear pins of the
+# synchronizer's two flip-flops, which retime the release, so the input keeps a bound
+# instead of a recovery and removal check against the clock's edge: one core period from the
+# edge, of which the input budget takes its 556 ps after the registers' mean clock arrival.
+# The removal check had put hold buffers on rst_n that then broke its recovery check (run
+# P9: -138.3 ps in the final stage's estimate). ring_rst_n keeps its recovery and removal
+# checks against ring_clk, whose 5 ns period leaves them slack, since a bound may not exceed
+# the core period.
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 5000 -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]
 
 # CLOCK CROSSINGS
 # The core and ring clocks are asynchronous. Every path between them ends in a two-flop

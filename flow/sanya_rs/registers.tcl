@@ -282,13 +282,14 @@ set lane_middle [expr {([tcl::mathfunc::min {*}$lane_pins] + [tcl::mathfunc::max
 place_bank lanes [flops_driving *u_tile/lane_* 1] $lane_middle $spine_middle $::env(LANE_BANK_WIDTH)
 
 # RESET SYNCHRONIZERS
-# Each reset input is asynchronous and keeps only a bound from its pin to its synchronizer's
-# clear pins (constraints, asynchronous resets): one core period from the clock's edge, of
-# which the port's input budget against the registers' mean clock arrival takes 850 ps. Left
-# to the placer, the core reset's synchronizer sat among its thousands of loads, and the wire
-# from the pin took 417 ps of the 261 ps left (trial on run P10's tree). Each synchronizer's
-# two flip-flops are fixed beside their reset pin at the west edge. The synchronized reset
-# leaves them as a registered signal with a whole cycle to its loads.
+# The core reset input is asynchronous and keeps only a bound from its pin to its
+# synchronizer's clear pins (constraints, asynchronous resets): one core period from the
+# clock's edge, of which the port's input budget against the registers' mean clock arrival
+# takes 850 ps. Left to the placer, the synchronizer sat among its thousands of loads, and
+# the wire from the pin took 417 ps of the 261 ps left (trial on run P10's tree). Each reset
+# synchronizer's two flip-flops are fixed beside their reset pin at the west edge, the ring's
+# too for the same reason at its slower clock. The synchronized reset leaves them as a
+# registered signal with a whole cycle to its loads.
 set core_west [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 foreach {pin sync} {rst_n u_core_reset_sync ring_rst_n u_ring_reset_sync} {
   set bterm [$block findBTerm $pin]
