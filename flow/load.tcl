@@ -25,6 +25,14 @@ proc read_constraints {parasitics} {
   set tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
   set ::clock_tree_built 0
   read_sdc $::env(SDC)
+  # Under ideal clocks the estimate leaves the clock nets' wires out, so that the port
+  # budgets and every later check would see the tree without its wires (on trial P10's tree:
+  # setup -162.8 ps and hold -15.3 ps, against -225.6 ps and -131.1 ps with them). With
+  # ESTIMATE_CLOCK_WIRES = 1 the clocks of a built tree are propagated before the estimate.
+  # The tile's runs so far were made without it.
+  if {$tree && [info exists ::env(ESTIMATE_CLOCK_WIRES)] && $::env(ESTIMATE_CLOCK_WIRES)} {
+    set_propagated_clock [all_clocks]
+  }
   switch $parasitics {
     none {}
     placement {
