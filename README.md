@@ -4,11 +4,11 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 ![Routed tile](runs/sanya_tile.png)
 
-The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894, run again on the RTL of e1f6bec), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean. The top has had two full passes; the second, run P9 (flow of commit fbcaa95), is its run of record: placed on a floorplan with a 110 um west block, clock tree, global routing, and a final database and GDS that hold the placement, the tree, the power grid and the eight tiles but no signal wires, since global routing still overflows by 47,022 and detailed routing is not yet part of the flow. Placed timing before the tree is 0.0 ps at the slow corner; after the tree and the route stage's repair the flow's estimates read -101.6 ps in that stage and -138.3 ps in the final stage (the reset input into its synchronizer), with hold at +8.3 ps, where the final stage's estimate leaves the clock wires out (see P10 in `runs/runs.rst`). Its sign-off run passes the structure, crossing, equivalence, gate-level simulation, placement, grid, macro and level checks, and leaves every check that needs wires open. The open items are listed in `signoff/pending`.
+The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894, run again on the RTL of e1f6bec), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean. The top has had two full passes; the second, run P9 (flow of commit fbcaa95), is its run of record: placed on a floorplan with a 110 um west block, clock tree, global routing, and a final database and GDS that hold the placement, the tree, the power grid and the eight tiles but no signal wires, since its route stage skipped global routing's extra rounds, left 47,022 overflow and stopped before detailed routing. Placed timing before the tree is 0.0 ps at the slow corner; after the tree and the route stage's repair the flow's estimates read -101.6 ps in that stage and -138.3 ps in the final stage (the reset input into its synchronizer), with hold at +8.3 ps, where the final stage's estimate leaves the clock wires out (see P10 in `runs/runs.rst`). Its sign-off run passes the structure, crossing, equivalence, gate-level simulation, placement, grid, macro and level checks, and leaves every check that needs wires open. The open items are listed in `signoff/pending`.
 
 A third pass, trial P10 (flow of commit d115d95, on tile views from the tile's tree stage), found that P9's overflow came from global routing's skipped extra rounds: with up to 30 of them, global routes of P10's tree end with no overflow. The flow now allows them and goes on to detailed routing, which has not yet been run to its end on the top. P10 also bounds the asynchronous reset input instead of checking its recovery and removal, and fixes the reset synchronizers beside their pins. Its tree leaves setup at -225.6 ps and hold at -131.1 ps, and the route stage's setup repair did not converge. P10 also found why fresh sessions had read the top's tree more kindly than its own stages since P6: the constraints' reading estimated the wires under ideal clocks and left the clock wires out; the top's flow now counts them (`TOP_ESTIMATE_CLOCK_WIRES`). The tree, built with the platform's clock-wire resistance of about four times M6's, is the next work (`runs/runs.rst`, P10).
 
-`runs/sanya_rs.png` shows M4, M6 and M7 of the top's GDS of run P9 (drawn by `make top-pictures`): the west block with its grid at the left, the two rows of four tiles and the spine between them, without signal wires.
+`runs/sanya_rs.png` shows M4, M6 and M7 of the top's GDS of run P6 (drawn by `make top-pictures`; P9's GDS, with the same floorplan, was not drawn): the west block with its grid at the left, the two rows of four tiles and the spine between them, without signal wires.
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ A third pass, trial P10 (flow of commit d115d95, on tile views from the tile's t
 | top setup, SS | >= 0 ps | 0.0 ps placed before the tree (after the repair ahead of it); -101.6 ps after the tree and the route stage's repair, -329.3 ps at global route, -138.3 ps in the final stage's estimate, which leaves the clock wires out (`rst_n` into the reset synchronizer, then tile 7 into the dispatch-cycle snoop at -89.3 ps); P10 after the tree -225.6 ps; not judged by sign-off, which finds no routed net | P9, P10, flow report |
 | top hold, FF | >= 0 ps | +15.0 ps after the route stage's repair (3,171 hold buffers), -35.6 ps at global route, +8.3 ps in the final stage's estimate without the clock wires; P10 -131.1 ps after the tree | P9, P10, flow report |
 | top global routing | no overflow | 47,022 (M2 21,972, M4 18,248, M6 5,484) without the extra rounds; 0 with them, in trial global routes of P10's tree (M2 48.6%, M4 36.8% used) | P9, global route; P10 trials |
-| top detailed routing | no violations | not in the flow; a trial on P9's first global route reached 40% of its first iteration in about 35 minutes with 93,280 violations | P9 trial |
+| top detailed routing | no violations | not yet run to its end; a trial on P10's tree, after a global route without overflow, left 84,542 violations after its first iteration (75 minutes at 8 threads, 35.5 GB), three quarters on M2 and M3 | P10 trial |
 | skew within a tile | <= 80 ps | 26.5 ps on `clk` | T5, sign-off `clock_skew_ns` and `make clock-skew LEVELS_DESIGN=sanya_tile` |
 | skew across the hierarchy | <= 100 ps | not measured: the top's sign-off run has no parasitics without signal wires (`make clock-skew` fails on the missing SPEF) | P9 |
 | static IR drop, 1.25 x virus power | <= 3% per rail, tile share 0.4% and top 2.0% at the virus power | tile alone 0.29% at the virus power, 0.36% VDD and 0.30% VSS at 1.25 times; top not analysed, since its power step needs extracted wires (P9) | T5, sign-off `ir` and `make ir-instances LEVELS_DESIGN=sanya_tile` |
