@@ -1,103 +1,134 @@
 source flow/load.tcl
 
-read_db $out/4_cts.odb
-set ::clock_tree_built 1
-read_constraints placement
-set_dont_use $::env(DONT_USE)
-
-# HOLD REPAIR AHEAD OF GLOBAL ROUTING
-# PRE_ROUTE_HOLD = 1 repairs hold on the placement estimate in this fresh session before
-# global routing. In the tree stage's own session the top's hold read -294.5 ps after the
-# tree (run P6), while a fresh session on the same database reads -16.7 ps (633 endpoints,
-# led by the load-tag registers' inputs); the cause in the tree stage is not yet found.
-# Hold repair in the tree stage had run for over 90 minutes on P5d's placement, while in a
-# fresh session on P6's tree it took 28 seconds and 845 buffers, to +15.0 ps.
-# With PRE_ROUTE_SETUP = 1 setup is repaired after the hold repair, and hold once more.
-if {[info exists ::env(PRE_ROUTE_HOLD)] && $::env(PRE_ROUTE_HOLD)} {
-  estimate_parasitics -placement
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  if {[info exists ::env(PRE_ROUTE_SETUP)] && $::env(PRE_ROUTE_SETUP)} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  report_stage pre_route
+# ROUTE_PART = global ends after global routing and the repair on its routes, and writes
+# 5_1_grt.odb with the routing guides; ROUTE_PART = detailed starts from that database and
+# runs pin access and detailed routing only. Without it (the tile) both run in one session.
+# The split lets a long detailed route restart without repeating the repair ahead of it.
+set part both
+if {[info exists ::env(ROUTE_PART)]} {
+  set part $::env(ROUTE_PART)
 }
-
-# GLOBAL ROUTING
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
-  -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
-# Per-layer adjustments, where given, replace the global one on their layers.
-if {[info exists ::env(LAYER_ADJUSTMENTS)]} {
-  foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+if {$part ni {both global detailed}} {
+  error "route: ROUTE_PART must be global or detailed, not '$part'"
 }
-# Pin access serves detailed routing only (4 minutes and 31 minutes of CPU on the top in
-# run P6), so a run without detailed routing leaves it out.
 set detailed [expr {![info exists ::env(ROUTE_DETAILED)] || $::env(ROUTE_DETAILED)}]
-if {$detailed} {
-  pin_access
-}
-# A run that is allowed to leave congestion ends global routing with overflow rather than
-# with an error, and stops detailed routing after a few iterations, so that a dirty layout
-# exists to be judged. Without an iteration count it also skips global routing's extra
-# rounds: with overflow left, they restart each time they drop one clock net's non-default
-# rule, at two to three minutes a restart (465 clock nets on the top). CONGESTION_ITERATIONS
-# bounds the extra rounds instead, and DRT_END_ITER the detailed router's iterations.
-# Without the extra rounds the top's global route kept 47,022 overflow (run P9); with them a
-# trial on P10's tree ended with none after ten rounds (11.5 minutes, runs P10).
-set congestion {}
-set drt_limit {}
-set repair_routed 1
-if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
-  set iterations 0
-  if {[info exists ::env(CONGESTION_ITERATIONS)]} {
-    set iterations $::env(CONGESTION_ITERATIONS)
-  }
-  set congestion [list -allow_congestion -congestion_iterations $iterations]
-  set drt_limit {-droute_end_iter 4}
-  set repair_routed 0
-}
-if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
-  set drt_limit [list -droute_end_iter $::env(DRT_END_ITER)]
-}
-# ROUTED_REPAIR = 1 repairs on the global routes even where congestion is allowed, for a
-# route whose extra rounds are expected to clear the overflow.
-if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR)} {
-  set repair_routed 1
-}
-global_route {*}$congestion -congestion_report_file $out/reports/route.congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_stage global_route
 
-# REPAIR ON ROUTED WIRES
-# A dirty route has no routed wires worth repairing on: it goes straight to detailed routing.
-if {$repair_routed} {
-  global_route -start_incremental
-  repair_electrical
-  set tns 100
-  if {[info exists ::env(REPAIR_TNS)]} {
-    set tns $::env(REPAIR_TNS)
+if {$part eq "detailed"} {
+  read_db $out/5_1_grt.odb
+  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
+    -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
+} else {
+  read_db $out/4_cts.odb
+  set ::clock_tree_built 1
+  read_constraints placement
+  set_dont_use $::env(DONT_USE)
+
+  # HOLD REPAIR AHEAD OF GLOBAL ROUTING
+  # PRE_ROUTE_HOLD = 1 repairs hold on the placement estimate in this fresh session before
+  # global routing. In the tree stage's own session the top's hold read -294.5 ps after the
+  # tree (run P6), while a fresh session on the same database reads -16.7 ps (633 endpoints,
+  # led by the load-tag registers' inputs); the cause in the tree stage is not yet found.
+  # Hold repair in the tree stage had run for over 90 minutes on P5d's placement, while in a
+  # fresh session on P6's tree it took 28 seconds and 845 buffers, to +15.0 ps.
+  # With PRE_ROUTE_SETUP = 1 setup is repaired after the hold repair, and hold once more.
+  if {[info exists ::env(PRE_ROUTE_HOLD)] && $::env(PRE_ROUTE_HOLD)} {
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    if {[info exists ::env(PRE_ROUTE_SETUP)] && $::env(PRE_ROUTE_SETUP)} {
+      repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)
+      repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    report_stage pre_route
   }
-  set kinds {-setup -hold}
-  if {[info exists ::env(REPAIR_SETUP)] && !$::env(REPAIR_SETUP)} {
-    set kinds {-hold}
+
+  # GLOBAL ROUTING
+  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
+    -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
+  set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
+  # Per-layer adjustments, where given, replace the global one on their layers.
+  if {[info exists ::env(LAYER_ADJUSTMENTS)]} {
+    foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
   }
-  repair_timing {*}$kinds -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -repair_tns $tns
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $out/reports/route.congestion_repaired.rpt
+  # Pin access serves detailed routing only (4 minutes and 31 minutes of CPU on the top in
+  # run P6), so a run without detailed routing leaves it out.
+  if {$detailed && $part eq "both"} {
+    pin_access
+  }
+  # A run that is allowed to leave congestion ends global routing with overflow rather than
+  # with an error, and stops detailed routing after a few iterations, so that a dirty layout
+  # exists to be judged. Without an iteration count it also skips global routing's extra
+  # rounds: with overflow left, they restart each time they drop one clock net's non-default
+  # rule, at two to three minutes a restart (465 clock nets on the top). CONGESTION_ITERATIONS
+  # bounds the extra rounds instead, and DRT_END_ITER the detailed router's iterations.
+  # Without the extra rounds the top's global route kept 47,022 overflow (run P9); with them a
+  # trial on P10's tree ended with none after ten rounds (11.5 minutes, runs P10).
+  set congestion {}
+  set drt_limit {}
+  set repair_routed 1
+  if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+    set iterations 0
+    if {[info exists ::env(CONGESTION_ITERATIONS)]} {
+      set iterations $::env(CONGESTION_ITERATIONS)
+    }
+    set congestion [list -allow_congestion -congestion_iterations $iterations]
+    set drt_limit {-droute_end_iter 4}
+    set repair_routed 0
+  }
+  if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+    set drt_limit [list -droute_end_iter $::env(DRT_END_ITER)]
+  }
+  # ROUTED_REPAIR = 1 repairs on the global routes even where congestion is allowed, for a
+  # route whose extra rounds are expected to clear the overflow.
+  if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR)} {
+    set repair_routed 1
+  }
+  global_route {*}$congestion -congestion_report_file $out/reports/route.congestion.rpt -verbose
   estimate_parasitics -global_routing
-  report_stage global_route_repaired
+  report_stage global_route
+
+  # REPAIR ON ROUTED WIRES
+  # A dirty route has no routed wires worth repairing on: it goes straight to detailed routing.
+  if {$repair_routed} {
+    global_route -start_incremental
+    repair_electrical
+    set tns 100
+    if {[info exists ::env(REPAIR_TNS)]} {
+      set tns $::env(REPAIR_TNS)
+    }
+    set kinds {-setup -hold}
+    if {[info exists ::env(REPAIR_SETUP)] && !$::env(REPAIR_SETUP)} {
+      set kinds {-hold}
+    }
+    repair_timing {*}$kinds -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+      -repair_tns $tns
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/reports/route.congestion_repaired.rpt
+    estimate_parasitics -global_routing
+    report_stage global_route_repaired
+  }
+
+  if {$part eq "global"} {
+    write_db $out/5_1_grt.odb
+    puts "route: global routing written to 5_1_grt.odb"
+    exit
+  }
 }
 
 # DETAILED ROUTING
 # ROUTE_DETAILED = 0 writes the database after global routing, without signal wires. On the
 # top, with the global route's overflow left, the first detailed-routing iteration took 12
 # minutes and 25 GB for its first 10% (run P6), so the first full pass stops here.
+if {$part eq "detailed"} {
+  set drt_limit {}
+  if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+    set drt_limit [list -droute_end_iter $::env(DRT_END_ITER)]
+  }
+  pin_access
+}
 if {$detailed} {
   detailed_route -output_drc $out/reports/route.drc.rpt -output_maze $out/reports/route.maze.log \
     -drc_report_iter_step 5 -verbose 1 {*}$drt_limit

@@ -98,10 +98,23 @@ TOP_SLEW_MARGIN = 20
 # clock pins against the top's own registers.
 TOP_CLOCK_BUFFERS = $(TILE_CLOCK_BUFFERS)
 TOP_CLOCK_ROOT = $(TILE_CLOCK_ROOT)
-# The register tree spans the whole spine. Buffers every 80 um along its wires gave the
-# tightest spread of register arrivals of the settings tried on the placed top (P5): 604 to
-# 680 ps for 90% of the registers against 647 to 740 ps with the default distance.
-TOP_CTS_ARGS = -distance_between_buffers 80
+# The tree is built and timed with the clock wires estimated on M4 and M5 (CLOCK_RC_LAYERS,
+# flow/sanya_rs/rc.tcl): a trial global route of run P10's tree put the clock nets' guides
+# 5,903 um on M4, 2,198 on M5, 596 on M6 and 140 on M7, where the platform's figure of
+# 51.4 ohm/um exceeds M4's and M5's 20 and 19 three times over. Trees built on run P10's
+# placement (runs P11, trials outside the flow), registers at the slow corner with the
+# clock wires estimated:
+#   platform figure, buffers every 80 um: registers 684.5 to 947.6 ps, tile clock pins 439.1
+#     to 548.1 ps, setup -253.3 ps
+#   M4 and M5, buffers every 80 um: registers 635.2 to 802.1 ps (90% within 642.8 to
+#     696.8), tile clock pins 363.2 to 471.7 ps, setup -204.9 ps
+#   M4 and M5, the tree builder's own buffer distance: registers 684.1 to 843.2 ps (90%
+#     within 688.9 to 751.6), tile clock pins 436.7 to 487.7 ps, setup -201.3 ps
+# The last puts the tiles' flip-flops (pin arrival plus the view's 194 to 245 ps) among
+# the top's registers, and is taken. The latest registers, 828 to 843 ps, are the east
+# spine bank's 90.
+TOP_CLOCK_RC_LAYERS = M4 M5
+TOP_CTS_ARGS =
 # The first full pass leaves timing repair after the tree out (see flow/cts.tcl).
 TOP_CTS_REPAIR = 0
 # Slew, load and setup repair ahead of the tree (see flow/cts.tcl).
@@ -116,9 +129,13 @@ TOP_LAYER_ADJUSTMENT = 0.25
 # In global routing (not in routability-driven placement, which keeps the global value), M4
 # to M7 carry no cell pins and keep 90% of their tracks. On the placement of trial P8c that
 # took the trial global route's overflow from 79,548 to 52,280, and the west block's share
-# of the congestion report from 18,091 to 5,963; what remains lies mostly in gcells of no
-# capacity along the tiles' pin edges.
-TOP_LAYER_ADJUSTMENTS = M4 0.1 M5 0.1 M6 0.1 M7 0.1
+# of the congestion report from 18,091 to 5,963. A trial detailed route of run P10's tree
+# after a global route without overflow left three quarters of its 84,542 first-iteration
+# violations on M2 and M3 (M2 eolKeepOut 26,199, short 10,730), with M2 48.6% and M4 36.8%
+# used in the global route, and the west block's densest 5 um bins carry up to 607 cell
+# pins. M2 and M3 therefore keep half and two thirds of their tracks, so that through
+# wires leave them for M4 to M7.
+TOP_LAYER_ADJUSTMENTS = M2 0.5 M3 0.35 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 # 1 lets global routing end with overflow and bounds detailed routing, for a dirty layout.
 TOP_ROUTE_ALLOW_CONGESTION = 1
 # Extra rounds of global routing, which run P9 left out (see flow/route.tcl). A trial on the
@@ -131,8 +148,10 @@ TOP_PRE_ROUTE_HOLD = 1
 TOP_PRE_ROUTE_SETUP = 1
 # 0 stops after global routing, as the first and second full passes did (runs P6 and P9).
 TOP_ROUTE_DETAILED = 1
-# Detailed routing stops after this many iterations, so that a run ends in the session.
-TOP_DRT_END_ITER = 30
+# Detailed routing stops after this many iterations, so that a run ends in the session:
+# the first iteration on run P10's tree took 75 minutes at 8 threads and a peak of 35.5 GB,
+# and the second had done a fifth of its work after 20 minutes.
+TOP_DRT_END_ITER = 1
 # Setup repair in the tree stage ran for over 25 minutes without finishing its first pass
 # on run P5, where D1 missed by over 100 ps, so the tree stage repairs hold only. On run P9's
 # tree, in a fresh session after the hold repair, it took 333 seconds from -119.0 to -5.2 ps
@@ -165,10 +184,11 @@ TOP_FLOORPLAN = $(TOP_COMMON) TECH_LEF CELL_LEFS TILE_LEF SITE SPINE CHANNEL MAR
   BANK_WIDTH LANE_BANK_WIDTH GRID_TCL PINS_TCL REGISTERS_TCL REGIONS_TCL REGION_FILL REGION_MIN_LENGTH WEST_BLOCK WEST_PIN_SPREAD REGION_RESERVE
 TOP_SCAN = $(TOP_COMMON) DENSITY
 TOP_PLACE = $(TOP_COMMON) DENSITY PADDING SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN ROUTABILITY IMPROVE_PLACEMENT MIN_LAYER MAX_LAYER LAYER_ADJUSTMENT
-TOP_CTS = $(TOP_COMMON) CLOCK_BUFFERS CLOCK_ROOT CTS_ARGS CTS_REPAIR PRE_CTS_REPAIR SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
-TOP_ROUTE = $(TOP_COMMON) PRE_ROUTE_HOLD PRE_ROUTE_SETUP SETUP_MARGIN MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION CONGESTION_ITERATIONS ROUTED_REPAIR ROUTE_DETAILED DRT_END_ITER ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
-TOP_SLVT = $(TOP_COMMON) RCX_RULES FINAL_SETUP_MARGIN ROUTE_DETAILED
-TOP_FINAL = $(TOP_COMMON) FILL_CELLS RCX_RULES ROUTE_DETAILED
+TOP_CTS = $(TOP_COMMON) CLOCK_RC_LAYERS CLOCK_BUFFERS CLOCK_ROOT CTS_ARGS CTS_REPAIR PRE_CTS_REPAIR SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
+TOP_GRT = $(TOP_COMMON) CLOCK_RC_LAYERS PRE_ROUTE_HOLD PRE_ROUTE_SETUP SETUP_MARGIN MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION CONGESTION_ITERATIONS ROUTED_REPAIR ROUTE_DETAILED ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
+TOP_ROUTE = $(TOP_COMMON) MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ROUTE_DETAILED DRT_END_ITER
+TOP_SLVT = $(TOP_COMMON) CLOCK_RC_LAYERS RCX_RULES FINAL_SETUP_MARGIN ROUTE_DETAILED
+TOP_FINAL = $(TOP_COMMON) CLOCK_RC_LAYERS FILL_CELLS RCX_RULES ROUTE_DETAILED
 TOP_GDS = DESIGN STAGE_DIR TECH_LEF GDS_LEFS GDS_FILES KLAYOUT_TECH GDS_BLOCKS
 TOP_BUMPS = BUMP_PITCH BUMP_SIZE STAGE_DIR
 
@@ -187,13 +207,14 @@ define top_run
 	@grep -h '^[a-z]*: ' $(TOP_BUILD)/logs/$(2).log || true
 endef
 
-.PHONY: top top-synth top-floorplan top-scan top-place top-cts top-route top-final top-bumps
+.PHONY: top top-synth top-floorplan top-scan top-place top-cts top-grt top-route top-final top-bumps
 top: top-final top-bumps
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-scan: $(TOP_BUILD)/2_scan.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
+top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 top-bumps: $(TOP_BUILD)/bumps.toml
@@ -238,11 +259,19 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
 	$(call top_run,CTS,4_cts,$(TOP_OPENROAD) flow/cts.tcl)
 
 # ROUTING
-TOP_ROUTE_FILES = flow/route.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/4_cts.odb
+# Global routing with the repair on its routes, and detailed routing, run as two stages
+# (ROUTE_PART in flow/route.tcl), so that detailed routing restarts from 5_1_grt.odb.
+TOP_GRT_FILES = flow/route.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/4_cts.odb
+$(TOP_BUILD)/stamps/grt: $(TOP_GRT_FILES) FORCE
+	$(call stamp,$(TOP_GRT_FILES),$(call top_env,$(TOP_GRT)) global)
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/grt
+	$(call top_run,GRT,5_1_grt,env ROUTE_PART=global $(TOP_OPENROAD) flow/route.tcl)
+
+TOP_ROUTE_FILES = flow/route.tcl flow/load.tcl $(TOP_BUILD)/5_1_grt.odb
 $(TOP_BUILD)/stamps/route: $(TOP_ROUTE_FILES) FORCE
-	$(call stamp,$(TOP_ROUTE_FILES),$(call top_env,$(TOP_ROUTE)))
+	$(call stamp,$(TOP_ROUTE_FILES),$(call top_env,$(TOP_ROUTE)) detailed)
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
-	$(call top_run,ROUTE,5_route,$(TOP_OPENROAD) flow/route.tcl)
+	$(call top_run,ROUTE,5_2_route,env ROUTE_PART=detailed $(TOP_OPENROAD) flow/route.tcl)
 
 # SLVT SWAPS ON EXTRACTED WIRES
 TOP_SLVT_FILES = flow/slvt.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/5_route.odb
