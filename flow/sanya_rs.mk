@@ -145,7 +145,7 @@ TOP_CONGESTION_ITERATIONS = 30
 TOP_ROUTED_REPAIR = 1
 # Hold and setup repair in a fresh session ahead of global routing (see flow/route.tcl).
 TOP_PRE_ROUTE_HOLD = 1
-TOP_PRE_ROUTE_SETUP = 1
+TOP_PRE_ROUTE_SETUP = 0
 # 0 stops after global routing, as the first and second full passes did (runs P6 and P9).
 TOP_ROUTE_DETAILED = 1
 # Detailed routing stops after this many iterations, so that a run ends in the session:
@@ -158,8 +158,13 @@ TOP_DRT_END_ITER = 1
 # with hold kept at +8.2 ps, so the route stage's repair ahead of global routing repairs
 # setup too (TOP_PRE_ROUTE_SETUP, flow/route.tcl), and from run P10, whose global route has
 # no detours, so does the repair on the global routes.
+# That setup repair did not end its first pass in 35 minutes on run P10's tree, nor in 10
+# and 15 minutes in two attempts on run P11's: a stack sample of P11's showed it in the timer's full required-time updates
+# (sta::RequiredVisitor, TagGroup::hasTag) after each move, where P9's constraints had no
+# reset bound and no estimate of the clock wires. From run P11 both repairs mend hold only,
+# and setup is left to the SLVT stage on the extracted wires and to the sign-off record.
 TOP_REPAIR_TNS = 10
-TOP_REPAIR_SETUP = 1
+TOP_REPAIR_SETUP = 0
 
 # The flow times scan_en for hold only, buffers the static test_mode net (see flow/load.tcl),
 # and gives the tiles' clock pins their insertion delay as ideal latency until the tree is
