@@ -133,16 +133,21 @@ TOP_LAYER_ADJUSTMENT = 0.25
 # after a global route without overflow left three quarters of its 84,542 first-iteration
 # violations on M2 and M3 (M2 eolKeepOut 26,199, short 10,730), with M2 48.6% and M4 36.8%
 # used in the global route, and the west block's densest 5 um bins carry up to 607 cell
-# pins. M2 and M3 therefore keep half and two thirds of their tracks, so that through
-# wires leave them for M4 to M7.
-TOP_LAYER_ADJUSTMENTS = M2 0.5 M3 0.35 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+# pins. With M2 and M3 keeping only half and two thirds of their tracks (first attempt of
+# run P11), global routing needed 24 extra rounds and 59 minutes to clear its overflow,
+# against 10 rounds and 12 minutes, and setup on its routes read -609.0 ps against -138.2
+# ps on the placement estimate, with the west block's wires detoured. They keep the global
+# value again.
+TOP_LAYER_ADJUSTMENTS = M4 0.1 M5 0.1 M6 0.1 M7 0.1
 # 1 lets global routing end with overflow and bounds detailed routing, for a dirty layout.
 TOP_ROUTE_ALLOW_CONGESTION = 1
 # Extra rounds of global routing, which run P9 left out (see flow/route.tcl). A trial on the
-# tree of run P10 cleared the overflow in ten of them. With them the route is repaired on
-# the global routes as on the tile.
+# tree of run P10 cleared the overflow in ten of them.
 TOP_CONGESTION_ITERATIONS = 30
-TOP_ROUTED_REPAIR = 1
+# The repair on the global routes put buffers along nets that cross the tiles, and detailed
+# placement then found no site for 19 of them (DPL-0036, first attempt of run P11, after
+# 82 minutes of the stage), so it is left out until the buffering keeps off the tiles.
+TOP_ROUTED_REPAIR = 0
 # Hold and setup repair in a fresh session ahead of global routing (see flow/route.tcl).
 TOP_PRE_ROUTE_HOLD = 1
 TOP_PRE_ROUTE_SETUP = 0
