@@ -153,9 +153,10 @@ TOP_PRE_ROUTE_HOLD = 1
 TOP_PRE_ROUTE_SETUP = 0
 # 0 stops after global routing, as the first and second full passes did (runs P6 and P9).
 TOP_ROUTE_DETAILED = 1
-# Detailed routing stops after this many iterations, so that a run ends in the session:
-# the first iteration on run P10's tree took 75 minutes at 8 threads and a peak of 35.5 GB,
-# and the second had done a fifth of its work after 20 minutes.
+# Detailed routing stops after this iteration, so that a run ends in the session: the first
+# iteration on run P10's tree took 75 minutes at 8 threads and a peak of 35.5 GB, and the
+# second had done a fifth of its work after 20 minutes. The router counts the bound
+# inclusively: with 1, run P11 went on to its second iteration (0 and 1).
 TOP_DRT_END_ITER = 1
 # Setup repair in the tree stage ran for over 25 minutes without finishing its first pass
 # on run P5, where D1 missed by over 100 ps, so the tree stage repairs hold only. On run P9's

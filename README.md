@@ -4,9 +4,9 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 ![Routed tile](runs/sanya_tile.png)
 
-The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894, run again on the RTL of e1f6bec), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean. The top has had two full passes; the second, run P9 (flow of commit fbcaa95), is its run of record: placed on a floorplan with a 110 um west block, clock tree, global routing, and a final database and GDS that hold the placement, the tree, the power grid and the eight tiles but no signal wires, since its route stage skipped global routing's extra rounds, left 47,022 overflow and stopped before detailed routing. Placed timing before the tree is 0.0 ps at the slow corner; after the tree and the route stage's repair the flow's estimates read -101.6 ps in that stage and -138.3 ps in the final stage (the reset input into its synchronizer), with hold at +8.3 ps, where the final stage's estimate leaves the clock wires out (see P10 in `runs/runs.rst`). Its sign-off run passes the structure, crossing, equivalence, gate-level simulation, placement, grid, macro and level checks, and leaves every check that needs wires open. The open items are listed in `signoff/pending`.
+The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894, run again on the RTL of e1f6bec, and rebuilt as run T6 with the flow of bdc3a81, which gave the same figures), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean. The top's last pass that reached a final database and GDS is run P9 (flow of commit fbcaa95): placement, clock tree and global routing, with no signal wires in its GDS, since its route stage skipped global routing's extra rounds, left 47,022 overflow and stopped before detailed routing. Its sign-off run passes the structure, crossing, equivalence, gate-level simulation, placement, grid, macro and level checks, and leaves every check that needs wires open. The open items are listed in `signoff/pending`.
 
-A third pass, trial P10 (flow of commit d115d95, on tile views from the tile's tree stage), found that P9's overflow came from global routing's skipped extra rounds: with up to 30 of them, global routes of P10's tree end with no overflow. The flow now allows them and goes on to detailed routing, which has not yet been run to its end on the top. P10 also bounds the asynchronous reset input instead of checking its recovery and removal, and fixes the reset synchronizers beside their pins. Its tree leaves setup at -225.6 ps and hold at -131.1 ps, and the route stage's setup repair did not converge. P10 also found why fresh sessions had read the top's tree more kindly than its own stages since P6: the constraints' reading estimated the wires under ideal clocks and left the clock wires out; the top's flow now counts them (`TOP_ESTIMATE_CLOCK_WIRES`). The tree, built with the platform's clock-wire resistance of about four times M6's, is the next work (`runs/runs.rst`, P10).
+The third full pass, run P11 (flow of commits bdc3a81 to 96d8674, on tile views written from the tile's tree stage, as P10's were), has reached detailed routing; its second detailed-routing iteration was still running at the end of this session, so it has no final database, GDS or sign-off run yet. Its tree is built with the clock wires estimated on M4 and M5, where a trial global route had put them, instead of the platform's clock figure of 51.4 ohm/um: setup after the tree reads -183.7 ps and hold -84.5 ps (P10: -225.6 ps and -131.1 ps). The reset input `rst_n` lost its external delay under its one-period bound, which the mean-clock reference had used up. Setup repair ahead of routing did not finish its first pass in 25 minutes (the timer's full updates after each move), so the route stage now repairs hold only (1,497 buffers, to +15.0 ps). Global routing ended with no overflow after 8 extra rounds, with setup at -265.8 ps and hold at -10.7 ps on its routes; the first detailed-routing iteration took 75.5 minutes and left 87,012 violations, in four places, three quarters on M2 and M3 (`runs/runs.rst`, P11).
 
 `runs/sanya_rs.png` shows M4, M6 and M7 of the top's GDS of run P6 (drawn by `make top-pictures`; P9's GDS, with the same floorplan, was not drawn): the west block with its grid at the left, the two rows of four tiles and the spine between them, without signal wires.
 
@@ -17,10 +17,10 @@ A third pass, trial P10 (flow of commit d115d95, on tile views from the tile's t
 | throughput, virus | 6.0 micro-ops per cycle | 6.000 | bench `test=virus`, sign-off T5 |
 | tile setup, SS | >= 0 ps | +9.7 ps | T5, sign-off |
 | tile hold, FF | >= 0 ps | +7.6 ps | T5, sign-off |
-| top setup, SS | >= 0 ps | 0.0 ps placed before the tree (after the repair ahead of it); -101.6 ps after the tree and the route stage's repair, -329.3 ps at global route, -138.3 ps in the final stage's estimate, which leaves the clock wires out (`rst_n` into the reset synchronizer, then tile 7 into the dispatch-cycle snoop at -89.3 ps); P10 after the tree -225.6 ps; not judged by sign-off, which finds no routed net | P9, P10, flow report |
-| top hold, FF | >= 0 ps | +15.0 ps after the route stage's repair (3,171 hold buffers), -35.6 ps at global route, +8.3 ps in the final stage's estimate without the clock wires; P10 -131.1 ps after the tree | P9, P10, flow report |
-| top global routing | no overflow | 47,022 (M2 21,972, M4 18,248, M6 5,484) without the extra rounds; 0 with them, in trial global routes of P10's tree (M2 48.6%, M4 36.8% used) | P9, global route; P10 trials |
-| top detailed routing | no violations | not yet run to its end; a trial on P10's tree, after a global route without overflow, left 84,542 violations after its first iteration (75 minutes at 8 threads, 35.5 GB), three quarters on M2 and M3 | P10 trial |
+| top setup, SS | >= 0 ps | P11: 0.0 ps placed before the tree (after the repair ahead of it), -183.7 ps after the tree, -265.8 ps on the global routes (dispatch inputs into the D0 snoop registers and the scoreboard, tile 7 into the D0 snoop); not yet extracted. P9: -138.3 ps in its final stage's estimate, which left the clock wires out | P11, P9, flow report |
+| top hold, FF | >= 0 ps | P11: -84.5 ps after the tree, +15.0 ps after the route stage's hold repair (1,497 buffers), -10.7 ps on the global routes; not yet extracted | P11, flow report |
+| top global routing | no overflow | 0 after 8 extra rounds (M2 48.9%, M4 36.1% used); P9, without the extra rounds, 47,022 | P11, P9, global route |
+| top detailed routing | no violations | 87,012 after the first iteration (75.5 minutes at 8 threads, peak 33.3 GB; M2 eolKeepOut 27,075, M2 short 11,070), from four places; the second iteration was running at the session's end | P11, detailed route |
 | skew within a tile | <= 80 ps | 26.5 ps on `clk` | T5, sign-off `clock_skew_ns` and `make clock-skew LEVELS_DESIGN=sanya_tile` |
 | skew across the hierarchy | <= 100 ps | not measured: the top's sign-off run has no parasitics without signal wires (`make clock-skew` fails on the missing SPEF) | P9 |
 | static IR drop, 1.25 x virus power | <= 3% per rail, tile share 0.4% and top 2.0% at the virus power | tile alone 0.29% at the virus power, 0.36% VDD and 0.30% VSS at 1.25 times; top not analysed, since its power step needs extracted wires (P9) | T5, sign-off `ir` and `make ir-instances LEVELS_DESIGN=sanya_tile` |
@@ -57,7 +57,7 @@ The flow needs the machine's `signoff` command (the project's sign-off), OpenROA
 | command | result |
 |---|---|
 | `make tile` | tile from RTL to GDS and its timing views |
-| `make top-place`, `make top` | top through placement, or to its final database and GDS, on the tile's views; runs P6 and P9 stopped after global routing (`TOP_ROUTE_DETAILED = 0`), so their GDS has no signal wires; the flow now goes on to detailed routing, which has not yet been run to its end on the top |
+| `make top-place`, `make top-grt`, `make top-route`, `make top` | top through placement, through global routing (`5_1_grt.odb`), through detailed routing (`5_route.odb`), or to its final database and GDS, on the tile's views (`TOP_TILE_VIEWS` names another folder of views); runs P6 and P9 stopped after global routing (`TOP_ROUTE_DETAILED = 0`), so their GDS has no signal wires; P11 is the first to reach detailed routing in the flow |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the checks of our own (the top's run leaves the checks that need wires open) |
 | `make pictures`, `make top-pictures` | the layout pictures in `runs/` |
 | `make ci` | the checks that run on every landing |
@@ -72,8 +72,8 @@ It runs the bench, coverage and mutants at the top, the tile's bench, the tile t
 
 ## Status
 
-- Done: specification, model, RTL of both levels at full size, bench (eleven runs, 6.000 micro-ops per cycle), mutants (30 of 30 caught at the top) and coverage (100% of lines and branches) in CI, the tile from RTL to GDS with every sign-off check passing (T5), the tile's scan shift, four-state reset, flat timing, skew, SLVT, utilization and IR checks, top synthesis, the west-block floorplan, the bump pattern as the top's supply sources, and the top's first and second full passes (P6, P9): placement, clock tree, global routing, final database and GDS without signal wires, and sign-off runs in three parts (logic, layout and timing, power and IR).
-- Passed at the top in P9: lock, design, size, structure, crossings, equivalence, RTL, gate-level simulation, placement, grid, macros and levels (against the tile's passing run). Passed on P6's netlists: the scan shift of both chains through the top and its tiles, the four-state reset check, and the SLVT share over both levels (14.1%).
-- Open at the top: detailed routing (global routing is clear with its extra rounds, review row 19), and with it LVS, DRC, extraction and every timing check; setup and hold after the tree (P10: -225.6 ps and -131.1 ps, with a register clock spread of about 200 ps in a fresh session); skew across the hierarchy, flat timing and per-instance IR. Each is a row in `signoff/pending` with its figure.
+- Done: specification, model, RTL of both levels at full size, bench (eleven runs, 6.000 micro-ops per cycle), mutants (30 of 30 caught at the top) and coverage (100% of lines and branches) in CI, the tile from RTL to GDS with every sign-off check passing (T5, rebuilt as T6 with the same figures), the tile's scan shift, four-state reset, flat timing, skew, SLVT, utilization and IR checks (run again on T6, all passing), top synthesis, the west-block floorplan, the bump pattern as the top's supply sources, the top's first and second full passes (P6, P9) without signal wires, and the third (P11) through global routing without overflow into detailed routing.
+- Passed at the top in P9: lock, design, size, structure, crossings, equivalence, RTL, gate-level simulation, placement, grid, macros and levels (against the tile's passing run). Passed on P6's netlists: the scan shift of both chains through the top and its tiles, the four-state reset check, and the SLVT share over both levels (14.1%). Passed in this session on the RTL: lock, design, bench, coverage and mutants (`signoff run --only`), and the early sign-off of the synthesized top with the changed reset constraint.
+- Open at the top: detailed routing to the end (87,012 violations after P11's first iteration), and with it the final database, LVS, DRC, extraction and every timing check; setup and hold on extracted wires (P11 on the global routes: -265.8 ps and -10.7 ps); skew across the hierarchy, flat timing and per-instance IR. Each is a row in `signoff/pending` with its figure.
 - RTL freeze is not declared: review row 18 (the producer read into the steering) is still open, and the top's routed timing, which would show whether it needs an RTL change, does not exist yet. Row 19 no longer calls for one: its overflow came from the skipped global-routing rounds.
 - The flow's placement stage stops on an unconnected supply. Unconstrained endpoints and constraints that match nothing are caught by the early sign-off run in `make ci`.
