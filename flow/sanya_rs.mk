@@ -156,8 +156,9 @@ TOP_ROUTE_DETAILED = 1
 # Detailed routing stops after this iteration, so that a run ends in the session: the first
 # iteration on run P10's tree took 75 minutes at 8 threads and a peak of 35.5 GB, and the
 # second had done a fifth of its work after 20 minutes. The router counts the bound
-# inclusively: with 1, run P11 went on to its second iteration (0 and 1).
-TOP_DRT_END_ITER = 1
+# inclusively: with 1, run P11 went on to its second iteration (0 and 1), which would not
+# have ended in the session and was stopped, so the bound is 0, the first iteration only.
+TOP_DRT_END_ITER = 0
 # Setup repair in the tree stage ran for over 25 minutes without finishing its first pass
 # on run P5, where D1 missed by over 100 ps, so the tree stage repairs hold only. On run P9's
 # tree, in a fresh session after the hold repair, it took 333 seconds from -119.0 to -5.2 ps
