@@ -6,7 +6,7 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894, run again on the RTL of e1f6bec, and rebuilt as run T6 with the flow of bdc3a81, which gave the same figures), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean. The top's last pass that reached a final database and GDS is run P9 (flow of commit fbcaa95): placement, clock tree and global routing, with no signal wires in its GDS, since its route stage skipped global routing's extra rounds, left 47,022 overflow and stopped before detailed routing. Its sign-off run passes the structure, crossing, equivalence, gate-level simulation, placement, grid, macro and level checks, and leaves every check that needs wires open. The open items are listed in `signoff/pending`.
 
-The third full pass, run P11 (flow of commits bdc3a81 to 96d8674, on tile views written from the tile's tree stage, as P10's were), has reached detailed routing; the router went on past the bound into a second iteration that could not end in the session, and the detailed stage, started again to stop after its first iteration, was still running at the end of this session, so P11 has no final database, GDS or sign-off run yet. Its tree is built with the clock wires estimated on M4 and M5, where a trial global route had put them, instead of the platform's clock figure of 51.4 ohm/um: setup after the tree reads -183.7 ps and hold -84.5 ps (P10: -225.6 ps and -131.1 ps). The reset input `rst_n` lost its external delay under its one-period bound, which the mean-clock reference had used up. Setup repair ahead of routing did not finish its first pass in 25 minutes (the timer's full updates after each move), so the route stage now repairs hold only (1,497 buffers, to +15.0 ps). Global routing ended with no overflow after 8 extra rounds, with setup at -265.8 ps and hold at -10.7 ps on its routes; the first detailed-routing iteration took 75.5 minutes and left 87,012 violations, in four places, three quarters on M2 and M3 (`runs/runs.rst`, P11).
+The third full pass, run P11 (flow of commits bdc3a81 to 96d8674, on tile views written from the tile's tree stage, as P10's were), has reached detailed routing; the router went on past the bound into a second iteration that could not end in the session, and the detailed stage, started again to stop after its first iteration, wrote its routed database near the end of this session; P11 has no final database, GDS or sign-off run yet. Its tree is built with the clock wires estimated on M4 and M5, where a trial global route had put them, instead of the platform's clock figure of 51.4 ohm/um: setup after the tree reads -183.7 ps and hold -84.5 ps (P10: -225.6 ps and -131.1 ps). The reset input `rst_n` lost its external delay under its one-period bound, which the mean-clock reference had used up. Setup repair ahead of routing did not finish its first pass in 25 minutes (the timer's full updates after each move), so the route stage now repairs hold only (1,497 buffers, to +15.0 ps). Global routing ended with no overflow after 8 extra rounds, with setup at -265.8 ps and hold at -10.7 ps on its routes; the first detailed-routing iteration took 75.5 minutes and left 87,012 violations, three quarters on M2 and M3 and 92% of the report's markers inside the west block, whose logic is the next thing to spread (`runs/runs.rst`, P11).
 
 `runs/sanya_rs.png` shows M4, M6 and M7 of the top's GDS of run P6 (drawn by `make top-pictures`; P9's GDS, with the same floorplan, was not drawn): the west block with its grid at the left, the two rows of four tiles and the spine between them, without signal wires.
 
@@ -20,7 +20,7 @@ The third full pass, run P11 (flow of commits bdc3a81 to 96d8674, on tile views 
 | top setup, SS | >= 0 ps | P11: 0.0 ps placed before the tree (after the repair ahead of it), -183.7 ps after the tree, -265.8 ps on the global routes (dispatch inputs into the D0 snoop registers and the scoreboard, tile 7 into the D0 snoop); not yet extracted. P9: -138.3 ps in its final stage's estimate, which left the clock wires out | P11, P9, flow report |
 | top hold, FF | >= 0 ps | P11: -84.5 ps after the tree, +15.0 ps after the route stage's hold repair (1,497 buffers), -10.7 ps on the global routes; not yet extracted | P11, flow report |
 | top global routing | no overflow | 0 after 8 extra rounds (M2 48.9%, M4 36.1% used); P9, without the extra rounds, 47,022 | P11, P9, global route |
-| top detailed routing | no violations | 87,012 after the first iteration (75.5 minutes at 8 threads, peak 33.3 GB; M2 eolKeepOut 27,075, M2 short 11,070), from four places; a routed database is not yet written (the stage was running again, bounded to its first iteration, at the session's end) | P11, detailed route |
+| top detailed routing | no violations | 87,012 after the first iteration (75.5 minutes at 8 threads, peak 33.3 GB; M2 eolKeepOut 27,075, M2 short 11,070), 92% of the report's markers inside the west block (x 25 to 100 um), whose cells carry up to 607 pins in a 5 um square; the stage, bounded to its first iteration, wrote its database, and the final stage was not reached | P11, detailed route |
 | skew within a tile | <= 80 ps | 26.5 ps on `clk` | T5, sign-off `clock_skew_ns` and `make clock-skew LEVELS_DESIGN=sanya_tile` |
 | skew across the hierarchy | <= 100 ps | not measured: the top's sign-off run has no parasitics without signal wires (`make clock-skew` fails on the missing SPEF) | P9 |
 | static IR drop, 1.25 x virus power | <= 3% per rail, tile share 0.4% and top 2.0% at the virus power | tile alone 0.29% at the virus power, 0.36% VDD and 0.30% VSS at 1.25 times; top not analysed, since its power step needs extracted wires (P9) | T5, sign-off `ir` and `make ir-instances LEVELS_DESIGN=sanya_tile` |
