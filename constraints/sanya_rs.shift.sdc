@@ -52,3 +52,10 @@ set_max_delay -ignore_clock_latency 1111 -from [get_clocks ring_clk] -to [get_cl
 # Hold between asynchronous clocks has no fixed edge to check against.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# RESET SYNCHRONIZER IN TEST MODE
+# With test_mode at 1 the core reset synchronizer passes rst_n straight to its output
+# (sync_rst_n = test_mode ? rst_n : stage2), and its two flip-flops drive nothing else, so
+# their removal check against rst_n guards no register in this mode. It missed by 108 ps at
+# SS (run P11), where the pin's input delay counts from the clock's mean arrival.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core_reset_sync.stage1*/RESETN u_core_reset_sync.stage2*/RESETN}]

@@ -33,6 +33,13 @@ from = ["u_controller.u_credit_copy.hold"]
 to = ["u_controller.credit_shadow"]
 reason = "the credit shadow loads the hold register only while the synchronized acknowledge equals the request, and the core side changes the hold register only after it sees the request change"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the two-flop reset synchronizer, whose output alone resets the core registers; the input has a one-period bound and no external delay against clk"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,5 +1,6 @@
-# Replaces the first flip-flop of chain 0 by an inverter, so that the chain is one
-# flip-flop short while the netlist still holds as many scan flip-flops.
+# Replaces the first of the design's own flip-flops on chain 0, behind any block's part of
+# the chain, by an inverter, so that the chain is one flip-flop short while the netlist
+# still holds as many scan flip-flops.
 suppress_message ORD 2011
 foreach lef $::env(FAULT_LEFS) {
   read_lef $lef
@@ -14,8 +15,8 @@ set block [ord::get_db_block]
 set net [[$block findBTerm "scan_in\[0\]"] getNet]
 set first ""
 for {set depth 0} {$first eq ""} {incr depth} {
-  if {$depth > 16} {
-    error "scan_in\[0\] reaches no flip-flop through 16 buffers"
+  if {$depth > 64} {
+    error "scan_in\[0\] reaches no flip-flop through 64 buffers and blocks"
   }
   set next ""
   foreach iterm [$net getITerms] {
@@ -23,10 +24,14 @@ for {set depth 0} {$first eq ""} {incr depth} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
       set first $inst
     } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       set next [[$inst findITerm Y] getNet]
+    } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+      # A block's chain is passed through, from its scan input to its scan output.
+      set next [[$inst findITerm "scan_out\[$bit\]"] getNet]
     }
   }
   if {$first eq "" && $next eq ""} {
