@@ -153,13 +153,13 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
      - serious
      - Not yet fixed. Only the producer read feeds the steering choice, while the ready bit goes straight to the lane registers. Candidates are a producer table read of its own, placed beside the steering, and keeping the scoreboard's pending registers apart from the lane registers, which trial P5b showed to help the dispatch cycle.
      - Top placement and the routed top at the slow corner
-     - open, -158.0 ps at placement (run P5); on the west-block floorplan the take and lane registers' slews lead at placement (-210.2 ps, run P6)
+     - open, -158.0 ps at placement (run P5); on the west-block floorplan the take and lane registers' slews lead at placement (-210.2 ps, run P6); -134.1 ps at SS from the read registers to ``credit_tile[0]`` on run P11's sign-off netlist, with its route unfinished
    * - 19
      - The scoreboard, steering and D0 registers, about 33,500 cells, are packed into the west end of the 60 um spine, a strip about 2.6 times longer than tall. Global routing overflows by 409,834 on the horizontal layers (M2 63.6%, M4 57.3% used) while M3, M5 and M7 stay under 21%, and three quarters of the overflow lies in that strip.
      - serious
      - A west block of the full die height, 110 um wide, with the west pins spread over 140 um of its edge and routability-driven placement, cut the overflow to 92,724 (trials P5c, P5d, F1). The placer still packed the block's cells to 50-60% against its east side and left its west 45 um empty. Padding of two sites beside every cell spreads them over x = 30 to 120 um and cut the trial overflow to 79,548 (trials P8a, P8c), and global-route adjustments of 0.1 on M4 to M7, which carry no cell pins, to 52,280, of which the west block keeps about 6,000 in the congestion report and the gcells along the tiles' pin edges about 17,500. Lower density and blocked stripes lengthened the wires more than they freed tracks (trials E1 to G2). The candidate RTL fix of three copies of the table, one for each source slot, was weighed and not taken: each bit's fan-out falls from 18 to 6, but with the copies side by side the number of bit-to-multiplexer connections stays at 18,432, and a Steiner estimate of each bit's net (length about the square root of its pin count times the area it spans) gives the same total wire, 1,024 nets of 18 pins against 3,072 nets of 6 pins over a third of the area, while the sets and clears have to reach three tables. Run P9's route stage had run global routing without its extra rounds, to avoid the restarts that follow a route ending with overflow; with up to 30 rounds, trial global routes of run P10's tree end with no overflow after 9 or 10 of them (M2 48.6%, M4 36.8% used), and the flow now allows them (commit d115d95).
      - Trial global routes of the top; the routed top
-     - fixed at global routing in trials on run P10's tree, 0 overflow; detailed routing of the top not yet finished
+     - fixed at global routing (run P11, 0 overflow); open in detailed routing, where run P11's first iteration left 87,012 violations, 92% of them in the west block, whose nets carry about three times the tile's placed wire per um2
    * - 20
      - With the west block, the die is 775 um long. The load-tag registers sit at the east edge, level with the ``tag_in_*`` pins, and feed both spine banks and the snoop registers of the dispatch cycle in the west block, about 700 um away (-313.9 ps after the tree in run P6). The tree also clocks them about 300 ps after the registers' mean arrival, against which the ``tag_in_*`` budgets are timed, so their inputs miss hold by 294.5 ps.
      - serious

@@ -159,3 +159,8 @@ Verification
 - ``interface.rst`` is the specification, and ``model/sanya_model.sv`` is its cycle-accurate model on both clocks.
 - The top-level bench drives the design and the model with the same inputs and compares every output every cycle. Its own checks, independent of the model, cover issue exactly once, source order, the fixed latencies and the rules for rename. One run is the virus: every tile kept full, six micro-ops dispatched and issued every cycle, and complementary tags alternating on the buses. It prints ``FIGURE uops_per_cycle`` and gives the activity for power.
 - The sign-off command checks the bench on the RTL and on the netlists, coverage and mutants, equivalence, crossings, timing in both modes at both corners, the layout, the grid and the static IR drop, and DRC and LVS. Own scripts cover scan shift through every chain, the four-state reset check, flat timing across the levels, skew, IR per tile instance, the SLVT share and the floorplan and scan rules.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e1f6bec, the RTL of runs P5 to P11, with the tile at 27 entries. The tile meets timing with it, and the top's remaining misses in run P11 lie on the layout: the worst dispatch-cycle path spends 346 ps in one AO32 cell behind a 663 ps input slew on a 97-load net, since nothing is repaired on the routed wires and the detailed route is unfinished. From here on an RTL change needs a reason from a report, a review row or a failing test, and the change gets the bench, coverage and mutants again. Review row 18 (D1) is the candidate if it still misses once the top routes clean.

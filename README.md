@@ -4,11 +4,13 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 ![Routed tile](runs/sanya_tile.png)
 
-The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894, run again on the RTL of e1f6bec, and rebuilt as run T6 with the flow of bdc3a81, which gave the same figures), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean. The top's last pass that reached a final database and GDS is run P9 (flow of commit fbcaa95): placement, clock tree and global routing, with no signal wires in its GDS, since its route stage skipped global routing's extra rounds, left 47,022 overflow and stopped before detailed routing. Its sign-off run passes the structure, crossing, equivalence, gate-level simulation, placement, grid, macro and level checks, and leaves every check that needs wires open. The open items are listed in `signoff/pending`.
+The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894, run again on the RTL of e1f6bec, and rebuilt as run T6 with the flow of bdc3a81, which gave the same figures), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean.
 
-The third full pass, run P11 (flow of commits bdc3a81 to 96d8674, on tile views written from the tile's tree stage, as P10's were), has reached detailed routing; the router went on past the bound into a second iteration that could not end in the session, and the detailed stage, started again to stop after its first iteration, wrote its routed database near the end of this session; P11 has no final database, GDS or sign-off run yet. Its tree is built with the clock wires estimated on M4 and M5, where a trial global route had put them, instead of the platform's clock figure of 51.4 ohm/um: setup after the tree reads -183.7 ps and hold -84.5 ps (P10: -225.6 ps and -131.1 ps). The reset input `rst_n` lost its external delay under its one-period bound, which the mean-clock reference had used up. Setup repair ahead of routing did not finish its first pass in 25 minutes (the timer's full updates after each move), so the route stage now repairs hold only (1,497 buffers, to +15.0 ps). Global routing ended with no overflow after 8 extra rounds, with setup at -265.8 ps and hold at -10.7 ps on its routes; the first detailed-routing iteration took 75.5 minutes and left 87,012 violations, three quarters on M2 and M3 and 92% of the report's markers inside the west block, whose logic is the next thing to spread (`runs/runs.rst`, P11).
+The top's latest pass, run P11 (flow of commits bdc3a81 to 56320de, placed and routed on tile views written from the tile's tree stage), has a final database and a GDS with signal wires, but its detailed route is unfinished: the route stage stops after the router's first iteration, which took 75.5 minutes and left 87,012 violations, 92% of them in the west block, whose nets carry about three times the tile's placed wire per um2. Its sign-off run of every check but DRC (build/signoff/sanya_rs_p11) passes lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL, structure, placement, grid, power, corners, parasitics, constraints, exceptions, levels and goals, and leaves routing, LVS, IR, slack, clocks and electrical open, each on the unfinished route or on the timing that it shows: setup -288.2 ps at the slow corner and hold -23.1 ps at the fast one. The command's DRC of P11's GDS runs on its own (three hours at three cores). The open items and their figures are listed in `signoff/pending`, and `runs/runs.rst` records each run.
 
-`runs/sanya_rs.png` shows M4, M6 and M7 of the top's GDS of run P6 (drawn by `make top-pictures`; P9's GDS, with the same floorplan, was not drawn): the west block with its grid at the left, the two rows of four tiles and the spine between them, without signal wires.
+RTL freeze is declared at commit e1f6bec, the RTL of runs P5 to P11. The top's worst paths in P11's sign-off run lie on nets that nothing repairs after routing: the worst dispatch-cycle path spends 346 ps in one AO32 cell behind a 663 ps input slew on a 97-load net. They are taken to the layout. A later RTL change needs a reason from a report, a review row or a failing test.
+
+`runs/sanya_rs.png` shows M4, M6 and M7 of P11's GDS (drawn by `make top-pictures`): the west block at the left, with the densest wiring, the two rows of four tiles and the spine between them.
 
 ## Targets and results
 
@@ -17,21 +19,21 @@ The third full pass, run P11 (flow of commits bdc3a81 to 96d8674, on tile views 
 | throughput, virus | 6.0 micro-ops per cycle | 6.000 | bench `test=virus`, sign-off T5 |
 | tile setup, SS | >= 0 ps | +9.7 ps | T5, sign-off |
 | tile hold, FF | >= 0 ps | +7.6 ps | T5, sign-off |
-| top setup, SS | >= 0 ps | P11: 0.0 ps placed before the tree (after the repair ahead of it), -183.7 ps after the tree, -265.8 ps on the global routes (dispatch inputs into the D0 snoop registers and the scoreboard, tile 7 into the D0 snoop); not yet extracted. P9: -138.3 ps in its final stage's estimate, which left the clock wires out | P11, P9, flow report |
-| top hold, FF | >= 0 ps | P11: -84.5 ps after the tree, +15.0 ps after the route stage's hold repair (1,497 buffers), -10.7 ps on the global routes; not yet extracted | P11, flow report |
-| top global routing | no overflow | 0 after 8 extra rounds (M2 48.9%, M4 36.1% used); P9, without the extra rounds, 47,022 | P11, P9, global route |
-| top detailed routing | no violations | 87,012 after the first iteration (75.5 minutes at 8 threads, peak 33.3 GB; M2 eolKeepOut 27,075, M2 short 11,070), 92% of the report's markers inside the west block (x 25 to 100 um), whose cells carry up to 607 pins in a 5 um square; the stage, bounded to its first iteration, wrote its database, and the final stage was not reached | P11, detailed route |
+| top setup, SS | >= 0 ps | -288.2 ps at sign-off (dispatch_flags_tag[26] into the scoreboard's read registers, 1,935 endpoints); -265.8 ps on the global routes, -183.7 ps after the tree | P11, sign-off and flow reports |
+| top hold, FF | >= 0 ps | -23.1 ps at sign-off (dispatch inputs into their D0 registers, 89 endpoints); +15.0 ps after the route stage's hold repair on the placement estimate | P11, sign-off and flow report |
+| top global routing | no overflow | 0 after 8 extra rounds (M2 48.9%, M4 36.1% used) | P11, global route |
+| top detailed routing | no violations | 87,012 after the router's first iteration (75.5 minutes at 8 threads, peak 33.3 GB), 92% of them in the west block; the sign-off routing check counts 60,983 markers and 16,589 shorts, and no open net | P11, detailed route and sign-off `routing` |
 | skew within a tile | <= 80 ps | 26.5 ps on `clk` | T5, sign-off `clock_skew_ns` and `make clock-skew LEVELS_DESIGN=sanya_tile` |
-| skew across the hierarchy | <= 100 ps | not measured: the top's sign-off run has no parasitics without signal wires (`make clock-skew` fails on the missing SPEF) | P9 |
-| static IR drop, 1.25 x virus power | <= 3% per rail, tile share 0.4% and top 2.0% at the virus power | tile alone 0.29% at the virus power, 0.36% VDD and 0.30% VSS at 1.25 times; top not analysed, since its power step needs extracted wires (P9) | T5, sign-off `ir` and `make ir-instances LEVELS_DESIGN=sanya_tile` |
-| SLVT share | <= 28% of cells | 14.1% of all 254,562 placed cells (tile 14.6%, top 11.9%) | T5 and P6, `make slvt-share` |
+| skew across the hierarchy | <= 100 ps | 142.9 ps at SS and 122.0 ps at FF on `clk`, set by the top's own registers (east spine bank latest); each tile 26.5 ps, all tiles' registers within 617.3 to 672.3 ps | P11, `make clock-skew` |
+| static IR drop, 1.25 x virus power | <= 3% per rail, tile share 0.4% and top 2.0% at the virus power | tile alone 0.29% at the virus power; at 1.25 times, the eight tile instances 1.21% to 2.01% with their own drop and the top's cells 1.60% on VDD, 44.4% on VSS through the unfinished route's shorts | T5, P11, sign-off `ir` and `make ir-instances` |
+| SLVT share | <= 28% of cells | 14.4% of all 260,558 placed cells (tile 14.6%, top 13.6%) | T6 and P11, `make slvt-share` |
 | tile utilization, routed | 52% | 51.5% with taps | T5, sign-off `placement` and `make tile-utilization LEVELS_DESIGN=sanya_tile` |
-| flat timing across the levels | setup and hold >= 0 in both modes | tile alone met; across the levels not run, since the top has no SPEF (`make flat-timing` fails on it) | T5, `make flat-timing LEVELS_DESIGN=sanya_tile`; P9 |
+| flat timing across the levels | setup and hold >= 0 in both modes | functional: setup -282.1 ps at SS, hold -20.6 ps at FF; shift: setup met, hold +7.1 ps at SS and -20.6 ps at FF; the tile alone meets both modes | P11 and T6, `make flat-timing` |
 | tile cells | about 24,000 | 24,044 synthesized at 27 entries | T3 |
-| top cells | 28,000 estimated | 40,881 synthesized (3,778 flip-flops), 49,962 placed after the tree | P5, P6 |
-| virus power, one tile | | 10.62 mW at the typical corner | T5, sign-off `power` |
-| scan chains | every chain shifts | tile 2,213 on `clk` and 37 on `ring_clk`; top with its tiles 21,437 on `clk` and 337 on `ring_clk`; all pass | T5 and P6 netlists, `make check-sim-tile`, `make check-sim-top` |
-| reset, four-state | no control output unknown | tile and top pass | T5 and P6 netlists, `make check-sim-tile`, `make check-sim-top` |
+| top cells | 28,000 estimated | 40,881 synthesized (3,778 flip-flops), 55,958 placed and routed | P5, P11 |
+| virus power | | one tile 10.62 mW, the whole block 131.5 mW at the typical corner | T5, P11, sign-off `power` |
+| scan chains | every chain shifts | tile 2,213 on `clk` and 37 on `ring_clk`; top with its tiles 21,437 on `clk` and 337 on `ring_clk`; all pass | T6 and P11 netlists, `make check-sim-tile`, `make check-sim-top` |
+| reset, four-state | no control output unknown | tile and top pass | T6 and P11 netlists, `make check-sim-tile`, `make check-sim-top` |
 
 The runs and the commits they were made from are listed in `runs/runs.rst`. The picture above shows M4 to M6 of the tile of run T5, drawn by `make pictures` (`scripts/layout_picture.py`).
 
@@ -57,8 +59,8 @@ The flow needs the machine's `signoff` command (the project's sign-off), OpenROA
 | command | result |
 |---|---|
 | `make tile` | tile from RTL to GDS and its timing views |
-| `make top-place`, `make top-grt`, `make top-route`, `make top` | top through placement, through global routing (`5_1_grt.odb`), through detailed routing (`5_route.odb`), or to its final database and GDS, on the tile's views (`TOP_TILE_VIEWS` names another folder of views); runs P6 and P9 stopped after global routing (`TOP_ROUTE_DETAILED = 0`), so their GDS has no signal wires; P11 is the first to reach detailed routing in the flow |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the checks of our own (the top's run leaves the checks that need wires open) |
+| `make top-place`, `make top-grt`, `make top-route`, `make top` | top through placement, through global routing (`5_1_grt.odb`), through detailed routing (`5_route.odb`), or to its final database and GDS, on the tile's views (`TOP_TILE_VIEWS` names another folder of views); the detailed route stops after the router's first iteration (`TOP_DRT_END_ITER`) |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the checks of our own |
 | `make pictures`, `make top-pictures` | the layout pictures in `runs/` |
 | `make ci` | the checks that run on every landing |
 | `make check-sim-tile`, `make check-sim-top` | scan shift through every chain and the four-state reset check on the final netlists, with their bad-input cases |
@@ -72,8 +74,8 @@ It runs the bench, coverage and mutants at the top, the tile's bench, the tile t
 
 ## Status
 
-- Done: specification, model, RTL of both levels at full size, bench (eleven runs, 6.000 micro-ops per cycle), mutants (30 of 30 caught at the top) and coverage (100% of lines and branches) in CI, the tile from RTL to GDS with every sign-off check passing (T5, rebuilt as T6 with the same figures), the tile's scan shift, four-state reset, flat timing, skew, SLVT, utilization and IR checks (run again on T6, all passing), top synthesis, the west-block floorplan, the bump pattern as the top's supply sources, the top's first and second full passes (P6, P9) without signal wires, and the third (P11) through global routing without overflow into detailed routing.
-- Passed at the top in P9: lock, design, size, structure, crossings, equivalence, RTL, gate-level simulation, placement, grid, macros and levels (against the tile's passing run). Passed on P6's netlists: the scan shift of both chains through the top and its tiles, the four-state reset check, and the SLVT share over both levels (14.1%). Passed in this session on the RTL: lock, design, bench, coverage and mutants (`signoff run --only`), and the early sign-off of the synthesized top with the changed reset constraint.
-- Open at the top: detailed routing to the end (87,012 violations after P11's first iteration), and with it the final database, LVS, DRC, extraction and every timing check; setup and hold on extracted wires (P11 on the global routes: -265.8 ps and -10.7 ps); skew across the hierarchy, flat timing and per-instance IR. Each is a row in `signoff/pending` with its figure.
-- RTL freeze is not declared: review row 18 (the producer read into the steering) is still open, and the top's routed timing, which would show whether it needs an RTL change, does not exist yet. Row 19 no longer calls for one: its overflow came from the skipped global-routing rounds.
+- Done: specification, model, RTL of both levels at full size (frozen at e1f6bec), bench (eleven runs, 6.000 micro-ops per cycle), mutants (30 of 30 caught at the top) and coverage (100% of lines and branches) in CI, the tile from RTL to GDS with every sign-off check passing (T5, rebuilt as T6 with the same figures), top synthesis, the west-block floorplan, the bump pattern as the top's supply sources, and the top from RTL to GDS with signal wires (P11).
+- Passed at the top in P11's sign-off run: lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL, structure, placement, grid, power, corners, parasitics, sdc, constrained, exceptions, levels and goals; crossings after the core reset's entry (a run of the timing and crossing checks on the same layout). Our own checks on P11's netlists: scan shift through both chains of the top and its tiles, the four-state reset check, each with its bad-input case, the SLVT share (14.4%) and the tile's utilization (51.5%).
+- Open at the top: detailed routing to the end, and with it LVS, IR and DRC; setup (-288.2 ps) and hold (-23.1 ps) on the extracted wires; port skew and skew across the hierarchy (142.9 ps); slew on the routed wires. Each is a row in `signoff/pending` with its figure.
+- Review row 18 (D1, from the scoreboard's read registers to the credit and take registers) is still open: -134.1 ps at SS on P11's sign-off netlist, and the take registers reach tile 7's lane pins with -211.7 ps.
 - The flow's placement stage stops on an unconnected supply. Unconstrained endpoints and constraints that match nothing are caught by the early sign-off run in `make ci`.
