@@ -30,14 +30,19 @@ if {$part eq "detailed"} {
   # led by the load-tag registers' inputs); the cause in the tree stage is not yet found.
   # Hold repair in the tree stage had run for over 90 minutes on P5d's placement, while in a
   # fresh session on P6's tree it took 28 seconds and 845 buffers, to +15.0 ps.
-  # With PRE_ROUTE_SETUP = 1 setup is repaired after the hold repair, and hold once more.
+  # With PRE_ROUTE_SETUP = 1 setup is repaired first, bounded to SETUP_ITERATIONS repair
+  # iterations where given, since on the top each unbounded pass spent its time in the
+  # timer's full required-time updates (run P11).
   if {[info exists ::env(PRE_ROUTE_HOLD)] && $::env(PRE_ROUTE_HOLD)} {
     estimate_parasitics -placement
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     if {[info exists ::env(PRE_ROUTE_SETUP)] && $::env(PRE_ROUTE_SETUP)} {
-      repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)
-      repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+      set bound {}
+      if {[info exists ::env(SETUP_ITERATIONS)] && $::env(SETUP_ITERATIONS) ne ""} {
+        set bound [list -max_iterations $::env(SETUP_ITERATIONS)]
+      }
+      repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) {*}$bound
     }
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     detailed_placement
     estimate_parasitics -placement
     report_stage pre_route

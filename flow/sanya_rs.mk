@@ -150,7 +150,12 @@ TOP_CONGESTION_ITERATIONS = 30
 TOP_ROUTED_REPAIR = 0
 # Hold and setup repair in a fresh session ahead of global routing (see flow/route.tcl).
 TOP_PRE_ROUTE_HOLD = 1
-TOP_PRE_ROUTE_SETUP = 0
+TOP_PRE_ROUTE_SETUP = 1
+# Setup repair ahead of global routing is bounded to TOP_SETUP_ITERATIONS repair
+# iterations (-max_iterations), and runs before the hold repair. On the tree of run P12's
+# third attempt it went from -177.7 to -119.0 ps in about six minutes, where P11's
+# unbounded call after the hold repair printed no progress row in 15 minutes.
+TOP_SETUP_ITERATIONS = 20
 # 0 stops after global routing, as the first and second full passes did (runs P6 and P9).
 TOP_ROUTE_DETAILED = 1
 # Detailed routing stops after this iteration, so that a run ends in the session: the first
@@ -168,8 +173,9 @@ TOP_DRT_END_ITER = 0
 # That setup repair did not end its first pass in 35 minutes on run P10's tree, nor in 10
 # and 15 minutes in two attempts on run P11's: a stack sample of P11's showed it in the timer's full required-time updates
 # (sta::RequiredVisitor, TagGroup::hasTag) after each move, where P9's constraints had no
-# reset bound and no estimate of the clock wires. From run P11 both repairs mend hold only,
-# and setup is left to the SLVT stage on the extracted wires and to the sign-off record.
+# reset bound and no estimate of the clock wires. In run P11 both repairs mended hold only.
+# From run P12 the repair ahead of global routing mends setup again, bounded in repair
+# iterations (TOP_SETUP_ITERATIONS above), and the repair on the global routes stays off.
 TOP_REPAIR_TNS = 10
 TOP_REPAIR_SETUP = 0
 
@@ -197,7 +203,7 @@ TOP_FLOORPLAN = $(TOP_COMMON) TECH_LEF CELL_LEFS TILE_LEF SITE SPINE CHANNEL MAR
 TOP_SCAN = $(TOP_COMMON) DENSITY
 TOP_PLACE = $(TOP_COMMON) DENSITY PADDING SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN ROUTABILITY IMPROVE_PLACEMENT MIN_LAYER MAX_LAYER LAYER_ADJUSTMENT
 TOP_CTS = $(TOP_COMMON) CLOCK_RC_LAYERS CLOCK_BUFFERS CLOCK_ROOT CTS_ARGS CTS_REPAIR PRE_CTS_REPAIR SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
-TOP_GRT = $(TOP_COMMON) CLOCK_RC_LAYERS PRE_ROUTE_HOLD PRE_ROUTE_SETUP SETUP_MARGIN MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION CONGESTION_ITERATIONS ROUTED_REPAIR ROUTE_DETAILED ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
+TOP_GRT = $(TOP_COMMON) CLOCK_RC_LAYERS PRE_ROUTE_HOLD PRE_ROUTE_SETUP SETUP_ITERATIONS SETUP_MARGIN MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION CONGESTION_ITERATIONS ROUTED_REPAIR ROUTE_DETAILED ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
 TOP_ROUTE = $(TOP_COMMON) MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ROUTE_DETAILED DRT_END_ITER
 TOP_SLVT = $(TOP_COMMON) CLOCK_RC_LAYERS RCX_RULES FINAL_SETUP_MARGIN ROUTE_DETAILED
 TOP_FINAL = $(TOP_COMMON) CLOCK_RC_LAYERS FILL_CELLS RCX_RULES ROUTE_DETAILED
