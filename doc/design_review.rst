@@ -171,7 +171,7 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
      - serious
      - In part. The tile's grid, which passes the deck, uses the kit's wide cuts, each as wide as the strap it meets. The top's M5 straps are now 0.216 um and its M7 straps 0.288 um, as the tile's M5 and M6 are, so that pdngen takes the kit's wide V4, V5 and V6 rules, with V6 rows 48 nm apart (commit ecd00a5). The kit has no wide rule for V7 or V8, so the V7 arrays under the M8 straps remain. The sign-off command's DRC counts the V1 to V7 width rules (V2.M3.AUX.2 to V7.M8.AUX.2) among the rules that the platform's stock supply grids break too, and does not judge them; it fails only on rules that stock blocks do not break.
      - DRC of the top's GDS by the sign-off command
-     - not yet judged on the new grid: the sign-off command's DRC has not run on the top
+     - judged on run P11's GDS: the V7 arrays give 88,323 V7.M8.AUX.2 markers in 266 of 1,326 windows, in the class that the command does not judge; the 173 judged markers outside the west block lie on M4 and its vias in the spine and at the tiles' pin edges, and have not been sorted between the grid and the signal wires
    * - 22
      - At placement the top counts each tile's insertion delay twice at the tile inputs: the flow gave the tiles' clock pins the view's insertion (191 ps) as a negative ideal latency, and OpenSTA also moves an ideal capture at a block by the view's clock tree path. Run P6's worst placed path, ``take_valid[13]`` into tile 6, read -210.2 ps at placement and +47.5 ps after the tree, and placement's setup repair worked on paths that were not short.
      - serious

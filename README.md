@@ -6,7 +6,9 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894, run again on the RTL of e1f6bec, and rebuilt as run T6 with the flow of bdc3a81, which gave the same figures), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean.
 
-The top's latest pass, run P11 (flow of commits bdc3a81 to 56320de, placed and routed on tile views written from the tile's tree stage), has a final database and a GDS with signal wires, but its detailed route is unfinished: the route stage stops after the router's first iteration, which took 75.5 minutes and left 87,012 violations, 92% of them in the west block, whose nets carry about three times the tile's placed wire per um2. Its sign-off run of every check but DRC (build/signoff/sanya_rs_p11) passes lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL, structure, placement, grid, power, corners, parasitics, constraints, exceptions, levels and goals, and leaves routing, LVS, IR, slack, clocks and electrical open, each on the unfinished route or on the timing that it shows: setup -288.2 ps at the slow corner and hold -23.1 ps at the fast one. The command's DRC of P11's GDS runs on its own (three hours at three cores). The open items and their figures are listed in `signoff/pending`, and `runs/runs.rst` records each run.
+The top's latest pass, run P11 (flow of commits bdc3a81 to 56320de, placed and routed on tile views written from the tile's tree stage), has a final database and a GDS with signal wires, but its detailed route is unfinished: the route stage stops after the router's first iteration, which took 75.5 minutes and left 87,012 violations, 92% of them in the west block, whose nets carry about three times the tile's placed wire per um2. Its sign-off run of every check but DRC (build/signoff/sanya_rs_p11) passes lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL, structure, placement, grid, power, corners, parasitics, constraints, exceptions, levels and goals, and leaves routing, LVS, IR, slack, clocks and electrical open, each on the unfinished route or on the timing that it shows: setup -288.2 ps at the slow corner and hold -23.1 ps at the fast one. The command's DRC of P11's GDS, run on its own, finds 4,980 markers in the rules it judges, 4,807 of them in the west block's unfinished route. The open items and their figures are listed in `signoff/pending`, and `runs/runs.rst` records each run.
+
+A fourth pass, P12 (in a separate work tree, on the tile's final views), tried a wider west block to give its wire more room. Two placements diverged (a lower density, and reserve stripes), and the third, with four sites of padding in a 160 um block, spread the cells only a quarter wider while their wire grew with the area, so the wire per um2 stayed where it was and global routing needed more than 20 extra rounds where P11 needed 8. The block's wire is the scoreboard's read distribution, seven tenths of it in the buffer trees that fan the table bits and column selects out to the 18 read ports (`runs/runs.rst`, P12). The flow keeps P11's floorplan, and takes from P12 the bounded setup repair ahead of global routing (-177.7 to -119.0 ps in about six minutes).
 
 RTL freeze is declared at commit e1f6bec, the RTL of runs P5 to P11. The top's worst paths in P11's sign-off run lie on nets that nothing repairs after routing: the worst dispatch-cycle path spends 346 ps in one AO32 cell behind a 663 ps input slew on a 97-load net. They are taken to the layout. A later RTL change needs a reason from a report, a review row or a failing test.
 
@@ -76,6 +78,6 @@ It runs the bench, coverage and mutants at the top, the tile's bench, the tile t
 
 - Done: specification, model, RTL of both levels at full size (frozen at e1f6bec), bench (eleven runs, 6.000 micro-ops per cycle), mutants (30 of 30 caught at the top) and coverage (100% of lines and branches) in CI, the tile from RTL to GDS with every sign-off check passing (T5, rebuilt as T6 with the same figures), top synthesis, the west-block floorplan, the bump pattern as the top's supply sources, and the top from RTL to GDS with signal wires (P11).
 - Passed at the top in P11's sign-off run: lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL, structure, placement, grid, power, corners, parasitics, sdc, constrained, exceptions, levels and goals; crossings after the core reset's entry (a run of the timing and crossing checks on the same layout). Our own checks on P11's netlists: scan shift through both chains of the top and its tiles, the four-state reset check, each with its bad-input case, the SLVT share (14.4%) and the tile's utilization (51.5%).
-- Open at the top: detailed routing to the end, and with it LVS, IR and DRC; setup (-288.2 ps) and hold (-23.1 ps) on the extracted wires; port skew and skew across the hierarchy (142.9 ps); slew on the routed wires. Each is a row in `signoff/pending` with its figure.
+- Open at the top: detailed routing to the end, and with it LVS, IR and DRC (4,980 judged markers in P11's GDS); setup (-288.2 ps) and hold (-23.1 ps) on the extracted wires; port skew and skew across the hierarchy (142.9 ps); slew on the routed wires. Each is a row in `signoff/pending` with its figure.
 - Review row 18 (D1, from the scoreboard's read registers to the credit and take registers) is still open: -134.1 ps at SS on P11's sign-off netlist, and the take registers reach tile 7's lane pins with -211.7 ps.
 - The flow's placement stage stops on an unconnected supply. Unconstrained endpoints and constraints that match nothing are caught by the early sign-off run in `make ci`.
