@@ -6,9 +6,9 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 The design is **not signed off**. The tile is signed off on its own: its sign-off run gives SIGNOFF PASS (run T5, flow of commit 6955894, run again on the RTL of e1f6bec, and rebuilt as run T6 with the flow of bdc3a81, which gave the same figures), with setup +9.7 ps at the slow corner, hold +7.6 ps at the fast corner, static drop 0.29% of VDD, DRC and LVS clean.
 
-The top's latest pass, run P11 (flow of commits bdc3a81 to 56320de, placed and routed on tile views written from the tile's tree stage), has a final database and a GDS with signal wires, but its detailed route is unfinished: the route stage stops after the router's first iteration, which took 75.5 minutes and left 87,012 violations, 92% of them in the west block, whose nets carry about three times the tile's placed wire per um2. Its sign-off run of every check but DRC (build/signoff/sanya_rs_p11) passes lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL, structure, placement, grid, power, corners, parasitics, constraints, exceptions, levels and goals, and leaves routing, LVS, IR, slack, clocks and electrical open, each on the unfinished route or on the timing that it shows: setup -288.2 ps at the slow corner and hold -23.1 ps at the fast one. The command's DRC of P11's GDS, run on its own, finds 4,980 markers in the rules it judges, 4,807 of them in the west block's unfinished route. The open items and their figures are listed in `signoff/pending`, and `runs/runs.rst` records each run.
+The top's latest pass, run P11 (flow of commits bdc3a81 to 56320de, placed and routed on tile views written from the tile's tree stage), has a final database and a GDS with signal wires, but its detailed route is unfinished: the route stage stops after the router's first iteration, which took 75.5 minutes and left 87,012 violations, 92% of them in the west block, whose nets carry about three times the tile's placed wire per um2. Its sign-off run of every check but DRC (build/signoff/sanya_rs_p11) passes lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL, structure, placement, grid, power, corners, parasitics, sdc, constrained, exceptions, levels and goals. It leaves routing, LVS, IR, slack, clocks and electrical open, each on the unfinished route or on the timing that it shows (setup -288.2 ps at the slow corner, hold -23.1 ps at the fast one), and fails macros, since P11 was routed on the tile's tree-stage abstract, and crossings, whose core-reset entry was added after it and passes in a second run of that check. The command's DRC of P11's GDS, run on its own, finds 4,980 markers in the rules it judges, 4,807 of them in the west block's unfinished route. The open items and their figures are listed in `signoff/pending`, and `runs/runs.rst` records each run.
 
-A fourth pass, P12 (in a separate work tree, on the tile's final views), tried a wider west block to give its wire more room. Two placements diverged (a lower density, and reserve stripes), and the third, with four sites of padding in a 160 um block, spread the cells only a quarter wider while their wire grew with the area, so the wire per um2 stayed where it was and global routing needed more than 20 extra rounds where P11 needed 8. The block's wire is the scoreboard's read distribution, seven tenths of it in the buffer trees that fan the table bits and column selects out to the 18 read ports (`runs/runs.rst`, P12). The flow keeps P11's floorplan, and takes from P12 the bounded setup repair ahead of global routing (-177.7 to -119.0 ps in about six minutes).
+A fourth pass, P12 (in a separate work tree, on the tile's final views), tried a wider west block to give its wire more room. Two placements diverged (a lower density, and reserve stripes), and the third, with four sites of padding in a 160 um block, spread the cells only a quarter wider while their wire grew with the area, so the wire per um2 stayed where it was, and global routing had not cleared its overflow after 29 extra rounds (103 minutes), where P11's cleared in 8. The block's wire is the scoreboard's read distribution, seven tenths of it in the buffer trees that fan the table bits and column selects out to the 18 read ports (`runs/runs.rst`, P12). The flow keeps P11's floorplan, and takes from P12 the bounded setup repair ahead of global routing (-177.7 to -119.0 ps in about six minutes).
 
 RTL freeze is declared at commit e1f6bec, the RTL of runs P5 to P11. The top's worst paths in P11's sign-off run lie on nets that nothing repairs after routing: the worst dispatch-cycle path spends 346 ps in one AO32 cell behind a 663 ps input slew on a 97-load net. They are taken to the layout. A later RTL change needs a reason from a report, a review row or a failing test.
 
