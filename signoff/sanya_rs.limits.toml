@@ -76,3 +76,7 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_uops_per_cycle"
 min = 6.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 130000
