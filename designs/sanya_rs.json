@@ -18,6 +18,7 @@
     "rtl/sanya_rs_dispatch.sv",
     "rtl/sanya_rs_lanes.sv",
     "rtl/sanya_rs_scoreboard.sv",
+    "rtl/sanya_rs_scoreboard_row.sv",
     "rtl/sanya_rs_spine.sv",
     "rtl/sanya_rs_steer.sv",
     "rtl/sanya_rs.sv"

@@ -178,3 +178,43 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
      - The tile pins get the insertion as their late latency only, which a setup check uses on the launch side (commit ecd00a5). On P6's placement the worst path then reads -128.5 ps, a tile's result into the east spine bank, followed by D1's lane registers (row 18).
      - Run P9 at placement and after the tree
      - fixed in the flow
+
+Review of the scoreboard row slices
+-----------------------------------
+
+The rows below come from a reading of the proposal in the plan's section on scoreboard row slices, the scoreboard's current RTL and the records of runs P11 and P12, before the slices' RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 23
+     - The 16 terms of one pick (read 0's producer bit 0, say) come from registers fixed in 16 bands stacked over about 150 um of the west block's height. The OR of 16 in D1 then has an input at least 75 um away wherever it stands, and 150 um away if the steering stands at one end of the stack. That is about 40 to 75 ps of buffered wire at SS added to D1 from the read registers to ``credit_tile[0]`` and the take registers, which missed by 134.1 ps in run P11 (row 18). Today timing-driven placement can move each read's 80 read registers towards the pick, and fixed in the bands they cannot move.
+     - serious
+     - The ORs of the pick, the steering and the credit logic stand at the middle of the stack, level with the spine, so that no term runs more than half the stack. D1 slack at placement is judged together with the wire, against run P11's placement, and the fix for row 18 is chosen with this change rather than after it. Leaving the read registers free is no fix, because the same wire then falls in the pin cycle, which misses by more (-288.2 ps in run P11).
+     - The top at placement, D1 from the read registers to ``u_credit.free_count`` and the take registers at SS
+     - open
+   * - 24
+     - The flow's bank placement fixes flip-flops in the order of its list, abutted from west to east in the rows nearest the band's centre line, and a query returns them in netlist order. In a band about 110 um long and 10 um high the 154 flip-flops (1.35 um each as scan flip-flops) fill two rows, and column 5's table bits and read 0's read registers then stand at unrelated places in the 16 bands. Each of the 256 set and clear column lines, the 288 column selects and the terms of each pick then reaches 16 scattered points over 110 um by 150 um, about 370 um of Steiner wire each against about 170 um for a straight run across the stack, some 100,000 to 200,000 um more in all.
+     - serious
+     - Fix each band's flip-flops in a set order along the band: read *r*'s results and row bit at the same x in every band, the reads in the order of their pins, and column *l*'s table bits likewise. The nets across the stack then run straight on M3, M5 and M7, which run P11 left under 21% used.
+     - The top at placement (the west block's placed wire per um\ :sup:`2`); a trial global route of the top
+     - open
+   * - 25
+     - The proposal counts 72 slice terms across the array, but each slice gives 72, so 1,152 nets run from the bands to the pick. It leaves out the 288 decoded read rows, each from the parent's decode to one band, and the 18 pending producer-tile bits, each with up to 256 loads in all 16 bands. A table bit's net does not become short either, since in a band about 110 um by 10 um it still runs about 100 um. A rough Steiner count gives about 100,000 um for the table bits, 50,000 to 150,000 um for the column selects, 45,000 to 100,000 um for the set and clear column lines, 45,000 um for the terms, 65,000 um for the row lines and 25,000 um for the pending targets, or 330,000 to 490,000 um, where the same count gives about 530,000 um for P11's table bits and column selects. With the rest of the block's logic that is about 25 to 35 um per um\ :sup:`2` over the 110 um by 161 um block, well above the tile's 19.
+     - minor
+     - The plan gives the corrected count, the size of a band and the expected wire per um\ :sup:`2`, and names the figure at placement below which the detailed route is started, with the pin-cycle and D1 slack beside it.
+     - The top at placement and its global route
+     - open
+   * - 26
+     - The region script runs after the register script, skips every flip-flop that is already placed, and adds fan-in cones only for flip-flops named ``u_scoreboard.early_*``. With the slices' registers fixed first, and named under ``u_scoreboard.g_row[h].u_row`` after flattening, no cone of the slices joins the west-end region, and the column, set and clear decodes are held to the block by their wires alone. If the registers were fixed in the placement script instead, after the scan stage, the chains would already be stitched in the order of the scan stage's trial placement, and the scan inputs of the 2,464 flip-flops would cross the block. The sign-off configuration's design list (``designs/sanya_rs.json``) names every RTL file, so the design check fails without the new file.
+     - minor
+     - Fix the slices' flip-flops in the register script of the floorplan stage, so that scan stitches them where they stand, put each slice's fan-in cones and the parent's decodes in the region by name, and add ``rtl/sanya_rs_scoreboard_row.sv`` to the design list.
+     - The floorplan and scan stages of the top (region cell count, ``scan_chains.txt``); the sign-off design check
+     - open

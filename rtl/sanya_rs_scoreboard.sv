@@ -32,35 +32,25 @@ module sanya_rs_scoreboard
   localparam int ROWS = REGS / COLUMNS;
   localparam int ROW_W = TAG_W - COLUMN_W;
 
-  logic [REGS-1:0]                    ready;
-  logic [TILE_W-1:0][REGS-1:0]        producer;           // one plane per bit
-  logic [REGS-1:0]                    ready_next;
-  logic [TILE_W-1:0][REGS-1:0]        producer_next;
-
   logic [SETS-1:0][ROWS-1:0]          set_row;
   logic [SETS-1:0][COLUMNS-1:0]       set_column;
   logic [CLEARS-1:0][ROWS-1:0]        pending_row;
   logic [CLEARS-1:0][COLUMNS-1:0]     pending_column;
-  logic [REGS-1:0]                    set_hit;
-  logic [CLEARS-1:0][REGS-1:0]        pending_hit;
-  logic [REGS-1:0]                    pending_any;
 
   logic [CLEARS-1:0]                  clear_kept;
   logic [CLEARS-1:0]                  pending_valid;      // clears of the previous cycle
   logic [CLEARS-1:0][TAG_W-1:0]       pending_tag;
   logic [CLEARS-1:0][TILE_W-1:0]      pending_producer;
 
-  logic [READS-1:0][ROWS-1:0]         read_row;           // one-hot row of each read
+  logic [ROWS-1:0][READS-1:0]         row_read;           // one-hot row of each read
   logic [READS-1:0][COLUMNS-1:0]      read_column;
-  logic [READS-1:0][ROWS-1:0]         row_ready;
-  logic [READS-1:0][TILE_W-1:0][ROWS-1:0] row_producer;
+  logic [ROWS-1:0][SETS-1:0]          row_set;
+  logic [ROWS-1:0][CLEARS-1:0]        row_pending;
+  logic [ROWS-1:0][READS-1:0]         term_ready;         // D1 terms of each row slice
+  logic [ROWS-1:0][READS-1:0][TILE_W-1:0] term_producer;
 
   logic [READS-1:0][CLEARS-1:0]       read_clear;
-
-  logic [READS-1:0][ROWS-1:0]         early_row;          // D0 read registers: the row of each read
-  logic [READS-1:0][ROWS-1:0]         early_ready;        // and every row's result in that read's column
-  logic [READS-1:0][TILE_W-1:0][ROWS-1:0] early_producer;
-  logic [READS-1:0][CLEARS-1:0]       early_clear;
+  logic [READS-1:0][CLEARS-1:0]       early_clear;        // D0 register
 
   logic [READS-1:0]                   read_cleared;
   logic [READS-1:0]                   table_ready;
@@ -98,42 +88,14 @@ module sanya_rs_scoreboard
     end
   end
 
-  always_comb begin
-    set_hit = '0;
-    pending_any = '0;
-    for (int h = 0; h < ROWS; h++) begin
-      for (int k = 0; k < SETS; k++) begin
-        set_hit[h*COLUMNS +: COLUMNS] = set_hit[h*COLUMNS +: COLUMNS] | ({COLUMNS{set_row[k][h]}} & set_column[k]);
-      end
-      for (int k = 0; k < CLEARS; k++) begin
-        pending_hit[k][h*COLUMNS +: COLUMNS] = {COLUMNS{pending_row[k][h]}} & pending_column[k];
-        pending_any[h*COLUMNS +: COLUMNS] = pending_any[h*COLUMNS +: COLUMNS] | pending_hit[k][h*COLUMNS +: COLUMNS];
-      end
-    end
-  end
-
-  // NEXT STATE
+  // PENDING CLEARS
   // The producer tile is the last result of steering, so each clear reaches the table one cycle late, from the
-  // pending registers. A set of that cycle is younger than the pending clear and wins. A set in the cycle of the D1
-  // clear itself is applied first and cleared a cycle later, so the clear wins as it should.
-  always_comb begin
-    ready_next = (ready & ~pending_any) | set_hit;
-    for (int b = 0; b < TILE_W; b++) begin
-      producer_next[b] = producer[b] & ~pending_any;
-      for (int k = 0; k < CLEARS; k++) begin
-        producer_next[b] = producer_next[b] | (pending_hit[k] & {REGS{pending_producer[k][b]}});
-      end
-    end
-  end
-
+  // pending registers. A set in the cycle of the D1 clear itself is applied first and cleared a cycle later, so
+  // the clear wins as it should.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready <= '1;
-      producer <= '0;
       pending_valid <= '0;
     end else begin
-      ready <= ready_next;
-      producer <= producer_next;
       pending_valid <= clear_kept;
     end
   end
@@ -152,7 +114,7 @@ module sanya_rs_scoreboard
   always_comb begin
     for (int r = 0; r < READS; r++) begin
       for (int h = 0; h < ROWS; h++) begin
-        read_row[r][h] = read_tag[r*TAG_W+COLUMN_W +: ROW_W] == ROW_W'(h);
+        row_read[h][r] = read_tag[r*TAG_W+COLUMN_W +: ROW_W] == ROW_W'(h);
       end
       for (int l = 0; l < COLUMNS; l++) begin
         read_column[r][l] = read_tag[r*TAG_W +: COLUMN_W] == COLUMN_W'(l);
@@ -160,18 +122,38 @@ module sanya_rs_scoreboard
     end
   end
 
-  // READ OF THE NEXT STATE
-  // The next state is formed from registers early in the cycle and takes in the sets of this cycle and the pending
-  // clears. Only the clears of the group now in D1 remain.
-  always_comb begin
-    for (int r = 0; r < READS; r++) begin
-      for (int h = 0; h < ROWS; h++) begin
-        row_ready[r][h] = |(read_column[r] & ready_next[h*COLUMNS +: COLUMNS]);
-        for (int b = 0; b < TILE_W; b++) begin
-          row_producer[r][b][h] = |(read_column[r] & producer_next[b][h*COLUMNS +: COLUMNS]);
-        end
+  // ROW SLICES
+  // Each row keeps its table bits beside the reads of that row and their D0 registers, so that a table bit's
+  // fan-out to the 18 reads stays within its slice. The next state is formed from registers early in the cycle
+  // and takes in the sets of this cycle and the pending clears. Only the clears of the group now in D1 remain.
+  for (genvar h = 0; h < ROWS; h++) begin : g_row
+    always_comb begin
+      for (int k = 0; k < SETS; k++) begin
+        row_set[h][k] = set_row[k][h];
+      end
+      for (int k = 0; k < CLEARS; k++) begin
+        row_pending[h][k] = pending_row[k][h];
       end
     end
+
+    sanya_rs_scoreboard_row #(
+      .READS          (READS),
+      .SETS           (SETS),
+      .CLEARS         (CLEARS),
+      .COLUMNS        (COLUMNS)
+    ) u_row (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .set_row        (row_set[h]),
+      .set_column     (set_column),
+      .pending_row    (row_pending[h]),
+      .pending_column (pending_column),
+      .pending_producer (pending_producer),
+      .read_row       (row_read[h]),
+      .read_column    (read_column),
+      .term_ready     (term_ready[h]),
+      .term_producer  (term_producer[h])
+    );
   end
 
   // CLEARS OF THE GROUP IN D1
@@ -185,12 +167,9 @@ module sanya_rs_scoreboard
     end
   end
 
-  // D0 READ REGISTERS
+  // D0 CLEAR REGISTERS
   // A read made while the core is in reset belongs to a lane that the reset has made invalid, so these need none.
   always_ff @(posedge clk) begin
-    early_row <= read_row;
-    early_ready <= row_ready;
-    early_producer <= row_producer;
     early_clear <= read_clear;
   end
 
@@ -205,13 +184,15 @@ module sanya_rs_scoreboard
   end
 
   // D1 RESULT
-  // The registered row picks one of the 16 results. A tag cleared by the previous group takes that lane's target
-  // from the pending register.
+  // Only the slice of the registered row gives a term, so the OR of the slices picks the row. A tag cleared by
+  // the previous group takes that lane's target from the pending register.
   always_comb begin
     for (int r = 0; r < READS; r++) begin
-      table_ready[r] = |(early_row[r] & early_ready[r]);
-      for (int b = 0; b < TILE_W; b++) begin
-        table_producer[r][b] = |(early_row[r] & early_producer[r][b]);
+      table_ready[r] = 1'b0;
+      table_producer[r] = '0;
+      for (int h = 0; h < ROWS; h++) begin
+        table_ready[r] = table_ready[r] | term_ready[h][r];
+        table_producer[r] = table_producer[r] | term_producer[h][r];
       end
       read_ready[r] = table_ready[r] & ~read_cleared[r];
       read_first[r] = ~read_cleared[r] & (table_producer[r] == {read_type_d0[r*TYPE_W +: TYPE_W], 1'b0});

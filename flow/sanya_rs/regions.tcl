@@ -36,13 +36,15 @@ array set members {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock] || [$inst getPlacementStatus] ne "NONE"} {
+  if {![$master isSequential] || [$master isBlock]} {
     continue
   }
-  if {[regexp {^(u_scoreboard\.|u_credit\.|d0_|credit_tile)} $name]} {
+  if {[regexp {^(u_scoreboard\.|u_credit\.|d0_|credit_tile)} $name] && [$inst getPlacementStatus] eq "NONE"} {
     set members($name) $inst
   }
-  if {[regexp {^(u_scoreboard\.early_|d0_[a-z0-9]+_(group|snoop))} $name]} {
+
+  # The row slices' read registers are fixed by now, and their cones join the region.
+  if {[regexp {^(u_scoreboard\.(g_row\\?\[[0-9]+\\?\]\.u_row\.)?early_|d0_[a-z0-9]+_(group|snoop))} $name]} {
     fanin_cone [$inst findITerm D] members
   }
 }

@@ -309,3 +309,59 @@ foreach {pin sync} {rst_n u_core_reset_sync ring_rst_n u_ring_reset_sync} {
   }
   place_bank $sync $flops [expr {$core_west + 2.0 + $::env(BANK_WIDTH) / 2}] $pin_y $::env(BANK_WIDTH)
 }
+
+# SCOREBOARD ROW SLICES
+# Each table bit drives the AND-OR of all 18 reads, and each column select 64 of them.
+# Placed freely, those cells scatter over the west block and their fan-out trees gave it
+# about 50 um of wire per um2 against the tile's 19 (runs P11 and P12). Each row slice's
+# flip-flops, its 64 table bits and its 90 read registers, are fixed in a band of its own,
+# 16 bands stacked along the west edge beside the dispatch pins, so that the placer puts
+# the slice's AND-ORs between them and only the column selects, the set and clear decode
+# and the slices' D1 terms cross the array.
+# The parent's pending registers can take a slice's name from the net they drive, and are
+# left to the placer. Every band holds its flip-flops in the same order, table bits column by column and read
+# registers read by read, so that each column's and each read's nets run straight across
+# the bands (review row 24).
+proc slice_order {inst} {
+  set name [$inst getName]
+  if {[regexp {\.ready\\?\[([0-9]+)\\?\]} $name -> column]} {
+    return [expr {$column * 4}]
+  }
+  if {[regexp {\.producer\\?\[([0-9]+)\\?\]} $name -> bit]} {
+    return [expr {($bit % 16) * 4 + $bit / 16 + 1}]
+  }
+  if {[regexp {\.early_row\\?\[([0-9]+)\\?\]} $name -> read]} {
+    return [expr {100 + $read * 5}]
+  }
+  if {[regexp {\.early_ready\\?\[([0-9]+)\\?\]} $name -> read]} {
+    return [expr {100 + $read * 5 + 1}]
+  }
+  if {[regexp {\.early_producer\\?\[([0-9]+)\\?\]} $name -> bit]} {
+    return [expr {100 + ($bit / 3) * 5 + $bit % 3 + 2}]
+  }
+  error "scoreboard slices: no place for $name"
+}
+
+set slices {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_scoreboard\.g_row\\?\[([0-9]+)\\?\]\.u_row\.(ready|producer|early_row|early_ready|early_producer)\\?\[} $name -> row]
+      && [[$inst getMaster] isSequential]} {
+    dict lappend slices $row $inst
+  }
+}
+set slice_count [dict size $slices]
+if {$slice_count != 16} {
+  error "scoreboard slices: found $slice_count row slices, not 16"
+}
+set core_box [$block getCoreArea]
+set array_bottom [expr {double([$core_box yMin]) / $dbu}]
+set band [expr {(double([$core_box yMax]) / $dbu - $array_bottom) / $slice_count}]
+set array_middle [expr {$core_west + $::env(SLICE_OFFSET) + $::env(SLICE_WIDTH) / 2}]
+dict for {row flops} $slices {
+  if {[llength $flops] != 154} {
+    error "scoreboard slices: row $row has [llength $flops] flip-flops, not 154"
+  }
+  set flops [lmap entry [lsort -integer -index 0 [lmap inst $flops {list [slice_order $inst] $inst}]] {lindex $entry 1}]
+  place_bank slice_$row $flops $array_middle [expr {$array_bottom + ($row + 0.5) * $band}] $::env(SLICE_WIDTH)
+}
