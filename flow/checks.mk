@@ -32,24 +32,53 @@ check-floorplan: check-floorplan-tile check-floorplan-fault
 # Function at the top with mutants and coverage, the tile's bench, the tile through
 # placement with its early sign-off, the top's early sign-off on its netlist, and the
 # floorplan and scan rules.
+# The steps run side by side, at most three at a time, on the CI machine's 15 cores. The
+# top's function gets nine, because the sign-off command builds its bench, coverage and
+# mutant simulators with four cores each and starts the third only while a core is left.
+# The tile's placement and early sign-off get three, and so do the other steps. A step that
+# reads another's database or netlist starts after that step, whatever its verdict.
+CI_CORES_FUNCTION = 9
+CI_CORES_LAYOUT = 3
+CI_CORES_OTHER = 3
+CI_RESULTS = $(CHECK_BUILD)/ci.txt
+CI_STEPS = ci-top-function ci-tile-placement ci-tile-bench ci-top-synthesis \
+  ci-tile-early ci-floorplan ci-top-early
+
+.PHONY: ci $(CI_STEPS)
 ci:
 	@mkdir -p $(CHECK_BUILD)
-	@rm -f $(CHECK_BUILD)/ci.txt
-	@sh scripts/ci_step.sh $(CHECK_BUILD)/ci.txt "top function" \
-	  $(SIGNOFF) signoff/sanya_rs.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_sanya_rs
-	@sh scripts/ci_step.sh $(CHECK_BUILD)/ci.txt "tile bench" \
-	  $(SIGNOFF) signoff/sanya_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_sanya_tile
-	@sh scripts/ci_step.sh $(CHECK_BUILD)/ci.txt "tile placement" \
-	  $(MAKE) --no-print-directory tile-place
-	@sh scripts/ci_step.sh $(CHECK_BUILD)/ci.txt "tile early sign-off" \
-	  $(SIGNOFF) signoff/sanya_tile.toml --early $(TILE_BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_sanya_tile_early
-	@sh scripts/ci_step.sh $(CHECK_BUILD)/ci.txt "floorplan and scan rules" \
-	  $(MAKE) --no-print-directory check-floorplan
-	@sh scripts/ci_step.sh $(CHECK_BUILD)/ci.txt "top synthesis" \
+	@rm -f $(CI_RESULTS)
+	@$(MAKE) --no-print-directory --keep-going --jobs=3 --output-sync=recurse $(CI_STEPS) || true
+	@sh scripts/ci_summary.sh $(CI_RESULTS) $(words $(CI_STEPS))
+
+ci-top-function:
+	@sh scripts/ci_step.sh $(CI_RESULTS) "top function" \
+	  $(SIGNOFF) signoff/sanya_rs.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES_FUNCTION) --out $(BUILD)/signoff/ci_sanya_rs
+
+ci-tile-bench:
+	@sh scripts/ci_step.sh $(CI_RESULTS) "tile bench" \
+	  $(SIGNOFF) signoff/sanya_tile.toml --only lock,design,bench -j $(CI_CORES_OTHER) --out $(BUILD)/signoff/ci_sanya_tile
+
+# The kit's Liberty is unpacked once here, since both flows would otherwise write it at once.
+ci-tile-placement: kit
+	@sh scripts/ci_step.sh $(CI_RESULTS) "tile placement" \
+	  $(MAKE) --no-print-directory THREADS=$(CI_CORES_LAYOUT) tile-place
+
+ci-tile-early: ci-tile-placement
+	@sh scripts/ci_step.sh $(CI_RESULTS) "tile early sign-off" \
+	  $(SIGNOFF) signoff/sanya_tile.toml --early $(TILE_BUILD)/3_place.odb -j $(CI_CORES_LAYOUT) --out $(BUILD)/signoff/ci_sanya_tile_early
+
+ci-floorplan: ci-tile-placement
+	@sh scripts/ci_step.sh $(CI_RESULTS) "floorplan and scan rules" \
+	  $(MAKE) --no-print-directory THREADS=$(CI_CORES_OTHER) check-floorplan
+
+ci-top-synthesis: kit
+	@sh scripts/ci_step.sh $(CI_RESULTS) "top synthesis" \
 	  $(MAKE) --no-print-directory top-synth
-	@sh scripts/ci_step.sh $(CHECK_BUILD)/ci.txt "top early sign-off" \
-	  $(SIGNOFF) signoff/sanya_rs.toml --early $(TOP_BUILD)/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_sanya_rs_early
-	@sh scripts/ci_summary.sh $(CHECK_BUILD)/ci.txt
+
+ci-top-early: ci-top-synthesis
+	@sh scripts/ci_step.sh $(CI_RESULTS) "top early sign-off" \
+	  $(SIGNOFF) signoff/sanya_rs.toml --early $(TOP_BUILD)/1_synth.v -j $(CI_CORES_OTHER) --out $(BUILD)/signoff/ci_sanya_rs_early
 
 # LAYOUT PICTURES
 # The tile is drawn on M4 to M6 only, where its tag buses and grid show. The top is drawn on

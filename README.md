@@ -72,7 +72,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the bench, coverage and mutants at the top, the tile's bench, the tile through placement with its early sign-off, the floorplan and scan rules (and their check on a bad input), and the top's synthesis with its early sign-off. It ends with a line `ci: N passed, N failed`.
+It runs the bench, coverage and mutants at the top, the tile's bench, the tile through placement with its early sign-off, the floorplan and scan rules (and their check on a bad input), and the top's synthesis with its early sign-off. The steps run side by side, at most three at a time, and a step that reads another's database or netlist starts after it. Their core counts in `flow/checks.mk` fill the 15 cores of the CI machine, so a smaller machine needs lower ones, for example `make ci CI_CORES_FUNCTION=4 CI_CORES_LAYOUT=1 CI_CORES_OTHER=1`. Each step's output is printed when the step ends. The run ends with a line `ci: N passed, N failed`, in which a step that could not start counts as failed.
 
 ## Status
 
