@@ -559,4 +559,4 @@ Conflicts
 Scan and test
 -------------
 
-``test_mode`` makes each reset synchronizer pass its pin through, so the resets are controlled from the pins during test. ``scan_en`` forces every clock gate open and selects the scan input of every scan flip-flop. Chain 0 holds the ``clk`` flip-flops and chain 1 the ``ring_clk`` flip-flops. At the top each chain runs through the top's own flip-flops and then through tiles 0 to 7 in order. The chains invert on the way, because the kit's scan flip-flop has only an inverted output. The reset synchronizers' flip-flops are not on a chain.
+``test_mode`` makes each reset synchronizer pass its pin through, so the resets are controlled from the pins during test. ``scan_en`` forces every clock gate open and selects the scan input of every scan flip-flop. Chain 0 holds the ``clk`` flip-flops and chain 1 the ``ring_clk`` flip-flops. At the top each chain runs through tiles 0 to 7 in order and then through the top's own flip-flops to ``scan_out``. The chains invert on the way, because the kit's scan flip-flop has only an inverted output. The reset synchronizers' flip-flops are not on a chain.

@@ -58,9 +58,12 @@ TOP_TAP_DISTANCE = 25
 TOP_BANK_WIDTH = 2.8
 TOP_LANE_BANK_WIDTH = 4.2
 # The scoreboard's row slices stand in 16 bands over the die's height, their flip-flops in
-# a window of this width at this distance from the core's west edge (review row 19).
-TOP_SLICE_OFFSET = 15.0
-TOP_SLICE_WIDTH = 40.0
+# a window of this width at this distance from the core's west edge (review row 19). A
+# 40 um window 15 um in packed the slices' logic into x = 30-70 um at 44 to 53 um of
+# placed wire per um2, with x = 0-30 um under 22 (trial P13a); an 80 um window moved the
+# logic east, to x = 40-110 um at up to 51 (P13b), with the block's mean at 28.7.
+TOP_SLICE_OFFSET = 5.0
+TOP_SLICE_WIDTH = 80.0
 TOP_GRID_TCL = flow/sanya_rs/grid.tcl
 TOP_PINS_TCL = flow/sanya_rs/pins.tcl
 TOP_REGISTERS_TCL = flow/sanya_rs/registers.tcl
