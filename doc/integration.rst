@@ -339,6 +339,8 @@ Static IR drop
 
 The limit is 3% of VDD per rail at 1.25 times the virus power, shared as 2.0% for the top and 0.4% for the tile at the virus power (``plan.rst``). The tile's own run feeds the tile at its M6 pins. ``make ir-instances`` adds the top's drop at each instance's supply pins to the tile's own worst drop and scales the sum by 1.25.
 
+The same target writes the hand-off table to ``ir_drop.rst``: for each rail, every tile instance with the bumps over it and the top's own cells, with the worst drop, its place and the two shares. It also draws the drop maps of the worst instance and of the top, one per rail (``runs/ir_tile_VDD.png``, ``runs/ir_tile_VSS.png``, ``runs/ir_top_VDD.png`` and ``runs/ir_top_VSS.png``), whose colour scales are given in ``ir_drop.rst``. Run on the tile alone (``LEVELS_DESIGN=sanya_tile``), it writes both beside its summary under ``build/checks/levels/sanya_tile/`` and leaves the committed ones alone.
+
 .. list-table::
    :header-rows: 1
 
@@ -358,7 +360,7 @@ The limit is 3% of VDD per rail at 1.25 times the virus power, shared as 2.0% fo
      - not yet measured: the unfinished route shorts VSS to signal nets, which reads 35.5% (249 mV) at the virus power at (227.1, 51.8) um
      - P11 sign-off ``ir``
 
-Which instance has the worst drop, and where, is not recorded, and no drop map has been drawn. The VDD figures come from a database whose route is unfinished, and stand until the top routes clean.
+The VDD figures come from a database whose route is unfinished, and stand until the top routes clean. The committed ``ir_drop.rst`` and the tile's two maps were made from the tile's sign-off run of T7 alone, so they hold no share of the top. The rows of the eight instances and the top's maps come with the top's next sign-off run.
 
 Hot spots under the virus
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,7 +369,7 @@ The plan expected the CAM columns, the flop-dense entry array and their clock bu
 
 - The tile's M6 strap pitch was set from the count of tag wires (``plan.rst``, power grid). The M5 pitch sets the drop, which sits in the rails and via stacks between a cell and its nearest M5 strap: with 0.12 um straps every 10.8 um the tile dropped 1.44% on VDD (T4), and with 0.216 um straps every 3.6 um 0.29% (T5), within the 0.4% share.
 - The tag buses kept their tracks: T5 and T6 route with no overflow and no DRC marker, and meet setup with +9.7 ps. How many M3 and M4 tracks the M5 via stacks take from the tag wires is not measured.
-- Where the tile's worst drop lies under the present grid is not recorded. On the older grid (T3, T4) it was an input buffer in the bottom row at the pin edge, at (19.143, 0.81) um, fed over too few M6 pin shapes, and not in the CAM columns.
+- Under the present grid the tile's worst drop again lies at input buffers in the bottom row at the pin edge (T7 sign-off, virus power): ``input256`` (of ``lane_src1_tag[10]``) at (18.549, 0.81) um with 2.02 mV on VDD, and ``input294`` (of ``lane_src1_tag[45]``) at (21.357, 0.54) um with 1.69 mV on VSS. On the older grid (T3, T4) it was the input buffer at (19.143, 0.81) um, fed over too few M6 pin shapes. These are port buffers, not cells of the CAM columns.
 - The power of the CAM columns, the entry array and the clock buffers has not been separated. The sign-off power check gives every instance, but no run has summed them by group.
 
 Views

@@ -67,13 +67,14 @@ levels_netlists = $(1)
 levels_spef = $(call levels_tile_spef,$(1))
 levels_blocks =
 slvt_inputs = SLVT_DB=$(1) SLVT_BLOCKS=
-ir_inputs = IR_TILE=$(1) IR_TOP= IR_TOP_POWER=
+ir_inputs = IR_TILE=$(1) IR_TOP= IR_TOP_POWER= IR_TOP_DEF= IR_BUMPS=
 else
 levels_netlists = $(LEVELS_TOP_NETLIST) $(1)
 levels_spef = $(call levels_top_spef,$(1))
 levels_blocks = sanya_tile $(LEVELS_TILE_COUNT) $(call levels_tile_spef,$(1))
 slvt_inputs = SLVT_DB=$(LEVELS_TOP_DB) SLVT_BLOCKS=$(1)
-ir_inputs = IR_TILE=$(1) IR_TOP=$(LEVELS_TOP_IR) IR_TOP_POWER=$(LEVELS_TOP_POWER)
+ir_inputs = IR_TILE=$(1) IR_TOP=$(LEVELS_TOP_IR) IR_TOP_POWER=$(LEVELS_TOP_POWER) IR_TOP_DEF=$(or $(2),$(LEVELS_TOP_DEF)) \
+  IR_BUMPS=$(LEVELS_BUMPS)
 endif
 
 # $(call flat_env,MODE,CORNER,FOLDER,SPEF[,TILE NETLIST]): one timing session, one corner loaded.
@@ -86,7 +87,7 @@ util_env = CHECK_SUMMARY=$(1) UTIL_LIMIT=$(UTIL_LIMIT) UTIL_DB=$(2)
 ir_env = CHECK_SUMMARY=$(1) IR_SUPPLY=$(LEVELS_SUPPLY) IR_SCALE=$(IR_SCALE) IR_LIMIT=$(IR_LIMIT) \
   IR_BLOCK=sanya_tile IR_BLOCK_COUNT=$(LEVELS_TILE_COUNT) \
   IR_POWER_NET=$(LEVELS_POWER_NET) IR_GROUND_NET=$(LEVELS_GROUND_NET) IR_TILE_POWER=$(LEVELS_TILE_POWER) \
-  $(call ir_inputs,$(2))
+  IR_TILE_DEF=$(or $(3),$(LEVELS_TILE_DEF)) $(call ir_inputs,$(2),$(4))
 session_mode = $(word 1,$(subst _, ,$(1)))
 session_corner = $(word 2,$(subst _, ,$(1)))
 
@@ -138,8 +139,23 @@ tile-utilization:
 	$(call levels_verdict,$(LEVELS_BUILD)/sanya_tile/tile_utilization.txt,$(LEVELS_ENFORCE))
 
 # IR DROP PER INSTANCE
+# Besides its summary the check writes the hand-off table and the drop maps of the worst
+# tile instance and of the top. A run on the tile alone writes them beside its summary, so
+# that the committed ones stay those of the top.
+LEVELS_TILE_DEF ?= $(LEVELS_TILE_RUN)/layout/final.def
+LEVELS_TOP_DEF ?= $(LEVELS_TOP_RUN)/layout/final.def
+LEVELS_BUMPS = signoff/sanya_rs.bumps.toml
+ifeq ($(LEVELS_DESIGN),sanya_tile)
+IR_TABLE ?= $(LEVELS_OUT)/ir_drop.rst
+IR_PICTURES ?= $(LEVELS_OUT)
+else
+IR_TABLE ?= doc/ir_drop.rst
+IR_PICTURES ?= runs
+endif
+
 ir-instances:
-	$(call levels_run,IR drop per instance,$(LEVELS_OUT)/ir_instances.log,$(call ir_env,$(LEVELS_OUT)/ir_instances.txt,$(LEVELS_TILE_IR)) tclsh scripts/ir_instances.tcl)
+	$(call levels_run,IR drop per instance,$(LEVELS_OUT)/ir_instances.log,$(call ir_env,$(LEVELS_OUT)/ir_instances.txt,$(LEVELS_TILE_IR)) \
+	  IR_TABLE=$(IR_TABLE) IR_PICTURES=$(IR_PICTURES) tclsh scripts/ir_instances.tcl)
 	$(call levels_verdict,$(LEVELS_OUT)/ir_instances.txt,$(LEVELS_ENFORCE))
 
 # BAD INPUTS
@@ -189,3 +205,9 @@ ir-instances-fault:
 	$(call expect_failure,$(LEVELS_FAULTS)/ir_large_drop.log,$(call ir_env,$(LEVELS_FAULTS)/ir_large_drop.txt,$(LEVELS_FAULTS)/ir_large_drop) tclsh scripts/ir_instances.tcl,$(LEVELS_FAULTS)/ir_large_drop.txt,^MISS $(LEVELS_POWER_NET) ,IR drop with a large drop in the tile)
 	tclsh tests/cases/ir_torn_line.tcl $(LEVELS_TILE_IR) $(LEVELS_FAULTS)/ir_torn_line
 	$(call expect_failure,$(LEVELS_FAULTS)/ir_torn_line.log,$(call ir_env,$(LEVELS_FAULTS)/ir_torn_line.txt,$(LEVELS_FAULTS)/ir_torn_line) tclsh scripts/ir_instances.tcl,$(LEVELS_FAULTS)/ir_torn_line.txt,^FAIL line 3 of .* is not a row,IR drop with a torn line in the voltage file)
+	tclsh tests/cases/ir_die_unknown.tcl $(LEVELS_TILE_DEF) $(LEVELS_FAULTS)/ir_die_unknown.def
+	$(call expect_failure,$(LEVELS_FAULTS)/ir_die_unknown.log,$(call ir_env,$(LEVELS_FAULTS)/ir_die_unknown.txt,$(LEVELS_TILE_IR),$(LEVELS_FAULTS)/ir_die_unknown.def) tclsh scripts/ir_instances.tcl,$(LEVELS_FAULTS)/ir_die_unknown.txt,^FAIL .* has no DIEAREA line,IR drop with no die area in the tile's DEF)
+ifneq ($(LEVELS_DESIGN),sanya_tile)
+	tclsh tests/cases/ir_tile_unplaced.tcl $(LEVELS_TOP_DEF) $(LEVELS_FAULTS)/ir_tile_unplaced.def sanya_tile
+	$(call expect_failure,$(LEVELS_FAULTS)/ir_tile_unplaced.log,$(call ir_env,$(LEVELS_FAULTS)/ir_tile_unplaced.txt,$(LEVELS_TILE_IR),,$(LEVELS_FAULTS)/ir_tile_unplaced.def) tclsh scripts/ir_instances.tcl,$(LEVELS_FAULTS)/ir_tile_unplaced.txt,^FAIL .* has no placement in,IR drop with a tile instance missing from the top's DEF)
+endif
