@@ -28,8 +28,14 @@ set extra {}
 if {[info exists ::env(CTS_ARGS)]} {
   set extra $::env(CTS_ARGS)
 }
-clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT) \
-  -sink_clustering_enable -repair_clock_nets {*}$extra
+# A level with a tree structure of its own builds it in CLOCK_TCL, which runs the tree
+# builder on its taps.
+if {[info exists ::env(CLOCK_TCL)] && $::env(CLOCK_TCL) ne ""} {
+  source $::env(CLOCK_TCL)
+} else {
+  clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT) \
+    -sink_clustering_enable -repair_clock_nets {*}$extra
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

@@ -122,6 +122,32 @@ TOP_CLOCK_ROOT = $(TILE_CLOCK_ROOT)
 # spine bank's 90.
 TOP_CLOCK_RC_LAYERS = M4 M5
 TOP_CTS_ARGS =
+# TOP_CLOCK_TRUNK = 1 builds the tree of flow/sanya_rs/clock.tcl instead: a trunk from the
+# west pin along the middle of the spine and a binary tree to the four tile columns, whose
+# clock pins hang on its leaves, and a tap with a tree from the tree builder for the west
+# block, each fixed spine bank and the other spine registers, each delayed to the tiles'
+# flip-flops. The ring clock gets the same trunk. P13 clock trials on run P13b's placement
+# (pre-tree repair in a session of its own, no repair after the tree), latency at the slow
+# corner, tiles' flip-flops as pin arrival plus the view's 191.0 to 226.5 ps:
+#   stock tree (C0): registers 610.7 to 762.3 ps, tiles' flip-flops 602.3 to 685.3 ps, skew
+#     160.0 ps slow and 125.3 ps fast, tag_out_* port skew 114.6 ps, ring synchronizer clock
+#     slew 117.4 ps, setup -156.3 ps, hold -83.5 ps
+#   trunk every 100 um, a tap buffer for the tiles (C2): tiles' flip-flops 723.7 to 777.1 ps,
+#     skew 66.6 ps slow and 57.8 ps fast, setup -107.6 ps
+#   trunk every 160 um, tiles on the leaves, balanced at the slow corner (C5): registers 697.5
+#     to 725.7 ps, tiles' flip-flops 686.7 to 728.1 ps, skew 41.4 ps slow and 69.3 ps fast,
+#     port skew 6.5 ps slow and 32.9 ps fast, synchronizer slew 12.2 ps, tiles' ring clock
+#     pins 60.6 ps (291 stock), setup -92.9 ps, hold -49.3 ps
+#   as C5, balanced on the sum of both corners (C6): skew 63.1 ps slow and 54.4 ps fast,
+#     setup -116.5 ps
+# C5 is taken. Its chains hold 65 delay buffers on the core clock and 35 on the ring.
+TOP_CLOCK_TRUNK = 1
+TOP_CLOCK_TCL = $(if $(filter 1,$(TOP_CLOCK_TRUNK)),flow/sanya_rs/clock.tcl)
+TOP_CLOCK_TRUNK_SPACING = 160
+TOP_CLOCK_BALANCE_CORNERS = slow
+TOP_CLOCK_BALANCE_ROUNDS = 3
+# A tap takes delay buffers only when it is this much (ps) early.
+TOP_CLOCK_DELAY_STEP = 15
 # The first full pass leaves timing repair after the tree out (see flow/cts.tcl).
 TOP_CTS_REPAIR = 0
 # Slew, load and setup repair ahead of the tree (see flow/cts.tcl).
@@ -209,7 +235,8 @@ TOP_FLOORPLAN = $(TOP_COMMON) TECH_LEF CELL_LEFS TILE_LEF SITE SPINE CHANNEL MAR
   BANK_WIDTH LANE_BANK_WIDTH SLICE_OFFSET SLICE_WIDTH GRID_TCL PINS_TCL REGISTERS_TCL REGIONS_TCL REGION_FILL REGION_MIN_LENGTH WEST_BLOCK WEST_PIN_SPREAD REGION_RESERVE
 TOP_SCAN = $(TOP_COMMON) DENSITY
 TOP_PLACE = $(TOP_COMMON) DENSITY PADDING SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN ROUTABILITY IMPROVE_PLACEMENT MIN_LAYER MAX_LAYER LAYER_ADJUSTMENT
-TOP_CTS = $(TOP_COMMON) CLOCK_RC_LAYERS CLOCK_BUFFERS CLOCK_ROOT CTS_ARGS CTS_REPAIR PRE_CTS_REPAIR SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
+TOP_CTS = $(TOP_COMMON) CLOCK_RC_LAYERS CLOCK_BUFFERS CLOCK_ROOT CTS_ARGS CTS_REPAIR PRE_CTS_REPAIR SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP \
+  CLOCK_TCL CLOCK_TRUNK_SPACING CLOCK_BALANCE_CORNERS CLOCK_BALANCE_ROUNDS CLOCK_DELAY_STEP TILE_FAST_LIB
 TOP_GRT = $(TOP_COMMON) CLOCK_RC_LAYERS PRE_ROUTE_HOLD PRE_ROUTE_SETUP SETUP_ITERATIONS SETUP_MARGIN MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION CONGESTION_ITERATIONS ROUTED_REPAIR ROUTE_DETAILED ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
 TOP_ROUTE = $(TOP_COMMON) MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ROUTE_DETAILED DRT_END_ITER
 TOP_SLVT = $(TOP_COMMON) CLOCK_RC_LAYERS RCX_RULES FINAL_SETUP_MARGIN ROUTE_DETAILED
@@ -277,7 +304,8 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place
 	$(call top_run,PLACE,3_place,$(TOP_OPENROAD) flow/place.tcl)
 
 # CLOCK TREE
-TOP_CTS_FILES = flow/cts.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_IDEAL_LATENCY_TCL) $(TOP_BUILD)/3_place.odb
+TOP_CTS_FILES = flow/cts.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_IDEAL_LATENCY_TCL) $(TOP_CLOCK_TCL) \
+  $(TOP_TILE_FAST_LIB) $(TOP_BUILD)/3_place.odb
 $(TOP_BUILD)/stamps/cts: $(TOP_CTS_FILES) FORCE
 	$(call stamp,$(TOP_CTS_FILES),$(call top_env,$(TOP_CTS)))
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
