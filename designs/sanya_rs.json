@@ -67,6 +67,7 @@
       "+test=credit +seed=1 +lag=2",
       "+test=wakeup +seed=1",
       "+test=write +seed=7",
+      "+test=scoreboard +seed=8",
       "+test=enable +seed=3",
       "+test=ring +seed=4",
       "+test=core_reset +seed=5",

@@ -2533,6 +2533,173 @@ module sanya_tb;
     ring_write_settled(2, 0, 1);
   endtask
 
+  // SCOREBOARD CLEAR RUN
+  // A decode fault in the scoreboard aliases a cleared tag to tags that share its upper or its lower
+  // four bits, so the run looks at the 256 tags as 16 rows (upper bits) of 16 columns (lower bits).
+  // Every tag is produced and broadcast first. In each round the six lanes of one group clear one
+  // column in six rows, lane k in row (round + k) mod 16, so that over the rounds every lane clears
+  // in every row.
+  localparam int TABLE_COLUMNS = 16;
+  localparam int TABLE_ROWS = REGS / TABLE_COLUMNS;
+  localparam int READY_ROUNDS = 16;
+
+  task automatic produce_every_tag();
+    int count = 0;
+    request_t request;
+    for (int tag = 0; tag < REGS; tag++) begin
+      if (is_static_tag(tag)) continue;
+      request = new_request(count % 4, 1);
+      request.dst_tag = tag;
+      void'(push(request));
+      count++;
+    end
+    wait_until_idle();
+    for (int tag = 0; tag < REGS; tag++) begin
+      if (!is_static_tag(tag) && !tag_done[tag]) fail($sformatf("bench: tag %0h was not broadcast", tag));
+    end
+  endtask
+
+  function automatic int push_clear(int utype, int lane, int tag, longint at);
+    request_t request = new_request(utype, 1);
+    request.group_start = (lane == 0);
+    request.not_before = at;
+    request.dst_tag = tag;
+    if (is_static_tag(tag)) fail($sformatf("bench: clear of static tag %0h", tag));
+    return push(request);
+  endfunction
+
+  function automatic void expect_group_at(int ids [LANES], longint at, string what);
+    foreach (ids[lane]) begin
+      if (uops[ids[lane]].dispatch_cycle != at)
+        fail($sformatf("bench: %s lane %0d dispatched in cycle %0d, expected %0d", what, lane,
+                       uops[ids[lane]].dispatch_cycle, at));
+    end
+  endfunction
+
+  // Readers go one of each type per group, so no tile is written twice in a cycle and each reader
+  // whose tags are all ready issues four cycles after its dispatch. The first group reads the table
+  // after the clears have reached it.
+  task automatic ready_round(int round);
+    int column = (round + TABLE_COLUMNS / 2) % TABLE_COLUMNS;
+    int rows [LANES];
+    int clears [LANES];
+    int readers [$];
+    int tags [$];
+    longint clear_at = cycle + 2;
+    request_t request;
+
+    // CLEARING GROUP
+    for (int lane = 0; lane < LANES; lane++) begin
+      rows[lane] = (round + lane) % TABLE_ROWS;
+      clears[lane] = push_clear((round + lane / 2) % 4, lane, rows[lane] * TABLE_COLUMNS + column, clear_at);
+    end
+
+    // TAGS THAT MUST STAY READY
+    for (int row = 0; row < TABLE_ROWS; row++) begin
+      if ((row - round + TABLE_ROWS) % TABLE_ROWS >= LANES) tags.push_back(row * TABLE_COLUMNS + column);
+    end
+    foreach (rows[lane]) begin
+      for (int other = 0; other < TABLE_COLUMNS; other++)
+        if (other != column) tags.push_back(rows[lane] * TABLE_COLUMNS + other);
+    end
+
+    // READERS
+    while (tags.size() > 0) begin
+      request = new_request(readers.size() % 4, 1);
+      request.dst_valid = 1'b0;
+      request.group_start = (readers.size() % 4 == 0);
+      request.not_before = clear_at + 2;
+      for (int s = 0; s < 3 && tags.size() > 0; s++) begin
+        request.source_kind[s] = SOURCE_TAG;
+        request.source_value[s] = tags.pop_front();
+      end
+      readers.push_back(push(request));
+    end
+
+    // CHECKS
+    foreach (readers[i]) begin
+      wait_for_issue(readers[i], 60);
+      expect_issue_at(readers[i], uops[readers[i]].dispatch_cycle + 4,
+                      $sformatf("reader of tags %0h %0h %0h after column %0h was cleared in rows %0d to %0d",
+                                uops[readers[i]].source_tag[0], uops[readers[i]].source_tag[1],
+                                uops[readers[i]].source_tag[2], column, rows[0], rows[LANES - 1]));
+    end
+    expect_group_at(clears, clear_at, "clearing group");
+    wait_until_idle();
+  endtask
+
+  // The tags of one column outside the six clearing rows belong to held loads in tile 3. Each load
+  // is the second type 1 lane of its group, behind one without a result, so balance sends it to
+  // tile 3. The clears come from the other types. A reader of each load must follow it into tile 3,
+  // whereas a reader that found another type's tile as the producer would be balanced into tile 2.
+  task automatic producer_round(int first_row, int column);
+    int rows [LANES];
+    int clears [LANES];
+    int loads [$];
+    int readers [$];
+    longint clear_at;
+    longint returns;
+    request_t request;
+
+    // HELD LOADS IN TILE 3
+    for (int row = 0; row < TABLE_ROWS; row++) begin
+      if (row >= first_row && row < first_row + LANES) continue;
+      request = new_request(1, 1);
+      request.dst_valid = 1'b0;
+      request.group_start = 1'b1;
+      void'(push(request));
+      request = new_request(1, 0);
+      request.load_mode = LOAD_HOLD;
+      request.dst_tag = row * TABLE_COLUMNS + column;
+      loads.push_back(push(request));
+    end
+    foreach (loads[j]) begin
+      wait_for_issue(loads[j], 100);
+      if (uops[loads[j]].port != 3)
+        fail($sformatf("bench: held load %s issued on port %0d, expected 3", describe(loads[j]), uops[loads[j]].port));
+    end
+
+    // CLEARING GROUP
+    clear_at = cycle + 2;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rows[lane] = first_row + lane;
+      clears[lane] = push_clear((lane < 2) ? 0 : lane / 2 + 1, lane, rows[lane] * TABLE_COLUMNS + column, clear_at);
+    end
+
+    // READERS, TWO PER GROUP
+    foreach (loads[j]) begin
+      request = new_request(1, 1);
+      request.dst_valid = 1'b0;
+      request.group_start = (j % 2 == 0);
+      request.not_before = clear_at + 2;
+      request.source_kind[0] = SOURCE_UOP;
+      request.source_value[0] = loads[j];
+      readers.push_back(push(request));
+    end
+    wait_for_dispatch(readers[readers.size() - 1]);
+    expect_group_at(clears, clear_at, "clearing group");
+
+    // RETURNS, ONE PER CYCLE
+    returns = cycle + 4;
+    foreach (loads[j]) release_load(loads[j], returns + j);
+    foreach (readers[j]) begin
+      wait_for_issue(readers[j], 100);
+      expect_same_port(readers[j], loads[j], $sformatf("reader of tag %0h after column %0h was cleared in rows %0d to %0d",
+                                                       uops[loads[j]].dst_tag, column, rows[0], rows[LANES - 1]));
+      expect_issue_at(readers[j], uops[loads[j]].return_cycle + LOAD_TO_ISSUE, "reader of a held load");
+    end
+    wait_until_idle();
+  endtask
+
+  task automatic test_scoreboard();
+    produce_every_tag();
+    for (int round = 0; round < READY_ROUNDS; round++) ready_round(round);
+    producer_round(0, 7);
+    producer_round(LANES, 9);
+    for (int tag = 0; tag < REGS; tag++) retire_tag(tag);
+    $display("INFO scoreboard: %0d clearing groups done in cycle %0d", READY_ROUNDS + 2, cycle);
+  endtask
+
   // TILE ENABLE RUN
   task automatic test_enable();
     int length = (run_cycles > 0) ? run_cycles : 2400;
@@ -2853,6 +3020,7 @@ module sanya_tb;
       "credit":     test_credit();
       "wakeup":     test_wakeup();
       "write":      test_write();
+      "scoreboard": test_scoreboard();
       "enable":     test_enable();
       "ring":       test_ring();
       "core_reset": test_core_reset();
