@@ -19,7 +19,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without drivers, because write_timing_model would add the
+# clock port's driving cell to every arc of the view.
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 [get_ports {credit_* issue_* ring_out_* scan_out*}]
 set_load 10 [get_ports tag_out_*]
 
