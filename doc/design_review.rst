@@ -199,22 +199,22 @@ The rows below come from a reading of the proposal in the plan's section on scor
      - serious
      - The ORs of the pick, the steering and the credit logic stand at the middle of the stack, level with the spine, so that no term runs more than half the stack. D1 slack at placement is judged together with the wire, against run P11's placement, and the fix for row 18 is chosen with this change rather than after it. Leaving the read registers free is no fix, because the same wire then falls in the pin cycle, which misses by more (-288.2 ps in run P11).
      - The top at placement, D1 from the read registers to ``u_credit.free_count`` and the take registers at SS
-     - open
+     - open: D1 reads -255.8 ps at placement on run P13b, from row 14's registered row bit to ``credit_tile[4]``; after the bounded setup repair ahead of global routing it is no longer among the worst ten paths on the global routes (-269.4 ps, long spine wires)
    * - 24
      - The flow's bank placement fixes flip-flops in the order of its list, abutted from west to east in the rows nearest the band's centre line, and a query returns them in netlist order. In a band about 110 um long and 10 um high the 154 flip-flops (1.35 um each as scan flip-flops) fill two rows, and column 5's table bits and read 0's read registers then stand at unrelated places in the 16 bands. Each of the 256 set and clear column lines, the 288 column selects and the terms of each pick then reaches 16 scattered points over 110 um by 150 um, about 370 um of Steiner wire each against about 170 um for a straight run across the stack, some 100,000 to 200,000 um more in all.
      - serious
      - Fix each band's flip-flops in a set order along the band: read *r*'s results and row bit at the same x in every band, the reads in the order of their pins, and column *l*'s table bits likewise. The nets across the stack then run straight on M3, M5 and M7, which run P11 left under 21% used.
      - The top at placement (the west block's placed wire per um\ :sup:`2`); a trial global route of the top
-     - open
+     - fixed in the floorplan stage (commit 28c3050): table bits column by column and read registers read by read, the same order in every band; run P13b's table-bit trees carry 105,664 um
    * - 25
      - The proposal counts 72 slice terms across the array, but each slice gives 72, so 1,152 nets run from the bands to the pick. It leaves out the 288 decoded read rows, each from the parent's decode to one band, and the 18 pending producer-tile bits, each with up to 256 loads in all 16 bands. A table bit's net does not become short either, since in a band about 110 um by 10 um it still runs about 100 um. A rough Steiner count gives about 100,000 um for the table bits, 50,000 to 150,000 um for the column selects, 45,000 to 100,000 um for the set and clear column lines, 45,000 um for the terms, 65,000 um for the row lines and 25,000 um for the pending targets, or 330,000 to 490,000 um, where the same count gives about 530,000 um for P11's table bits and column selects. With the rest of the block's logic that is about 25 to 35 um per um\ :sup:`2` over the 110 um by 161 um block, well above the tile's 19.
      - minor
      - The plan gives the corrected count, the size of a band and the expected wire per um\ :sup:`2`, and names the figure at placement below which the detailed route is started, with the pin-cycle and D1 slack beside it.
      - The top at placement and its global route
-     - open
+     - fixed in the plan; measured on run P13b: 552,109 um west of the tiles, 28.7 um per um\ :sup:`2` over the block and 43 over the strip that its cells cover, against about 50 in P11
    * - 26
      - The region script runs after the register script, skips every flip-flop that is already placed, and adds fan-in cones only for flip-flops named ``u_scoreboard.early_*``. With the slices' registers fixed first, and named under ``u_scoreboard.g_row[h].u_row`` after flattening, no cone of the slices joins the west-end region, and the column, set and clear decodes are held to the block by their wires alone. If the registers were fixed in the placement script instead, after the scan stage, the chains would already be stitched in the order of the scan stage's trial placement, and the scan inputs of the 2,464 flip-flops would cross the block. The sign-off configuration's design list (``designs/sanya_rs.json``) names every RTL file, so the design check fails without the new file.
      - minor
      - Fix the slices' flip-flops in the register script of the floorplan stage, so that scan stitches them where they stand, put each slice's fan-in cones and the parent's decodes in the region by name, and add ``rtl/sanya_rs_scoreboard_row.sv`` to the design list.
      - The floorplan and scan stages of the top (region cell count, ``scan_chains.txt``); the sign-off design check
-     - open
+     - fixed (commit 28c3050): the slices' flip-flops are fixed in the floorplan stage, the region takes their cones, and the design list names the new file; the sign-off design check passes

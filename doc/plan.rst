@@ -169,6 +169,8 @@ Run P11's first detailed-route iteration left 87,012 violations, 92% of them in 
 - The floorplan stage fixes each slice's 154 flip-flops by query in a band of the west block, 16 bands of about 10 um stacked over the die's height beside the west dispatch pins, each band's flip-flops in the same order (table bits column by column, read registers read by read), so that the slice's AND-ORs are placed between them and each column's and read's nets run straight across the bands. Each table bit's net then stays inside its band. The nets that cross the array are the 288 column selects, the set and clear decode (160 row and 160 column lines of the sets, 96 and 96 of the clears), the 18 pending producer bits, and the slices' 1,152 D1 terms (72 a slice), for about 330,000 to 490,000 um of wire, or 25 to 35 um per um\ :sup:`2` over the block (review row 25).
 - The change is judged at placement and global route by the west block's placed wire per um\ :sup:`2` (``scripts/wire_density.tcl``, the half perimeter of the nets whose pins all lie west of the tiles), with the dispatch-cycle and D1 slack beside it. A detailed route is started only when the figure is near the tile's (19.6 um per um\ :sup:`2` on run T7's placement, below 30 at most) and global routing ends without overflow.
 
+Runs P13a to P13c measured it (``runs/runs.rst``, P13). The slices hold together, each slice's AND-ORs within its band, and global routing of P13b ends without overflow after 3 extra rounds. But the block's wire fell only from about 613,000 um to 552,000 um, and the cells still crowd about 80 um of the block's width at 43 um of wire per um\ :sup:`2`, so the first detailed-route iteration leaves 79,812 violations (P11: 87,012), nearly all where the cells stand. Spreading the block by padding diverged (P13c). The read distribution needs a structure with less wire, which we have not found yet: the slices are the first step, and the next is to place each slice's AND-OR cones between its table bits and read registers as a regular array, or to reduce the table's fan-out in the architecture.
+
 Sizes
 -----
 
