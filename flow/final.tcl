@@ -1,6 +1,11 @@
 source flow/load.tcl
 
-read_db $out/5_route.odb
+# ROUTED = 5_2_eco when the ECO stage runs
+set routed 5_route
+if {[info exists ::env(ROUTED)]} {
+  set routed $::env(ROUTED)
+}
+read_db $out/$routed.odb
 set block [ord::get_db_block]
 
 # SLVT SWAPS

@@ -212,6 +212,14 @@ TOP_DRT_END_ITER = 0
 TOP_REPAIR_TNS = 10
 TOP_REPAIR_SETUP = 0
 
+# ECO ON EXTRACTED WIRES
+# The ECO stage as the tile's (see flow/sanya_tile.mk), off until the top's detailed route
+# ends clean. Its detailed route takes TOP_DRT_END_ITER as the route stage does.
+TOP_ECO = 0
+TOP_ECO_SETUP_MARGIN = $(TOP_FINAL_SETUP_MARGIN)
+TOP_ECO_ITERATIONS = $(TOP_SETUP_ITERATIONS)
+TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),5_2_eco,5_route)
+
 # The flow times scan_en for hold only, buffers the static test_mode net (see flow/load.tcl),
 # and gives the tiles' clock pins their insertion delay as ideal latency until the tree is
 # built.
@@ -239,8 +247,10 @@ TOP_CTS = $(TOP_COMMON) CLOCK_RC_LAYERS CLOCK_BUFFERS CLOCK_ROOT CTS_ARGS CTS_RE
   CLOCK_TCL CLOCK_TRUNK_SPACING CLOCK_BALANCE_CORNERS CLOCK_BALANCE_ROUNDS CLOCK_DELAY_STEP TILE_FAST_LIB
 TOP_GRT = $(TOP_COMMON) CLOCK_RC_LAYERS PRE_ROUTE_HOLD PRE_ROUTE_SETUP SETUP_ITERATIONS SETUP_MARGIN MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION CONGESTION_ITERATIONS ROUTED_REPAIR ROUTE_DETAILED ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
 TOP_ROUTE = $(TOP_COMMON) MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ROUTE_DETAILED DRT_END_ITER
-TOP_SLVT = $(TOP_COMMON) CLOCK_RC_LAYERS RCX_RULES FINAL_SETUP_MARGIN ROUTE_DETAILED
-TOP_FINAL = $(TOP_COMMON) CLOCK_RC_LAYERS FILL_CELLS RCX_RULES ROUTE_DETAILED
+TOP_ECO_REPAIR = $(TOP_COMMON) CLOCK_RC_LAYERS RCX_RULES MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER DRT_END_ITER \
+  ECO_SETUP_MARGIN ECO_ITERATIONS HOLD_MARGIN SLEW_MARGIN
+TOP_SLVT = $(TOP_COMMON) CLOCK_RC_LAYERS RCX_RULES FINAL_SETUP_MARGIN ROUTE_DETAILED ROUTED
+TOP_FINAL = $(TOP_COMMON) CLOCK_RC_LAYERS FILL_CELLS RCX_RULES ROUTE_DETAILED ROUTED
 TOP_GDS = DESIGN STAGE_DIR TECH_LEF GDS_LEFS GDS_FILES KLAYOUT_TECH GDS_BLOCKS
 TOP_BUMPS = BUMP_PITCH BUMP_SIZE STAGE_DIR
 
@@ -259,7 +269,7 @@ define top_run
 	@grep -h '^[a-z]*: ' $(TOP_BUILD)/logs/$(2).log || true
 endef
 
-.PHONY: top top-synth top-floorplan top-scan top-place top-cts top-grt top-route top-final top-bumps
+.PHONY: top top-synth top-floorplan top-scan top-place top-cts top-grt top-route top-eco top-final top-bumps
 top: top-final top-bumps
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -268,6 +278,7 @@ top-place: $(TOP_BUILD)/3_place.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_route.odb
+top-eco: $(TOP_BUILD)/5_2_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 top-bumps: $(TOP_BUILD)/bumps.toml
 	@cmp -s $< signoff/sanya_rs.bumps.toml \
@@ -326,15 +337,23 @@ $(TOP_BUILD)/stamps/route: $(TOP_ROUTE_FILES) FORCE
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
 	$(call top_run,ROUTE,5_2_route,env ROUTE_PART=detailed $(TOP_OPENROAD) flow/route.tcl)
 
+# ECO ON EXTRACTED WIRES
+TOP_ECO_FILES = flow/eco.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_IDEAL_LATENCY_TCL) $(TOP_BUILD)/5_route.odb
+$(TOP_BUILD)/stamps/eco: $(TOP_ECO_FILES) FORCE
+	$(call stamp,$(TOP_ECO_FILES),$(call top_env,$(TOP_ECO_REPAIR)))
+$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/stamps/eco
+	$(call top_run,ECO_REPAIR,5_2_eco_extract,env ECO_PART=extract $(TOP_OPENROAD) flow/eco.tcl)
+	$(call top_run,ECO_REPAIR,5_2_eco,env ECO_PART=repair $(TOP_OPENROAD) flow/eco.tcl)
+
 # SLVT SWAPS ON EXTRACTED WIRES
-TOP_SLVT_FILES = flow/slvt.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/5_route.odb
+TOP_SLVT_FILES = flow/slvt.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/$(TOP_ROUTED).odb
 $(TOP_BUILD)/stamps/slvt: $(TOP_SLVT_FILES) FORCE
 	$(call stamp,$(TOP_SLVT_FILES),$(call top_env,$(TOP_SLVT)))
 $(TOP_BUILD)/5_slvt.txt: $(TOP_BUILD)/stamps/slvt
 	$(call top_run,SLVT,5_slvt,$(TOP_OPENROAD) flow/slvt.tcl)
 
 # FINAL
-TOP_FINAL_FILES = flow/final.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_slvt.txt
+TOP_FINAL_FILES = flow/final.tcl flow/load.tcl $(TOP_SDC) $(TOP_RC_TCL) $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_BUILD)/5_slvt.txt
 $(TOP_BUILD)/stamps/final: $(TOP_FINAL_FILES) FORCE
 	$(call stamp,$(TOP_FINAL_FILES),$(call top_env,$(TOP_FINAL)))
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/final

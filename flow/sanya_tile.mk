@@ -70,6 +70,19 @@ TILE_MAX_LAYER = M6
 TILE_CLOCK_MIN_LAYER = M4
 TILE_LAYER_ADJUSTMENT = 0.25
 
+# ECO ON EXTRACTED WIRES
+# The ECO stage repairs what detailed routing left, on extracted parasitics, and routes the
+# changes again. Setup is repaired to the final stage's margin, since the wires are now
+# measured, and hold, slew and capacitance to the margins above. Setup repair stops after
+# TILE_ECO_ITERATIONS repair iterations. The stage is off: on the routed tile it took setup
+# from 9.2 to 9.9 ps after the final stage but hold from 7.1 to 5.9 ps, since repair timed
+# the new hold buffers' wires without an estimate (EST-0027), and its detailed route took
+# 41 minutes at 4 threads.
+TILE_ECO = 0
+TILE_ECO_SETUP_MARGIN = $(TILE_FINAL_SETUP_MARGIN)
+TILE_ECO_ITERATIONS = 50
+TILE_ROUTED = $(if $(filter 1,$(TILE_ECO)),5_2_eco,5_route)
+
 # STAGE SETTINGS
 # A stage sees exactly the settings that its stamp hashes.
 tile_env = env $(foreach name,$(1),$(name)='$(TILE_$(name))')
@@ -81,8 +94,10 @@ TILE_SCAN = $(TILE_COMMON) DENSITY
 TILE_PLACE = $(TILE_COMMON) DENSITY SETUP_MARGIN SLEW_MARGIN
 TILE_CTS = $(TILE_COMMON) CLOCK_BUFFERS CLOCK_ROOT SETUP_MARGIN HOLD_MARGIN
 TILE_ROUTE = $(TILE_COMMON) MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
-TILE_SLVT = $(TILE_COMMON) RCX_RULES FINAL_SETUP_MARGIN
-TILE_FINAL = $(TILE_COMMON) FILL_CELLS RCX_RULES
+TILE_ECO_REPAIR = $(TILE_COMMON) RCX_RULES MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ECO_SETUP_MARGIN ECO_ITERATIONS \
+  HOLD_MARGIN SLEW_MARGIN
+TILE_SLVT = $(TILE_COMMON) RCX_RULES FINAL_SETUP_MARGIN ROUTED
+TILE_FINAL = $(TILE_COMMON) FILL_CELLS RCX_RULES ROUTED
 TILE_GDS = DESIGN STAGE_DIR TECH_LEF CELL_LEFS CELL_GDS KLAYOUT_TECH
 
 # $(call tile_run,STAGE,LOG,COMMAND)
@@ -94,7 +109,7 @@ define tile_run
 	@grep -h '^[a-z_]*: ' $(TILE_BUILD)/logs/$(2).log || true
 endef
 
-.PHONY: tile tile-synth tile-floorplan tile-scan tile-place tile-cts tile-route tile-final
+.PHONY: tile tile-synth tile-floorplan tile-scan tile-place tile-cts tile-route tile-eco tile-final
 tile: tile-final tile-views
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
@@ -102,6 +117,7 @@ tile-scan: $(TILE_BUILD)/2_scan.odb
 tile-place: $(TILE_BUILD)/3_place.odb
 tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-route: $(TILE_BUILD)/5_route.odb
+tile-eco: $(TILE_BUILD)/5_2_eco.odb
 tile-final: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
 
 # SYNTHESIS
@@ -145,15 +161,23 @@ $(TILE_BUILD)/stamps/route: $(TILE_ROUTE_FILES) FORCE
 $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/stamps/route
 	$(call tile_run,ROUTE,5_route,$(OPENROAD) flow/route.tcl)
 
+# ECO ON EXTRACTED WIRES
+TILE_ECO_FILES = flow/eco.tcl flow/load.tcl $(TILE_SDC) $(TILE_BUILD)/5_route.odb
+$(TILE_BUILD)/stamps/eco: $(TILE_ECO_FILES) FORCE
+	$(call stamp,$(TILE_ECO_FILES),$(call tile_env,$(TILE_ECO_REPAIR)))
+$(TILE_BUILD)/5_2_eco.odb: $(TILE_BUILD)/stamps/eco
+	$(call tile_run,ECO_REPAIR,5_2_eco_extract,env ECO_PART=extract $(OPENROAD) flow/eco.tcl)
+	$(call tile_run,ECO_REPAIR,5_2_eco,env ECO_PART=repair $(OPENROAD) flow/eco.tcl)
+
 # SLVT SWAPS ON EXTRACTED WIRES
-TILE_SLVT_FILES = flow/slvt.tcl flow/load.tcl $(TILE_SDC) $(TILE_BUILD)/5_route.odb
+TILE_SLVT_FILES = flow/slvt.tcl flow/load.tcl $(TILE_SDC) $(TILE_BUILD)/$(TILE_ROUTED).odb
 $(TILE_BUILD)/stamps/slvt: $(TILE_SLVT_FILES) FORCE
 	$(call stamp,$(TILE_SLVT_FILES),$(call tile_env,$(TILE_SLVT)))
 $(TILE_BUILD)/5_slvt.txt: $(TILE_BUILD)/stamps/slvt
 	$(call tile_run,SLVT,5_slvt,$(OPENROAD) flow/slvt.tcl)
 
 # FINAL
-TILE_FINAL_FILES = flow/final.tcl flow/load.tcl $(TILE_SDC) $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/5_slvt.txt
+TILE_FINAL_FILES = flow/final.tcl flow/load.tcl $(TILE_SDC) $(TILE_BUILD)/$(TILE_ROUTED).odb $(TILE_BUILD)/5_slvt.txt
 $(TILE_BUILD)/stamps/final: $(TILE_FINAL_FILES) FORCE
 	$(call stamp,$(TILE_FINAL_FILES),$(call tile_env,$(TILE_FINAL)))
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/stamps/final

@@ -1,6 +1,11 @@
 source flow/load.tcl
 
-read_db $out/5_route.odb
+# ROUTED = 5_2_eco when the ECO stage runs
+set routed 5_route
+if {[info exists ::env(ROUTED)]} {
+  set routed $::env(ROUTED)
+}
+read_db $out/$routed.odb
 
 # SLVT ON EXTRACTED WIRES
 # Extraction reads setup 20 to 45 ps worse than the global-route estimate on the select
@@ -16,9 +21,9 @@ if {[info exists ::env(ROUTE_DETAILED)] && !$::env(ROUTE_DETAILED)} {
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/5_route.spef
+write_spef $out/$routed.spef
 set ::clock_tree_built 1
-read_constraints $out/5_route.spef
+read_constraints $out/$routed.spef
 
 # The swaps stop at a quarter of the cells in SLVT, which keeps the share under the 28%
 # limit with room for the final repairs.
