@@ -344,7 +344,8 @@ proc add_delay {name count} {
   lassign [dict get $::taps $name] x y
   set input [[$::block findInst clock_tap_$name] findITerm A]
   for {set i 0} {$i < $count} {incr i} {
-    set index [dict incr ::delays $name]
+    dict incr ::delays $name
+    set index [dict get $::delays $name]
     set net [clock_buffer clock_delay_${name}_$index $::delay_master $x $y [$input getNet]]
     $input disconnect
     $input connect $net
