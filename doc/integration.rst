@@ -375,7 +375,7 @@ The plan expected the CAM columns, the flop-dense entry array and their clock bu
 Views
 -----
 
-The views are built under ``build/`` and are not committed. Each names the run that made the copy of record.
+The views are built under ``build/`` and are not committed. ``make views`` builds both levels' hand-off folders, ``build/sanya_tile/handoff`` and ``build/sanya_rs/handoff``, each with the GDS, the abstract, one Liberty file per corner, the netlist, the SPEF and the SDC of both modes. Each Liberty file is written in a session with one corner loaded, from the functional SDC without driving cells and with ``scan_en`` free, so that it also holds the scan arcs.
 
 .. list-table::
    :header-rows: 1
@@ -387,27 +387,23 @@ The views are built under ``build/`` and are not committed. Each names the run t
    * - tile
      - GDS, netlist, DEF, SPEF
      - ``make tile``: ``build/sanya_tile/6_final.gds``, ``6_final.v``, ``6_final.def``, ``6_final.spef``
-     - run T6, commit bdc3a81
+     - run T7, commit f139ca1
    * - tile
-     - LEF
-     - ``make tile-views``: ``build/sanya_tile/views/sanya_tile.lef``, written in the SS session
-     - run T6
-   * - tile
-     - Liberty, SS, TT and FF
-     - ``make tile-views``: ``views/sanya_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``, each in a session with one corner, without driving cells and with ``scan_en`` free
-     - run T6
-   * - tile
-     - hand-off folder
-     - ``make tile-handoff``: ``build/sanya_tile/handoff/`` with the GDS, netlist, SPEF, LEF, the three Liberty files and both SDC files
-     - not recorded as run
+     - LEF and Liberty, SS, TT and FF
+     - ``make tile-views``: ``build/sanya_tile/views/``
+     - run T7
    * - top
      - GDS, netlist, DEF, SPEF
      - ``make top``: ``build/sanya_rs/6_final.gds``, ``6_final.v``, ``6_final.def``, ``6_final.spef``
-     - run P11, commits bdc3a81 to 56320de, RTL of e1f6bec, on the tile views of P10 (d115d95)
+     - run P13b, commit 69d6888, on the tile views of T7
+   * - top
+     - LEF and Liberty, SS, TT and FF
+     - ``make top-views``: ``build/sanya_rs/views/``
+     - run P13b, commit 3978063
    * - top
      - bump pattern
      - ``make top-bumps``: ``build/sanya_rs/bumps.toml``
-     - floorplan of P6 to P11, equal to ``signoff/sanya_rs.bumps.toml``
+     - floorplan of P6 to P14, equal to ``signoff/sanya_rs.bumps.toml``
    * - both
      - SDC by mode
      - ``constraints/NAME.func.sdc``, ``constraints/NAME.shift.sdc``
@@ -415,6 +411,6 @@ The views are built under ``build/`` and are not committed. Each names the run t
    * - both
      - SPEF per corner
      - the sign-off run's ``build/signoff/NAME/parasitics/``
-     - T6 and P11 sign-off runs
+     - T7 sign-off run
 
-The flow writes one SPEF per level, from one extraction with the kit's rules. There is no LEF or Liberty view of the top, and no hand-off target for it.
+The flow writes one SPEF per level, from one extraction with the kit's rules, which serves both corners. The top's views come from a database whose detailed route is unfinished (P13b), so they hold its timing, not a signed-off one.
