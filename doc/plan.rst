@@ -197,4 +197,4 @@ Verification
 RTL freeze
 ----------
 
-The RTL is frozen at commit e1f6bec, the RTL of runs P5 to P11, with the tile at 27 entries. The tile meets timing with it, and the top's remaining misses in run P11 lie on the layout: the worst dispatch-cycle path spends 346 ps in one AO32 cell behind a 663 ps input slew on a 97-load net, since nothing is repaired on the routed wires and the detailed route is unfinished. From here on an RTL change needs a reason from a report, a review row or a failing test, and the change gets the bench, coverage and mutants again. Review row 18 (D1) is the candidate if it still misses once the top routes clean.
+The RTL is frozen at commit e1f6bec, the RTL of runs P5 to P11, with the tile at 27 entries. The tile meets timing with it, and the top's remaining misses in run P11 lie on the layout: the worst dispatch-cycle path spends 346 ps in one AO32 cell behind a 663 ps input slew on a 97-load net, since nothing is repaired on the routed wires and the detailed route is unfinished. From here on an RTL change needs a reason from a report, a review row or a failing test, and the change gets the bench, coverage and mutants again. Review row 18 (D1) is the candidate if it still misses once the top routes clean. The first change after the freeze is the scoreboard's row slices (commit 28c3050), whose reason is the west block's routing in runs P11 and P12; it keeps the behaviour at the ports, and the bench, coverage, mutants and equivalence ran again on it (runs, P13).
