@@ -20,7 +20,8 @@ proc clock_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block $master $name]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $::block $name]
+  # A net may not share its buffer's name: the netlist readers of sign-off refuse it.
+  set output [odb::dbNet_create $::block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
