@@ -2,9 +2,9 @@
 
 Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rename dispatches up to six micro-ops per cycle into it. The top steers each one to one of eight issue-queue tiles, one per execution port, where it waits for its two register sources and its flags source and then issues oldest-first. The block is built in ASAP7 for 0.9 GHz at the slow corner as two levels: the tile `sanya_tile`, hardened once and placed eight times, and the top `sanya_rs` with the steering, the 256-entry ready scoreboard, the tag spine and the ring controller.
 
-![Top level, M4, M6 and M7](runs/sanya_rs.png)
+![Top level, M4, M6 and M7, run P13b](runs/sanya_rs.png)
 
-**The block is not signed off.** The tile is: its sign-off run gives SIGNOFF PASS (run T7, commit f139ca1, the tile rebuilt from RTL in this checkout's flow). The top is not: its west block, which holds the scoreboard and the steering, does not route, so the top's LVS, IR, DRC and routed timing stay open. No release has been made. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`.
+**The block is not signed off.** The tile is: its sign-off run gives SIGNOFF PASS (run T7, commit f139ca1, the tile rebuilt from RTL in this checkout's flow). The top is not: its latest run, P14, passes 22 checks of its sign-off run (DRC left out), hold among them, but its west block, which holds the scoreboard and the steering, does not route, so the top's LVS, IR, DRC and routed timing stay open. No release has been made. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`.
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog and KLayout. Nothing else is installed by the flow.
 
@@ -20,17 +20,17 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | skew within a tile | <= 80 ps | 26.5 ps | T7 sign-off |
 | tile static IR, 1.25 x virus power | <= 3% per rail | 0.36% VDD, 0.30% VSS (`doc/ir_drop.rst`) | T7, `make ir-instances` |
 | top outline | <= 130,000 um2 | 125,551 um2 (775.008 x 162.000 um) | P13b, P14 |
-| top setup, SS | >= 0 ps | -224.7 ps at sign-off (dispatch pins into the scoreboard's read registers, 1,927 endpoints); -269.4 ps on P13b's global routes | P13b, bfd1870 |
-| top hold, FF | >= 0 ps | -11.5 ps at sign-off (4 endpoints) | P13b, bfd1870 |
-| top detailed routing | no violations | 79,812 after the router's first iteration, 94.6% of the markers in the west block (P11: 87,012) | P13b, 69d6888 |
-| top slew | <= 320 ps | 1,183 pins over, worst 477 ps, nothing repaired on routed wires | P13b sign-off |
+| top setup, SS | >= 0 ps | -256.0 ps at sign-off (dispatch pins into the scoreboard's read registers, 1,800 endpoints) | P14 sign-off, 2654692 |
+| top hold, FF | >= 0 ps | met in both modes (+0.8 ps) | P14 sign-off, 2654692 |
+| top detailed routing | no violations | 84,304 after the router's first iteration; the sign-off check lists 61,813 markers and 1,258 shorts, nearly all in the west block (P11: 87,012) | P14, 2654692 |
+| top slew | <= 320 ps | 1,302 pins over, worst 471 ps, nothing repaired on routed wires | P14 sign-off |
 | skew across the hierarchy | <= 100 ps | 41.4 ps at SS and 69.3 ps at FF on the placement estimate with the clock trunk; 142.9 ps routed with the stock tree (P11) | trial C5 on P13b, cc3421d |
-| port skew at `tag_out_*` | <= 55.6 ps | 6.5 ps at SS with the trunk (estimate); 103.4 ps routed with the stock tree (P11) | trial C5, cc3421d |
+| port skew at `tag_out_*` | <= 55.6 ps | 59.4 ps at FF routed with the clock trunk (P11 stock tree: 103.4 ps); the ring synchronizer's clock slew now passes | P14 sign-off |
 | static IR per tile instance and top | <= 3% per rail at 1.25 x virus power | not measured on a routed top without shorts; P11: tile instances 1.21% to 2.01%, top cells 1.60% VDD | P11 |
 | SLVT share | <= 28% of cells | 14.4% (tile 14.6%, top 13.6%) | T6 and P11 |
 | tile cells | about 24,000 | 24,044 synthesized, 25,573 placed and routed | T7 |
 | top cells | about 17,000 in the requirements; planned size corrected to about 41,000 (`doc/plan.rst`) | 40,791 synthesized (3,778 flip-flops), 55,736 placed and routed | P13b |
-| virus power | | one tile 10.62 mW, the block 131.5 mW at TT | T7, P11 |
+| virus power | | one tile 10.62 mW, the block 134.7 mW at TT | T7, P14 |
 | scan chains | every chain shifts | tile 2,213 and 37; top with its tiles 21,437 on `clk` and 337 on `ring_clk`, all pass | T7, P13b, `make check-sim-top` |
 | reset, four-state | no control output unknown | tile and top pass | T7, P13b |
 | mutants at the top | every mutant caught | 30 of 30, no survivor | 97208dc |
