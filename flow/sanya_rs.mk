@@ -40,10 +40,9 @@ TOP_SITE = $(SITE)
 TOP_PERIOD = 1111
 
 # FLOORPLAN
-# Two rows of four tiles face a central spine, which carries every east-west wire, since
-# only M7, a vertical layer, may cross a tile. About 1,050 wires cross a cut at the east
-# end. M4 and M6 give 1 / 0.048 + 1 / 0.064 = 36.5 tracks a micron, of which the grid takes
-# about a fifth, so a 60 um spine keeps them at about 60%, as the plan derives.
+# The spine carries every east-west wire of the top, because only M7, a vertical layer, may
+# cross a tile. At 60 um it carries the 1,050 wires at the east end on about 60% of the M4
+# and M6 tracks that the grid leaves (36.5 tracks a micron, a fifth of them for the grid).
 TOP_SPINE = 60.0
 TOP_CHANNEL = 10.0
 TOP_ROW_STAGGER = 25.0
@@ -53,51 +52,48 @@ TOP_TILE_HALO = 1.08
 TOP_BUMP_PITCH = 50.0
 TOP_BUMP_SIZE = 25.0
 TOP_TAP_DISTANCE = 25
-# The fixed register banks take two or three flip-flops a row, so that they stand across
-# most of the spine and their wires leave on separate tracks.
+# Two or three flip-flops a row, so that a fixed bank stands across most of the spine and
+# its wires leave on separate tracks.
 TOP_BANK_WIDTH = 2.8
 TOP_LANE_BANK_WIDTH = 4.2
-# The scoreboard's row slices stand in 16 bands over the die's height, their flip-flops in
-# a window of this width at this distance from the core's west edge (review row 19). A
-# 40 um window 15 um in packed the slices' logic into x = 30-70 um at 44 to 53 um of
-# placed wire per um2, with x = 0-30 um under 22 (trial P13a); an 80 um window moved the
-# logic east, to x = 40-110 um at up to 51 (P13b), with the block's mean at 28.7.
+# The row slices' flip-flops stand in 16 bands over the die's height, in a window of this
+# width and offset from the core's west edge (review row 19). The 80 um window of run P13b
+# spreads the slices' logic over x = 40-110 um at up to 51 um of placed wire per um2. The
+# 40 um window of trial P13a packed it into x = 30-70 um at 44 to 53, with x = 0-30 um
+# under 22.
 TOP_SLICE_OFFSET = 5.0
 TOP_SLICE_WIDTH = 80.0
 TOP_GRID_TCL = flow/sanya_rs/grid.tcl
 TOP_PINS_TCL = flow/sanya_rs/pins.tcl
 TOP_REGISTERS_TCL = flow/sanya_rs/registers.tcl
-# The west-end region is sized for its cells at 45% fill, since timing-driven placement
-# adds about a fifth to their area, and runs at least 60 um along the spine.
+# The west-end region is sized for 45% fill, because timing-driven placement adds about a
+# fifth to its cells' area.
 TOP_REGIONS_TCL = flow/sanya_rs/regions.tcl
 TOP_REGION_FILL = 0.45
 TOP_REGION_MIN_LENGTH = 60.0
-# A west block of this width and the die's full height takes the region instead of the
-# west end of the spine, and the tile columns move east by its width (review row 19).
+# A west block of the die's full height takes the region's place, and the tile columns move
+# east by its width (review row 19).
 TOP_WEST_BLOCK = 110
-# With a west block, the west pins spread over this many times the spine's height.
+# West pins spread over this multiple of the spine's height
 TOP_WEST_PIN_SPREAD = 2.4
-# With a west block, this share of its area is kept free of cells during global placement.
+# Share of the west block kept free of cells in global placement
 TOP_REGION_RESERVE = 0
 
 # PLACEMENT
 TOP_DENSITY = 0.60
-# Free sites kept on either side of each cell during placement (see flow/place.tcl). Two
-# sites spread the west block's cells from x = 50-115 um at 50-60% to x = 30-120 um at
-# 30-50%, and took the trial global route's overflow from 99,675 to 79,548 (trials P8a and
-# P8c); one site made global placement diverge (trial P8b, HPWL 3.1 million um).
+# Two free sites on either side of each cell spread the west block's cells and cut the
+# trial global route's overflow by a fifth (trials P8a and P8c). One site made global
+# placement diverge (trial P8b).
 TOP_PADDING ?= 2
-# Routability-driven global placement (review row 19).
+# Routability-driven global placement (review row 19)
 TOP_ROUTABILITY = 1
-# The wirelength improver after legalization (see flow/place.tcl).
+# Wirelength improver after legalization
 TOP_IMPROVE_PLACEMENT = 1
 TOP_SETUP_MARGIN = 0
 TOP_HOLD_MARGIN = 15
-# Route and final margins as the tile's, for the same reasons (extraction reads setup
-# worse than global route; the final stage moves cells on the last short paths to SLVT).
+# Margins as in the tile, for the same reasons
 TOP_ROUTE_SETUP_MARGIN = 30
 TOP_FINAL_SETUP_MARGIN = 5
-# Repair keeps 20% of the slew and capacitance limits in hand, as in the tile.
 TOP_SLEW_MARGIN = 20
 
 # CLOCK TREE
@@ -105,42 +101,25 @@ TOP_SLEW_MARGIN = 20
 # clock pins against the top's own registers.
 TOP_CLOCK_BUFFERS = $(TILE_CLOCK_BUFFERS)
 TOP_CLOCK_ROOT = $(TILE_CLOCK_ROOT)
-# The tree is built and timed with the clock wires estimated on M4 and M5 (CLOCK_RC_LAYERS,
-# flow/sanya_rs/rc.tcl): a trial global route of run P10's tree put the clock nets' guides
-# 5,903 um on M4, 2,198 on M5, 596 on M6 and 140 on M7, where the platform's figure of
-# 51.4 ohm/um exceeds M4's and M5's 20 and 19 three times over. Trees built on run P10's
-# placement (runs P11, trials outside the flow), registers at the slow corner with the
-# clock wires estimated:
-#   platform figure, buffers every 80 um: registers 684.5 to 947.6 ps, tile clock pins 439.1
-#     to 548.1 ps, setup -253.3 ps
-#   M4 and M5, buffers every 80 um: registers 635.2 to 802.1 ps (90% within 642.8 to
-#     696.8), tile clock pins 363.2 to 471.7 ps, setup -204.9 ps
-#   M4 and M5, the tree builder's own buffer distance: registers 684.1 to 843.2 ps (90%
-#     within 688.9 to 751.6), tile clock pins 436.7 to 487.7 ps, setup -201.3 ps
-# The last puts the tiles' flip-flops (pin arrival plus the view's 194 to 245 ps) among
-# the top's registers, and is taken. The latest registers, 828 to 843 ps, are the east
-# spine bank's 90.
+# The clock wires are estimated on M4 and M5 (CLOCK_RC_LAYERS in flow/sanya_rs/rc.tcl) in
+# place of the platform's clock figure of 51.4 ohm/um, three times M4's 20 and M5's 19,
+# because a trial global route of run P10's tree put most of the clock guides there. With
+# the tree builder's own buffer distance the tiles' flip-flops (clock pin plus the view's
+# 194 to 245 ps) then fall among the top's registers, 90% of which lie within 688.9 to
+# 751.6 ps (trials recorded under run P11). With buffers every 80 um, 90% lay within 642.8
+# to 696.8 ps.
 TOP_CLOCK_RC_LAYERS = M4 M5
 TOP_CTS_ARGS =
-# TOP_CLOCK_TRUNK = 1 builds the tree of flow/sanya_rs/clock.tcl instead: a trunk from the
-# west pin along the middle of the spine and a binary tree to the four tile columns, whose
-# clock pins hang on its leaves, and a tap with a tree from the tree builder for the west
-# block, each fixed spine bank and the other spine registers, each delayed to the tiles'
-# flip-flops. The ring clock gets the same trunk. P13 clock trials on run P13b's placement
-# (pre-tree repair in a session of its own, no repair after the tree), latency at the slow
-# corner, tiles' flip-flops as pin arrival plus the view's 191.0 to 226.5 ps:
-#   stock tree (C0): registers 610.7 to 762.3 ps, tiles' flip-flops 602.3 to 685.3 ps, skew
-#     160.0 ps slow and 125.3 ps fast, tag_out_* port skew 114.6 ps, ring synchronizer clock
-#     slew 117.4 ps, setup -156.3 ps, hold -83.5 ps
-#   trunk every 100 um, a tap buffer for the tiles (C2): tiles' flip-flops 723.7 to 777.1 ps,
-#     skew 66.6 ps slow and 57.8 ps fast, setup -107.6 ps
-#   trunk every 160 um, tiles on the leaves, balanced at the slow corner (C5): registers 697.5
-#     to 725.7 ps, tiles' flip-flops 686.7 to 728.1 ps, skew 41.4 ps slow and 69.3 ps fast,
-#     port skew 6.5 ps slow and 32.9 ps fast, synchronizer slew 12.2 ps, tiles' ring clock
-#     pins 60.6 ps (291 stock), setup -92.9 ps, hold -49.3 ps
-#   as C5, balanced on the sum of both corners (C6): skew 63.1 ps slow and 54.4 ps fast,
-#     setup -116.5 ps
-# C5 is taken. Its chains hold 65 delay buffers on the core clock and 35 on the ring.
+# TOP_CLOCK_TRUNK = 1 builds the tree of flow/sanya_rs/clock.tcl. A trunk runs from the west
+# pin along the middle of the spine into a binary tree whose leaves carry the tile columns'
+# clock pins. The west block and the spine registers get taps with a tree from the tree
+# builder, each delayed to the tiles' flip-flops, and the ring clock gets the same trunk.
+# Trial C5 is taken (trunk buffers every 160 um, balanced at the slow corner, 65 delay
+# buffers on the core clock and 35 on the ring), because on run P13b's placement it cut the
+# skew across the hierarchy from 160.0 to 41.4 ps at SS against the stock tree (C0), and the
+# slew at the tiles' ring clock pins from 291 to 60.6 ps. C0 clocked the registers at 610.7
+# to 762.3 ps and the tiles' flip-flops at 602.3 to 685.3 ps, and C2 (trunk buffers every
+# 100 um) the tiles' flip-flops at 723.7 to 777.1 ps.
 TOP_CLOCK_TRUNK = 1
 TOP_CLOCK_TCL = $(if $(filter 1,$(TOP_CLOCK_TRUNK)),flow/sanya_rs/clock.tcl)
 TOP_CLOCK_TRUNK_SPACING = 160
@@ -159,56 +138,46 @@ TOP_MIN_LAYER = M2
 TOP_MAX_LAYER = M7
 TOP_CLOCK_MIN_LAYER = M4
 TOP_LAYER_ADJUSTMENT = 0.25
-# In global routing (not in routability-driven placement, which keeps the global value), M4
-# to M7 carry no cell pins and keep 90% of their tracks. On the placement of trial P8c that
-# took the trial global route's overflow from 79,548 to 52,280, and the west block's share
-# of the congestion report from 18,091 to 5,963. A trial detailed route of run P10's tree
-# after a global route without overflow left three quarters of its 84,542 first-iteration
-# violations on M2 and M3 (M2 eolKeepOut 26,199, short 10,730), with M2 48.6% and M4 36.8%
-# used in the global route, and the west block's densest 5 um bins carry up to 607 cell
-# pins. With M2 and M3 keeping only half and two thirds of their tracks (first attempt of
-# run P11), global routing needed 24 extra rounds and 59 minutes to clear its overflow,
-# against 10 rounds and 12 minutes, and setup on its routes read -609.0 ps against -138.2
-# ps on the placement estimate, with the west block's wires detoured. They keep the global
-# value again.
+# In global routing only, M4 to M7 carry no cell pins and keep 90% of their tracks, which
+# cut the trial global route's overflow from 79,548 to 52,280 on trial P8c's placement.
+# Routability-driven placement keeps the global value. M2 and M3 keep it too, although they
+# held three quarters of the violations of run P10's trial detailed route, because at half
+# and two thirds of their tracks (first attempt of run P11) global routing needed 24 extra
+# rounds and 59 minutes against 10 rounds and 12 minutes, and detoured the west block's
+# wires (setup -609.0 ps against -138.2 ps).
 TOP_LAYER_ADJUSTMENTS = M4 0.1 M5 0.1 M6 0.1 M7 0.1
 # 1 lets global routing end with overflow and bounds detailed routing, for a dirty layout.
 TOP_ROUTE_ALLOW_CONGESTION = 1
 # Extra rounds of global routing, which run P9 left out (see flow/route.tcl). A trial on the
 # tree of run P10 cleared the overflow in ten of them.
 TOP_CONGESTION_ITERATIONS = 30
-# The repair on the global routes put buffers along nets that cross the tiles, and detailed
-# placement then found no site for 19 of them (DPL-0036, first attempt of run P11, after
-# 82 minutes of the stage), so it is left out until the buffering keeps off the tiles.
+# Repair on the global routes is off until its buffers keep off the tiles, because detailed
+# placement found no site for 19 of them over the tiles (DPL-0036, first attempt of run P11,
+# after 82 minutes of the stage).
 TOP_ROUTED_REPAIR = 0
-# Hold and setup repair in a fresh session ahead of global routing (see flow/route.tcl).
+# Hold and setup repair in a fresh session ahead of global routing
 TOP_PRE_ROUTE_HOLD = 1
 TOP_PRE_ROUTE_SETUP = 1
-# Setup repair ahead of global routing is bounded to TOP_SETUP_ITERATIONS repair
-# iterations (-max_iterations), and runs before the hold repair. On the tree of run P12's
-# third attempt it went from -177.7 to -119.0 ps in about six minutes, where P11's
-# unbounded call after the hold repair printed no progress row in 15 minutes.
+# Setup repair ahead of global routing runs before the hold repair and stops after this many
+# iterations (-max_iterations). Bounded, it took the tree of run P12's attempt c from -177.7
+# to -119.0 ps in about six minutes, where P11's unbounded call after the hold repair
+# printed no progress row in 15 minutes.
 TOP_SETUP_ITERATIONS = 20
 # 0 stops after global routing, as the first and second full passes did (runs P6 and P9).
 TOP_ROUTE_DETAILED = 1
-# Detailed routing stops after this iteration, so that a run ends in the session: the first
-# iteration on run P10's tree took 75 minutes at 8 threads and a peak of 35.5 GB, and the
+# Detailed routing ends after its first iteration so that a run ends in the session. On run
+# P10's tree that iteration took 75 minutes at 8 threads and a peak of 35.5 GB, and the
 # second had done a fifth of its work after 20 minutes. The router counts the bound
-# inclusively: with 1, run P11 went on to its second iteration (0 and 1), which would not
-# have ended in the session and was stopped, so the bound is 0, the first iteration only.
+# inclusively, so 0 is the first iteration only (with 1, run P11 went on to a second).
 TOP_DRT_END_ITER = 0
-# Setup repair in the tree stage ran for over 25 minutes without finishing its first pass
-# on run P5, where D1 missed by over 100 ps, so the tree stage repairs hold only. On run P9's
-# tree, in a fresh session after the hold repair, it took 333 seconds from -119.0 to -5.2 ps
-# with hold kept at +8.2 ps, so the route stage's repair ahead of global routing repairs
-# setup too (TOP_PRE_ROUTE_SETUP, flow/route.tcl), and from run P10, whose global route has
-# no detours, so does the repair on the global routes.
-# That setup repair did not end its first pass in 35 minutes on run P10's tree, nor in 10
-# and 15 minutes in two attempts on run P11's: a stack sample of P11's showed it in the timer's full required-time updates
-# (sta::RequiredVisitor, TagGroup::hasTag) after each move, where P9's constraints had no
-# reset bound and no estimate of the clock wires. In run P11 both repairs mended hold only.
-# From run P12 the repair ahead of global routing mends setup again, bounded in repair
-# iterations (TOP_SETUP_ITERATIONS above), and the repair on the global routes stays off.
+# Where the tree stage and the repair on the global routes run, they mend hold only. Setup
+# repair in the tree stage did not end its first pass in 25 minutes on run P5, nor did later
+# setup repairs in 35 minutes on run P10's tree and in 10 and 15 minutes on run P11's, where
+# a stack sample found them in the timer's full required-time updates after each move
+# (sta::RequiredVisitor, TagGroup::hasTag). On run P9's tree, whose constraints had no reset
+# bound and no estimate of the clock wires, a fresh session's setup repair took 333 s from
+# -119.0 to -5.2 ps with hold kept at +8.2 ps. Setup is now repaired ahead of global
+# routing, bounded (run P12).
 TOP_REPAIR_TNS = 10
 TOP_REPAIR_SETUP = 0
 
@@ -220,12 +189,13 @@ TOP_ECO_SETUP_MARGIN = $(TOP_FINAL_SETUP_MARGIN)
 TOP_ECO_ITERATIONS = $(TOP_SETUP_ITERATIONS)
 TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),5_2_eco,5_route)
 
-# The flow times scan_en for hold only, buffers the static test_mode net (see flow/load.tcl),
+# CONSTRAINTS IN THE FLOW
+# The flow times scan_en for hold only, buffers the static test_mode net (flow/load.tcl),
 # and gives the tiles' clock pins their insertion delay as ideal latency until the tree is
 # built.
 TOP_SCAN_EN_SETUP = 0
 # After the tree, the wires are estimated with the clocks propagated, so that the clock nets'
-# wires count (see flow/load.tcl; runs P10).
+# wires count (flow/load.tcl, run P10).
 TOP_ESTIMATE_CLOCK_WIRES = 1
 TOP_TEST_MODE_STATIC = 1
 TOP_IDEAL_LATENCY_TCL = flow/sanya_rs/latency.tcl

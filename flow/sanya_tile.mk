@@ -32,9 +32,9 @@ TILE_SITE = $(SITE)
 TILE_PERIOD = 1111
 
 # FLOORPLAN
-# The routed tile is to sit at 52%. Cell area grows from the scan netlist to routing by 8 to 24%
-# in the plan; the first routed run grew 3,071 um2 of scan netlist to 3,298 um2 of cells and taps
-# (7.4%), so the outline allows 8%.
+# The outline allows for 8% of cell growth from the scan netlist to routing, the low end of
+# the plan's 8 to 24%, because the first routed run grew 3,071 um2 of scan netlist to
+# 3,298 um2 of cells and taps (7.4%).
 TILE_GROWTH = 1.08
 TILE_UTILIZATION = 0.52
 TILE_ASPECT = 3.0
@@ -44,10 +44,10 @@ TILE_GRID_TCL = flow/sanya_tile/grid.tcl
 TILE_PINS_TCL = flow/sanya_tile/pins.tcl
 
 # PLACEMENT AND REPAIR
-# Extraction read setup 28 to 43 ps worse than the global-route estimate on the routed
-# runs, on the select and payload paths, so repair on the global routes keeps 30 ps in
-# hand, earlier repair 10 ps, and the final stage moves cells on paths still under 5 ps to
-# SLVT. The hold margin covers the 3 ps lost the same way and the 4 to 6 ps by which flat
+# Repair on the global routes keeps 30 ps of setup in hand, earlier repair 10 ps, and the
+# final stage moves cells on paths still under 5 ps to SLVT, because extraction read the
+# select and payload paths 28 to 43 ps worse than the global-route estimate (runs T2 to
+# T4). The hold margin covers the 3 ps lost the same way and the 4 to 6 ps by which flat
 # timing across the levels reads hold worse.
 TILE_DENSITY = 0.60
 TILE_SETUP_MARGIN = 10
@@ -55,8 +55,8 @@ TILE_ROUTE_SETUP_MARGIN = 30
 TILE_HOLD_MARGIN = 10
 TILE_FINAL_SETUP_MARGIN = 5
 
-# Repair keeps 20% of the slew and capacitance limits in hand, since the scan enable's
-# routed tree came out 2% over the slew limit at the fast corner with none.
+# Repair keeps 20% of the slew and capacitance limits in hand, because without it the scan
+# enable's routed tree came out 2% over the slew limit at the fast corner (run T4).
 TILE_SLEW_MARGIN = 20
 
 # CLOCK TREE
@@ -71,13 +71,11 @@ TILE_CLOCK_MIN_LAYER = M4
 TILE_LAYER_ADJUSTMENT = 0.25
 
 # ECO ON EXTRACTED WIRES
-# The ECO stage repairs what detailed routing left, on extracted parasitics, and routes the
-# changes again. Setup is repaired to the final stage's margin, since the wires are now
-# measured, and hold, slew and capacitance to the margins above. Setup repair stops after
-# TILE_ECO_ITERATIONS repair iterations. The stage is off: on the routed tile it took setup
-# from 9.2 to 9.9 ps after the final stage but hold from 7.1 to 5.9 ps, since repair timed
-# the new hold buffers' wires without an estimate (EST-0027), and its detailed route took
-# 41 minutes at 4 threads.
+# The ECO stage repairs on extracted parasitics what detailed routing left and routes the
+# changes again, with setup to the final stage's margin because the wires are now measured.
+# It is off. On the routed tile it took hold from 7.1 to 5.9 ps for a setup gain from 9.2
+# to 9.9 ps, because repair timed the new hold buffers' wires without an estimate
+# (EST-0027), and its detailed route took 41 minutes at 4 threads.
 TILE_ECO = 0
 TILE_ECO_SETUP_MARGIN = $(TILE_FINAL_SETUP_MARGIN)
 TILE_ECO_ITERATIONS = 50
