@@ -29,14 +29,10 @@ check-floorplan-fault: $(TILE_BUILD)/3_place.odb
 check-floorplan: check-floorplan-tile check-floorplan-fault
 
 # CONTINUOUS INTEGRATION
-# Function at the top with mutants and coverage, the tile's bench, the tile through
-# placement with its early sign-off, the top's early sign-off on its netlist, and the
-# floorplan and scan rules.
-# The steps run side by side, at most three at a time, on the CI machine's 15 cores. The
-# top's function gets nine, because the sign-off command builds its bench, coverage and
-# mutant simulators with four cores each and starts the third only while a core is left.
-# The tile's placement and early sign-off get three, and so do the other steps. A step that
-# reads another's database or netlist starts after that step, whatever its verdict.
+# The steps run at most three at a time on the CI machine's 15 cores. The top's function
+# gets nine, because the sign-off command builds its bench, coverage and mutant simulators
+# with four cores each and starts the third only while a core is left. A step that reads
+# another's database or netlist starts after that step, whatever its verdict.
 CI_CORES_FUNCTION = 9
 CI_CORES_LAYOUT = 3
 CI_CORES_OTHER = 3
@@ -94,7 +90,6 @@ top-pictures: $(TOP_BUILD)/6_final.gds
 	  PICTURE_WIDTH=1600 PICTURE_HEIGHT=400 $(KLAYOUT) -r scripts/layout_picture.py
 
 # RELEASE RUN
-# Both levels from RTL to GDS, the sign-off command on each, then the checks of our own.
 # The tile's run must pass before the top's, whose levels check reads it.
 .PHONY: signoff
 signoff:

@@ -1,8 +1,6 @@
 # CHECKS ACROSS THE LEVELS
-# Flat timing, clock skew, SLVT share, tile utilization and IR drop per tile instance, read
-# from the sign-off runs of both levels. LEVELS_DESIGN=sanya_tile runs them on the tile
-# alone, as its own top.
 LEVELS_BUILD = $(CHECK_BUILD)/levels
+# LEVELS_DESIGN=sanya_tile runs the checks on the tile alone, as its own top.
 LEVELS_DESIGN ?= sanya_rs
 LEVELS_OUT = $(LEVELS_BUILD)/$(LEVELS_DESIGN)
 LEVELS_FAULTS = $(LEVELS_BUILD)/faults/$(LEVELS_DESIGN)
@@ -11,8 +9,8 @@ LEVELS_STA = sta -no_init -no_splash -threads $(LEVELS_THREADS) -exit
 LEVELS_OPENROAD = openroad -no_init -no_splash -threads $(LEVELS_THREADS) -exit
 
 # TARGETS
-# A missed target fails the make target when enforced. Skew is reported without failing
-# unless SKEW_ENFORCE=1.
+# A missed target fails the make target when enforced. Skew is only reported unless
+# SKEW_ENFORCE=1.
 LEVELS_ENFORCE ?= 1
 SKEW_ENFORCE ?= 0
 SKEW_BLOCK_TARGET = 80

@@ -1,5 +1,4 @@
 # GATE-LEVEL SIMULATION
-# Scan shift through every chain and the four-state reset check, on the final netlists.
 # A missing netlist fails the check, and nothing here builds one.
 SIM_BUILD = $(CHECK_BUILD)/sim
 SIM_THREADS ?= 2

@@ -44,8 +44,8 @@ kit: $(filter $(KIT_BUILD)/%,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
 
 # CELL CHOICE
 # The kit bars its smallest drive strengths and its clock gates. Synthesis also leaves out
-# the scan flip-flops, which the scan stage brings in, and DFFHQx4, which has no scan twin.
-# Repair in the layout may then size the scan flip-flops.
+# the scan flip-flops, which the scan stage brings in, and DFFHQx4, which has no scan
+# equivalent. Repair in the layout may then size the scan flip-flops.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7_75t_*
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG*
 TIE_HIGH = TIEHIx1_ASAP7_75t_$(PRIMARY_TAG) H

@@ -1,7 +1,8 @@
 # INPUT STAMPS
 # A stage depends on its stamp, which stamp.sh rewrites only when the content of the
-# listed files or the settings change. Usage: $(call stamp,FILES,SETTINGS)
+# listed files or the settings change.
 quote = '$(subst ','\'',$(1))'
+# $(call stamp,FILES,SETTINGS)
 define stamp
 	@sh flow/stamp.sh $@ $(1) -- $(call quote,$(2))
 endef
