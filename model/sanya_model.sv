@@ -615,7 +615,7 @@ module sanya_model
         result_q[t] <= next_bus(result_q[t], broadcast);
         result_before_q[t] <= result_q[t];
 
-        // Write slots: the two lowest entries free at the start of the cycle
+        // Write slots in the two lowest entries free at the start of the cycle
         for (int e = 0; e < ENTRIES; e++) begin
           entry = entry_q[t][e];
           valid_vector[e] = entry.valid;

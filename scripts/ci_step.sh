@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: ci_step.sh RESULTS NAME COMMAND...
 results=$1
 name=$2
 shift 2

@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: ci_summary.sh RESULTS STEPS
 results=$1
 steps=$2
 passed=0

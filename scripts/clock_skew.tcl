@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] flat_load.tcl]
 set block_target $::env(SKEW_BLOCK_TARGET)
 set level_target $::env(SKEW_TARGET)
 
-# The edge of the clock pin that launches data, from the cell's clock-to-output arc.
+# Launching edge of a clock pin, from the cell's clock-to-output arc
 proc active_edge {vertex} {
   set edges [$vertex out_edge_iterator]
   set active ""
@@ -18,7 +18,7 @@ proc active_edge {vertex} {
   return $active
 }
 
-# Group of a register: the block instance that holds it, or the level's own logic.
+# Block instance that holds a register, or the level itself
 proc group_of {name} {
   foreach inst $::block_instances {
     if {[string first "$inst/" $name] == 0} {
@@ -97,9 +97,8 @@ dict for {clock entries} $arrivals {
 }
 
 # SKEW ON TIMING PATHS
-# The capture latency less the launch latency on the worst setup and hold path to each
-# register, within a block and between levels. Positive skew eats hold margin and negative
-# skew setup margin.
+# Capture latency less launch latency on the worst setup and hold path to each register,
+# within a block and between levels
 dict for {clock entries} $arrivals {
   foreach entry $entries {
     lassign $entry latency name group inst

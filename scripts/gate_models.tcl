@@ -1,8 +1,7 @@
-# usage: tclsh gate_models.tcl KIT_VERILOG OUT NETLIST...
 lassign $argv kit out
 set netlists [lrange $argv 2 end]
 
-proc slurp {path} {
+proc read_file {path} {
   set file [open $path]
   set text [read $file]
   close $file
@@ -12,7 +11,7 @@ proc slurp {path} {
 # CELLS IN USE
 set used {}
 foreach netlist $netlists {
-  foreach {line master} [regexp -all -inline -line {^\s*([A-Za-z0-9]+_ASAP7_75t_[A-Z]+)\s} [slurp $netlist]] {
+  foreach {line master} [regexp -all -inline -line {^\s*([A-Za-z0-9]+_ASAP7_75t_[A-Z]+)\s} [read_file $netlist]] {
     dict set used $master 1
   }
 }
@@ -26,7 +25,7 @@ if {![dict size $used]} {
 set models {}
 set primitives {}
 foreach path [glob $kit/asap7sc7p5t_*_RVT_TT_*.v] {
-  set text [slurp $path]
+  set text [read_file $path]
   foreach chunk [split [string map {endmodule \x01} $text] \x01] {
     if {[regexp -indices {module ([A-Za-z0-9]+)_ASAP7_75t_R \(} $chunk start]} {
       set body "[string range $chunk [lindex $start 0] end]endmodule"
@@ -43,8 +42,8 @@ foreach path [glob $kit/asap7sc7p5t_*_RVT_TT_*.v] {
   }
 }
 
-# Timing checks drive the delayed copies of the pins, and both simulators ignore them, so
-# the delayed copies are tied to the pins and the timing blocks are dropped.
+# The delayed copies of the pins are tied to the pins and the timing blocks dropped,
+# because only the timing checks drive those copies and both simulators ignore the checks.
 proc functional {body} {
   regsub -all {specify.*?endspecify} $body {} body
   regexp {^module [A-Za-z0-9_]+ \(([^)]*)\)} $body -> ports
@@ -59,9 +58,9 @@ proc functional {body} {
 }
 
 # STATE PRIMITIVES
-# The kit's flip-flops change state in the active region, which races the zero-delay clock
-# tree in a gate-level run. Each state primitive is therefore wrapped so that its output
-# moves in the nonblocking region, after every clock pin of the time step has settled.
+# Each state primitive is wrapped so that its output moves in the nonblocking region, after
+# every clock pin of the time step has settled, because the kit's flip-flops change state
+# in the active region and race the zero-delay clock tree in a gate-level run.
 # Verilator has no user primitives and gets plain behavioural state instead. The clock
 # gate's latch keeps its primitive, since it is open only while the clock is low, when no
 # flip-flop output moves.

@@ -17,8 +17,7 @@ proc stop {message} {
   exit 1
 }
 
-# A header line, then one line per field list; a line that does not split into the
-# header's fields stops the check.
+# A line that does not split into the header's fields stops the check.
 proc read_table {path separator} {
   if {![file readable $path]} {
     stop "missing file $path"
@@ -114,7 +113,7 @@ proc drops {folder net kind} {
   return $worst
 }
 
-# The worst drop among the instances that draw current: drop, instance, X and Y.
+# Worst drop among the instances that draw current, as drop, instance, X and Y
 proc worst_of {drops drawing what} {
   set found {}
   dict for {inst entry} $drops {

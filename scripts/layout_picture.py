@@ -7,7 +7,7 @@ view.load_layout(os.environ["PICTURE_GDS"], True)
 view.load_layer_props(os.environ["PICTURE_LAYERS"])
 view.max_hier()
 
-# Only the routing layers that carry the tile's wiring and grid are drawn.
+# Chosen routing layers only
 shown = os.environ["PICTURE_SHOW"].split()
 iterator = view.begin_layers()
 while not iterator.at_end():

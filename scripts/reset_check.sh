@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: reset_check.sh OUT BENCH NETLIST...
 out=$1
 bench=$2
 shift 2

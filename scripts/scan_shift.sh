@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: scan_shift.sh OUT DESIGN NETLIST...
 out=$1
 design=$2
 shift 2

@@ -1084,7 +1084,7 @@ module sanya_tb;
     int roll = random_below(100);
     int latency;
     int utype = (favoured_type >= 0 && chance(70)) ? favoured_type : random_below(4);
-    // mixes: balanced, long results, many loads, no loads
+    // Latency mixes 0 to 3 are balanced, long results, many loads and no loads.
     case (latency_mix)
       0:       latency = (roll < 20) ? 0 : (roll < 65) ? 1 : (roll < 82) ? 2 : 3;
       1:       latency = (roll < 10) ? 0 : (roll < 25) ? 1 : (roll < 60) ? 2 : 3;
@@ -1567,7 +1567,8 @@ module sanya_tb;
     if (credit_history[credit_history.size() - 1] != '1) fail("credits did not all rise");
   endtask
 
-  // Control writes cross into the core through two flip-flops; wait for the answer and a little more.
+  // A control write crosses into the core through two flip-flops, so the task waits for the ring to
+  // go idle and then eight cycles more.
   task automatic ring_write_settled(int node, int addr, int data);
     ring_write(node, addr, data);
     wait_ring_idle();
@@ -1641,8 +1642,8 @@ module sanya_tb;
   endtask
 
   // CORE RESET IN MID-TRAFFIC
-  // The probe is dispatched in the first cycle after the reset ends, before any credit can have risen,
-  // which the rules for rename forbid; the tiles are empty then, so it cannot overrun one.
+  // The probe is dispatched in the first cycle after the reset ends, before any credit can have risen.
+  // Rename may not do this, but the tiles are empty then and the probe cannot overrun one.
   task automatic core_reset_pulse(int hold, bit probe);
     bit traffic = traffic_on;
     int probe_id = -1;
@@ -3000,7 +3001,7 @@ module sanya_tb;
              lag, period_ns, ENTRIES);
     options_ready = 1'b1;
 
-    // Both resets are held from power-up; outputs are judged once the synchronized resets have acted.
+    // Both resets are held from power-up, and outputs are judged once the synchronized resets have acted.
     wait_cycles(3);
     checks_on = 1'b1;
     core_compare_on = 1'b1;
