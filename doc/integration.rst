@@ -3,7 +3,7 @@ Sanya-RS integration notes
 
 ``sanya_rs`` is placed once per core, with rename on its west edge and the execution units on its east edge. It contains eight hardened instances of ``sanya_tile`` in two rows of four, either side of a horizontal spine, and the top's logic in a west block and along the spine. The ports, their timing and the ring registers are specified in the Sanya-RS interface, and the sizes used below are derived in the Sanya-RS plan. Each figure names the run that made it, as listed in Runs.
 
-The block is not signed off. The tile is signed off (runs T5, T6 and T7). The timing, clock and IR figures of the top below come from run P11, whose detailed route is unfinished, and they will change.
+The block is not signed off. The tile is signed off (runs T5, T6 and T7). The timing, clock and IR figures of the top below come from run P14, whose detailed route is unfinished, and they will change.
 
 Hookup
 ------
@@ -146,26 +146,30 @@ The port budgets (Sanya-RS interface, Port timing) count from the mean clock arr
      - T5 and T6
    * - top
      - ``clk`` mean arrival at the port registers
-     - 650.6 ps at SS
-     - P11, sign-off
+     - 715.6 ps at SS, 436.8 ps at FF
+     - P14, sign-off
    * - top
-     - latest port register (``tag_out_*``, east spine bank)
-     - 753.9 ps at SS, 103.4 ps after the mean (sign-off allows 55.6 ps)
-     - P11, sign-off
+     - latest port register
+     - 740.9 ps at SS (``next_tag[66]``, 25.2 ps after the mean), 496.2 ps at FF (``tag_out_valid[1]``, 59.4 ps after the mean, where sign-off allows 55.6 ps)
+     - P14, sign-off
    * - top
      - ``clk`` arrival at the registers of the top and of the tiles
-     - 611.1 to 753.9 ps and 617.3 to 672.3 ps at SS
-     - P11, ``make clock-skew``
+     - 703.3 to 741.9 ps and 717.0 to 773.0 ps at SS, 420.2 to 499.1 ps and 484.0 to 530.0 ps at FF
+     - P14, ``make clock-skew``
    * - top
      - ``clk`` skew across the hierarchy
-     - 142.9 ps at SS, 122.0 ps at FF (limit 100 ps)
-     - P11, ``make clock-skew``
+     - 69.7 ps at SS, 109.8 ps at FF (limit 100 ps)
+     - P14, ``make clock-skew``
    * - top
-     - ``ring_clk`` skew
-     - 102.7 ps at SS
-     - P11, ``make clock-skew``
+     - ``ring_clk`` mean arrival at the port registers
+     - 579.1 ps at SS, 349.1 ps at FF
+     - P14, sign-off
+   * - top
+     - ``ring_clk`` skew across the hierarchy
+     - 28.5 ps at SS, 81.4 ps at FF
+     - P14, ``make clock-skew``
 
-The top's latency at FF and the ring clock's latency at either level are not recorded.
+The clock trunk of the top (``flow/sanya_rs/clock.tcl``) is balanced at the slow corner, so the top's registers run up to 64 ps ahead of the tiles' flip-flops at FF.
 
 Resets and bring-up
 -------------------
@@ -207,14 +211,14 @@ The chains are stitched by the scan stage (``flow/sanya_rs/scan.tcl``) in the or
      - 0
      - ``clk``
      - 21,437 (8 x 2,213 in the tiles and 3,733 in the top)
-     - P11 netlists
+     - P11 and P13b netlists
    * - top with its tiles
      - 1
      - ``ring_clk``
      - 337 (8 x 37 in the tiles and 41 in the top)
-     - P11 netlists
+     - P11 and P13b netlists
 
-Every chain shifts end to end on the final netlists (``make check-sim-tile``, ``make check-sim-top``). Flat timing across the levels in shift mode meets setup and misses hold by 20.6 ps at FF on the dispatch inputs into their D0 registers (P11, ``make flat-timing``).
+Every chain shifts end to end on the final netlists (``make check-sim-tile``, ``make check-sim-top``). Flat timing across the levels in shift mode meets setup and misses hold by 4.2 ps at FF on the ring data registers into tile 0's ``ring_out_data`` (P14, ``make flat-timing``).
 
 Power virus
 -----------
@@ -233,7 +237,7 @@ The virus is the testbench run ``+test=virus +seed=1`` of ``tb/sanya_tb.sv``, at
      - run
    * - micro-ops issued per cycle, steady state
      - 6.000
-     - T5 sign-off ``bench``, P11 sign-off ``goals``
+     - T5 sign-off ``bench``, P14 sign-off ``goals``
    * - steady window
      - 73.9 to 1,692.6 ns
      - T5 sign-off
@@ -241,8 +245,8 @@ The virus is the testbench run ``+test=virus +seed=1`` of ``tb/sanya_tb.sv``, at
      - 10.62 mW, 1.43 W/mm\ :sup:`2` of its die
      - T5 and T6 sign-off ``power``
    * - whole block, TT
-     - 131.5 mW, of which the eight tiles take 84.9 mW, and 1.05 W/mm\ :sup:`2` of the die
-     - P11 sign-off ``power``
+     - 134.7 mW, of which the eight tiles take 84.9 mW, and 1.07 W/mm\ :sup:`2` of the die
+     - P14 sign-off ``power``
 
 The run also prints the average tile occupancy and the ``tag_out_*`` toggles per port and cycle. No run has recorded them yet, and neither figure is measured.
 
@@ -264,17 +268,17 @@ The same target writes the hand-off table ``doc/ir_drop.rst`` (Static IR drop by
    * - tile alone, worst rail, virus power
      - 0.29% of 0.7 V (2.0 mV)
      - T5 and T6 sign-off ``ir``
-   * - eight tile instances, VDD, 1.25 x virus power
-     - 1.21% to 2.01%
-     - P11, ``make ir-instances``
+   * - eight tile instances, VDD and VSS, 1.25 x virus power
+     - 1.21% to 1.90% on VDD, 1.21% to 2.01% on VSS
+     - P14, ``make ir-instances``
    * - cells of the top, VDD, 1.25 x virus power
-     - 1.60%
-     - P11, ``make ir-instances``
-   * - VSS, instances and top
-     - Not yet measured. The unfinished route shorts VSS to signal nets, which reads 35.5% (249 mV) at the virus power at (227.1, 51.8) um.
-     - P11 sign-off ``ir``
+     - 1.56%
+     - P14, ``make ir-instances``
+   * - cells of the top, VSS
+     - Not measured on a clean route. The unfinished route shorts VSS to signal nets, which reads 30.0% (210 mV) at the virus power at (513.1, 110.2) um.
+     - P14 sign-off ``ir``
 
-The VDD figures come from a database whose route is unfinished, and they stand until the top routes clean. The committed table and the two tile maps were made from the sign-off run of T7 alone, and hold no share of the top. The rows of the eight instances and the top's maps come with the top's next sign-off run.
+These figures come from a database whose route is unfinished, and they stand until the top routes clean. The committed table and maps were made from the sign-off runs of T7 and P14.
 
 Hot spots under the virus
 ~~~~~~~~~~~~~~~~~~~~~~~~~
