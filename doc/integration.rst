@@ -327,11 +327,11 @@ The views are built under ``build/`` and are not committed. ``make views`` build
    * - top
      - GDS, netlist, DEF, SPEF
      - ``make top``, ``build/sanya_rs/6_final.gds``, ``6_final.v``, ``6_final.def``, ``6_final.spef``
-     - run P13b, commit 69d6888, on the tile views of T7
+     - run P14, commit 2654692, on the tile views of T7
    * - top
      - LEF and Liberty, SS, TT and FF
      - ``make top-views``, ``build/sanya_rs/views/``
-     - run P13b, commit 3978063
+     - run P14, with the flow of 36597f4
    * - top
      - bump pattern
      - ``make top-bumps``, ``build/sanya_rs/bumps.toml``
@@ -343,6 +343,6 @@ The views are built under ``build/`` and are not committed. ``make views`` build
    * - both
      - SPEF per corner
      - ``build/signoff/NAME/parasitics/`` of the sign-off run
-     - T7 sign-off run
+     - T7 and P14 sign-off runs
 
-The flow writes one SPEF per level from a single extraction with the PDK rules, and it serves both corners. The views of the top come from a database whose detailed route is unfinished (P13b), and they hold its timing, not a signed-off one.
+The flow writes one SPEF per level from a single extraction with the PDK rules, and it serves both corners. The views of the top come from a database whose detailed route is unfinished (P14), and they hold its timing, not a signed-off one.

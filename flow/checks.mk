@@ -1,7 +1,6 @@
 # CHECKS OF OUR OWN
 CHECK_BUILD = $(BUILD)/checks
 SIGNOFF = signoff run
-SIGNOFF_CORES ?= 4
 
 .PHONY: check-floorplan check-floorplan-tile check-floorplan-fault ci
 
@@ -90,11 +89,17 @@ top-pictures: $(TOP_BUILD)/6_final.gds
 	  PICTURE_WIDTH=1600 PICTURE_HEIGHT=400 $(KLAYOUT) -r scripts/layout_picture.py
 
 # RELEASE RUN
-# The tile's run must pass before the top's, whose levels check reads it.
-.PHONY: signoff
+# The tile's sign-off runs beside the top's flow (8 threads), and must end before the top's
+# sign-off, whose levels check reads it.
+SIGNOFF_TILE_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 14
+.PHONY: signoff signoff-tile signoff-top
 signoff:
 	$(MAKE) --no-print-directory tile
-	$(SIGNOFF) signoff/sanya_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/sanya_tile
-	$(MAKE) --no-print-directory top
-	$(SIGNOFF) signoff/sanya_rs.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/sanya_rs
+	$(MAKE) --no-print-directory -j 2 signoff-tile top
+	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory check-sim-tile check-sim-top checks-levels checks-levels-fault
+signoff-tile:
+	$(SIGNOFF) signoff/sanya_tile.toml -j $(SIGNOFF_TILE_CORES) --out $(BUILD)/signoff/sanya_tile
+signoff-top:
+	$(SIGNOFF) signoff/sanya_rs.toml -j $(SIGNOFF_TOP_CORES) --out $(BUILD)/signoff/sanya_rs
