@@ -57,7 +57,7 @@ TOP_TAP_DISTANCE = 25
 TOP_BANK_WIDTH = 2.8
 TOP_LANE_BANK_WIDTH = 4.2
 # The row slices' flip-flops stand in 16 bands over the die's height, in a window of this
-# width and offset from the core's west edge (review row 19). The 80 um window of run P13b
+# width and offset from the core's west edge (review rows 19 and 24). The 80 um window of run P13b
 # spreads the slices' logic over x = 40-110 um at up to 51 um of placed wire per um2. The
 # 40 um window of trial P13a packed it into x = 30-70 um at 44 to 53, with x = 0-30 um
 # under 22.
@@ -167,7 +167,7 @@ TOP_SETUP_ITERATIONS = 20
 TOP_ROUTE_DETAILED = 1
 # Detailed routing ends after its first iteration so that a run ends in the session. On run
 # P10's tree that iteration took 75 minutes at 8 threads and a peak of 35.5 GB, and the
-# second had done a fifth of its work after 20 minutes. The router counts the bound
+# second had done a fifth of its work after 30 minutes (run P11). The router counts the bound
 # inclusively, so 0 is the first iteration only (with 1, run P11 went on to a second).
 TOP_DRT_END_ITER = 0
 # Where the tree stage and the repair on the global routes run, they mend hold only. Setup
