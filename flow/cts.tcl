@@ -5,13 +5,10 @@ read_constraints placement
 set_dont_use $::env(DONT_USE)
 
 # REPAIR AHEAD OF THE TREE
-# The wirelength improver runs after the placement stage's repairs and moves cells over any
-# distance. On the top's placement of run P6, legalization and the improver after setup
-# repair took setup from -127.5 to -210.2 ps and left 1,144 slew violations, with slews up
-# to 715 ps at cells and 1,743 ps at tile pins, whose views carry no limit of their own;
-# with the corrected ideal latency, run P9 went from +0.0 ps after repair to -143.2 ps.
-# PRE_CTS_REPAIR = 1 repairs slews and loads again before the tree, with the cells' 320 ps
-# limit on every pin, tile pins included, and then setup.
+# PRE_CTS_REPAIR = 1 repairs slews, loads and then setup again, because the wirelength
+# improver at the end of placement moves cells over any distance and undoes part of the
+# placement repair (runs P6 and P9). The cells' 320 ps slew limit is set on every pin, since
+# the tile views carry no limit of their own.
 if {[info exists ::env(PRE_CTS_REPAIR)] && $::env(PRE_CTS_REPAIR)} {
   set_max_transition 320 [current_design]
   repair_electrical
@@ -28,8 +25,8 @@ set extra {}
 if {[info exists ::env(CTS_ARGS)]} {
   set extra $::env(CTS_ARGS)
 }
-# A level with a tree structure of its own builds it in CLOCK_TCL, which runs the tree
-# builder on its taps.
+# A level with its own tree structure builds it in CLOCK_TCL, which runs the tree builder
+# below its taps.
 if {[info exists ::env(CLOCK_TCL)] && $::env(CLOCK_TCL) ne ""} {
   source $::env(CLOCK_TCL)
 } else {
@@ -55,9 +52,9 @@ set kinds {-setup -hold}
 if {[info exists ::env(REPAIR_SETUP)] && !$::env(REPAIR_SETUP)} {
   set kinds {-hold}
 }
-# CTS_REPAIR = 0 leaves repair out: the top's hold repair after the tree ran for over 90
-# minutes without finishing on the placement of trial P5d, which leaves no time for a
-# first full pass.
+# CTS_REPAIR = 0 leaves repair out, because the top's hold repair after the tree did not
+# finish in 90 minutes (trial P5d). The top repairs hold ahead of global routing instead
+# (PRE_ROUTE_HOLD).
 if {![info exists ::env(CTS_REPAIR)] || $::env(CTS_REPAIR)} {
   repair_timing {*}$kinds -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
     -repair_tns $tns

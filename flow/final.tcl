@@ -30,10 +30,9 @@ global_connect
 
 # NETS NAMED AFTER A PORT THEY NO LONGER REACH
 # The top's scan stage moves each scan_out port to the end of its chain, and the net that
-# the port leaves keeps the port's name. A netlist names a port and a net of one name as one
-# signal, so tile 7's scan_out and the chain's last flip-flop drove scan_out[0] and [1]
-# together in run P9's first netlist, which the structure check reads as two drivers. Each
-# such net is renamed before anything is written.
+# the port leaves keeps the port's name. A netlist reads a port and a net of one name as one
+# signal, which gave each scan_out two drivers in run P9's first netlist, so such nets are
+# renamed before anything is written.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   set port [$block findBTerm [$net getName]]

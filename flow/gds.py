@@ -7,13 +7,14 @@ design = os.environ["DESIGN"]
 out = os.environ["STAGE_DIR"]
 
 # TECHNOLOGY
-# The kit's technology file supplies the layer map. Its LEF paths are relative to a
-# folder of the stock flow, so the LEFs are named here in full.
+# The kit's technology file supplies the layer map, but its LEF paths are relative to a
+# folder of the stock flow.
 technology = pya.Technology()
 technology.load(os.environ["KLAYOUT_TECH"])
 options = technology.load_layout_options
-# The reader resolves relative LEF paths from the DEF's folder, so every path is made
-# absolute: with a relative path to the tile's LEF it made a dummy macro without a size.
+# Every LEF is named by its absolute path, because the reader resolves a relative path
+# from the DEF's folder. With a relative path to the tile's LEF it made a dummy macro
+# without a size.
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in
                                    [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split()]
 
@@ -87,10 +88,12 @@ if blocks:
         sys.exit(1)
     print(f"gds: {fixed} block instances placed from the DEF")
 
+# STREAM
 stream = pya.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(design).copy_tree(top)
 
+# EMPTY AND UNPLACED CELLS
 errors = 0
 for cell in stream.each_cell():
     if cell.is_empty():

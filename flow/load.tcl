@@ -13,11 +13,11 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 
-# Reads the constraints once the wires have parasitics (placement, global_routing, a
-# SPEF file or none), because after the tree the port budgets count from the registers'
-# mean clock arrival, which the wires move. The constraints are read first without the
-# tree, which defines the clocks for the clock wires' estimate.
-#
+# CONSTRAINTS
+# After the tree the port budgets count from the registers' mean clock arrival, which the
+# wires move, so the constraints are read again once the wires have parasitics (placement,
+# global_routing, a SPEF file or none). The first read, without the tree, defines the clocks
+# for the clock wires' estimate.
 # Clock wires keep the platform's estimate, whose median register latency on the routed
 # tile came within 5 ps of extraction. M5's values read 50 ps short and hid 40 ps of skew.
 proc read_constraints {parasitics} {
@@ -25,11 +25,9 @@ proc read_constraints {parasitics} {
   set tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
   set ::clock_tree_built 0
   read_sdc $::env(SDC)
-  # Under ideal clocks the estimate leaves the clock nets' wires out, so that the port
-  # budgets and every later check would see the tree without its wires (on trial P10's tree:
-  # setup -162.8 ps and hold -15.3 ps, against -225.6 ps and -131.1 ps with them). With
-  # ESTIMATE_CLOCK_WIRES = 1 the clocks of a built tree are propagated before the estimate.
-  # The tile's runs so far were made without it.
+  # ESTIMATE_CLOCK_WIRES = 1 propagates a built tree's clocks before the estimate, because
+  # under ideal clocks the estimate leaves the clock wires out and every later check sees
+  # the tree without them (run P10). The tile's runs were made without it.
   if {$tree && [info exists ::env(ESTIMATE_CLOCK_WIRES)] && $::env(ESTIMATE_CLOCK_WIRES)} {
     set_propagated_clock [all_clocks]
   }
@@ -54,22 +52,22 @@ proc read_constraints {parasitics} {
     source $::env(IDEAL_LATENCY_TCL)
   }
 
-  # The flow times the scan paths with the functional ones, so that hold repair
-  # covers the chains. Sign-off holds scan_en in each mode instead.
+  # Scan paths are timed with the functional ones, so that hold repair covers the chains.
+  # Sign-off holds scan_en in each mode instead.
   unset_case_analysis [get_ports scan_en]
 
-  # At the top, scan_en reaches the tiles' flip-flops through their own enable trees,
-  # and sign-off times that setup only in shift mode, at 100 MHz. Timed at the
-  # functional clock it misses by about 200 ps and only costs repair time.
+  # SCAN_EN_SETUP = 0 cuts setup from scan_en. At the top it reaches the tiles' flip-flops
+  # through their enable trees and misses the functional clock by about 200 ps, which only
+  # costs repair time, since sign-off times it in shift mode at 100 MHz.
   if {[info exists ::env(SCAN_EN_SETUP)] && !$::env(SCAN_EN_SETUP)} {
     set_false_path -setup -from [get_ports scan_en]
   }
 }
 
-# Electrical repair with the slew and capacitance margins. Repair leaves a net under case
-# analysis alone, and at the top test_mode runs the length of the die to all eight tiles,
-# so its case analysis is lifted for this step. Timing keeps it, because test_mode also
-# selects the raw reset in the reset synchronizers.
+# ELECTRICAL REPAIR
+# Repair leaves a net under case analysis alone, and at the top test_mode runs the length of
+# the die to all eight tiles, so TEST_MODE_STATIC = 1 lifts its case analysis for this step.
+# Timing keeps it, because test_mode also selects the raw reset in the reset synchronizers.
 proc repair_electrical {} {
   set static [expr {[info exists ::env(TEST_MODE_STATIC)] && $::env(TEST_MODE_STATIC)}]
   if {$static} {
@@ -81,6 +79,7 @@ proc repair_electrical {} {
   }
 }
 
+# STAGE REPORTS
 proc report_stage {stage} {
   set reports $::env(STAGE_DIR)/reports
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
@@ -118,8 +117,9 @@ proc report_stage {stage} {
   close $summary
 }
 
-# The scan flip-flop of the same drive and flavour. DFFHQN and SDFH both store the
-# inverse of their data and drive QN, so the swap keeps every functional connection.
+# SCAN TWINS
+# The scan flip-flop of the same drive and flavour. DFFHQN and SDFH both store the inverse
+# of their data and drive QN, so the swap keeps every functional connection.
 proc scan_twin {master} {
   if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(.+)$} [$master getName] -> drive flavour]} {
     return ""

@@ -5,24 +5,20 @@ read_constraints placement
 set_dont_use $::env(DONT_USE)
 
 # PORT BUFFERS
-# Every port that switches gets its own buffer beside the pin.
 buffer_ports
 
 set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
-# Routability-driven placement inflates cells where the estimated routing demand exceeds
-# the supply.
 set modes {-timing_driven}
 if {[info exists ::env(ROUTABILITY)] && $::env(ROUTABILITY)} {
   set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
   set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
   lappend modes -routability_driven
 }
-# Padding keeps free sites beside every cell, in global placement and in legalization, so
-# that the west block's cells spread over the whole block: without it the placer packs
-# them to 50-60% against the block's east side, leaves its west 45 um empty, and global
-# routing overflows where they stand (run P6, review row 19).
+# Padding keeps free sites beside every cell in global placement and legalization, so that
+# the west block's cells spread over the whole block. Without it they packed against the
+# block's east side and global routing overflowed there (run P6, review row 19).
 set padding 0
 if {[info exists ::env(PADDING)]} {
   set padding $::env(PADDING)
@@ -33,9 +29,9 @@ if {$padding > 0} {
 }
 global_placement {*}$modes -density $::env(DENSITY)
 
+# REGIONS AND RESERVE STRIPES
 # Regions guide global placement only. With the top's west-end region kept, detailed
-# placement ran 30 minutes without placing its repair buffers, so legalization and repair
-# work from the global placement without it.
+# placement ran 30 minutes without placing its repair buffers.
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }
@@ -56,10 +52,9 @@ estimate_parasitics -placement
 # SETUP REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 detailed_placement
-# The improver swaps cells for wirelength over any distance. On the top it pulled the
-# spread west-block cells back together and took setup from -153 to -455 ps (trial F3),
-# but without it the longer wires overflowed global routing three times as much (trials
-# G1 and G2), so both levels keep it.
+# The wirelength improver pulls the top's spread west-block cells back together and costs
+# setup (trial F3), but without it global routing overflowed three times as much (trials G1
+# and G2), so both levels keep it.
 if {![info exists ::env(IMPROVE_PLACEMENT)] || $::env(IMPROVE_PLACEMENT)} {
   improve_placement
 }

@@ -1,9 +1,9 @@
 source flow/load.tcl
 
-# ROUTE_PART = global ends after global routing and the repair on its routes, and writes
-# 5_1_grt.odb with the routing guides; ROUTE_PART = detailed starts from that database and
-# runs pin access and detailed routing only. Without it (the tile) both run in one session.
-# The split lets a long detailed route restart without repeating the repair ahead of it.
+# ROUTE_PART = global stops after the repair on the global routes and writes 5_1_grt.odb
+# with the routing guides, and ROUTE_PART = detailed starts from that database. The split
+# lets a long detailed route restart without repeating the repair ahead of it. The tile
+# runs both parts in one session.
 set part both
 if {[info exists ::env(ROUTE_PART)]} {
   set part $::env(ROUTE_PART)
@@ -24,15 +24,11 @@ if {$part eq "detailed"} {
   set_dont_use $::env(DONT_USE)
 
   # HOLD REPAIR AHEAD OF GLOBAL ROUTING
-  # PRE_ROUTE_HOLD = 1 repairs hold on the placement estimate in this fresh session before
-  # global routing. In the tree stage's own session the top's hold read -294.5 ps after the
-  # tree (run P6), while a fresh session on the same database reads -16.7 ps (633 endpoints,
-  # led by the load-tag registers' inputs); the cause in the tree stage is not yet found.
-  # Hold repair in the tree stage had run for over 90 minutes on P5d's placement, while in a
-  # fresh session on P6's tree it took 28 seconds and 845 buffers, to +15.0 ps.
-  # With PRE_ROUTE_SETUP = 1 setup is repaired first, bounded to SETUP_ITERATIONS repair
-  # iterations where given, since on the top each unbounded pass spent its time in the
-  # timer's full required-time updates (run P11).
+  # PRE_ROUTE_HOLD = 1 repairs hold on the placement estimate in this fresh session. Here
+  # it took 28 seconds on the top's tree (run P6), while in the tree stage it ran for over
+  # 90 minutes without finishing (trial P5d). PRE_ROUTE_SETUP = 1 repairs setup first,
+  # bounded to SETUP_ITERATIONS where given, because each unbounded pass on the top spent
+  # its time in the timer's full required-time updates (run P11).
   if {[info exists ::env(PRE_ROUTE_HOLD)] && $::env(PRE_ROUTE_HOLD)} {
     estimate_parasitics -placement
     if {[info exists ::env(PRE_ROUTE_SETUP)] && $::env(PRE_ROUTE_SETUP)} {
@@ -52,7 +48,7 @@ if {$part eq "detailed"} {
   set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
     -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
   set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
-  # Per-layer adjustments, where given, replace the global one on their layers.
+  # Per-layer adjustments replace the global one on their layers.
   if {[info exists ::env(LAYER_ADJUSTMENTS)]} {
     foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
       set_global_routing_layer_adjustment $layer $adjustment
@@ -63,14 +59,12 @@ if {$part eq "detailed"} {
   if {$detailed && $part eq "both"} {
     pin_access
   }
-  # A run that is allowed to leave congestion ends global routing with overflow rather than
-  # with an error, and stops detailed routing after a few iterations, so that a dirty layout
-  # exists to be judged. Without an iteration count it also skips global routing's extra
-  # rounds: with overflow left, they restart each time they drop one clock net's non-default
-  # rule, at two to three minutes a restart (465 clock nets on the top). CONGESTION_ITERATIONS
-  # bounds the extra rounds instead, and DRT_END_ITER the detailed router's iterations.
-  # Without the extra rounds the top's global route kept 47,022 overflow (run P9); with them a
-  # trial on P10's tree ended with none after ten rounds (11.5 minutes, runs P10).
+  # ROUTE_ALLOW_CONGESTION = 1 ends global routing with overflow rather than an error and
+  # stops detailed routing after a few iterations, so that a dirty layout exists to be
+  # judged. Without CONGESTION_ITERATIONS it also skips the extra rounds, which restart each
+  # time they drop a clock net's non-default rule, at two to three minutes a restart (465
+  # clock nets on the top). Skipping them left the top's overflow of run P9, and ten rounds
+  # cleared it (run P10). DRT_END_ITER bounds the detailed router's iterations.
   set congestion {}
   set drt_limit {}
   set repair_routed 1
@@ -87,7 +81,7 @@ if {$part eq "detailed"} {
     set drt_limit [list -droute_end_iter $::env(DRT_END_ITER)]
   }
   # ROUTED_REPAIR = 1 repairs on the global routes even where congestion is allowed, for a
-  # route whose extra rounds are expected to clear the overflow.
+  # route whose extra rounds should clear the overflow.
   if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR)} {
     set repair_routed 1
   }
@@ -95,8 +89,8 @@ if {$part eq "detailed"} {
   estimate_parasitics -global_routing
   report_stage global_route
 
-  # REPAIR ON ROUTED WIRES
-  # A dirty route has no routed wires worth repairing on: it goes straight to detailed routing.
+  # REPAIR ON GLOBAL ROUTES
+  # A dirty route has no wires worth repairing on and goes straight to detailed routing.
   if {$repair_routed} {
     global_route -start_incremental
     repair_electrical
@@ -124,9 +118,9 @@ if {$part eq "detailed"} {
 }
 
 # DETAILED ROUTING
-# ROUTE_DETAILED = 0 writes the database after global routing, without signal wires. On the
-# top, with the global route's overflow left, the first detailed-routing iteration took 12
-# minutes and 25 GB for its first 10% (run P6), so the first full pass stops here.
+# ROUTE_DETAILED = 0 writes the database after global routing, without signal wires. The
+# top's first full pass stopped here, because with overflow left the first detailed-routing
+# iteration was far too slow (run P6).
 if {$part eq "detailed"} {
   set drt_limit {}
   if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {

@@ -1,5 +1,7 @@
 #!/bin/sh
 set -e
+
+# STAMP, FILES AND SETTINGS
 stamp=$1
 shift
 files=
@@ -10,6 +12,7 @@ done
 [ "$1" = "--" ] && shift
 settings="$*"
 
+# DIGEST
 digest=$( {
   for file in $files; do
     sha256sum "$file"

@@ -1,3 +1,4 @@
+# TRUNK CELLS
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -6,6 +7,7 @@ set delay_master [$db findMaster [lindex $::env(CLOCK_BUFFERS) 0]]
 set spacing $::env(CLOCK_TRUNK_SPACING)
 set trunk {}
 
+# GEOMETRY AND NETS
 proc microns {value} {
   expr {double($value) / $::dbu}
 }
@@ -192,11 +194,10 @@ dict for {name sinks} $groups {
 }
 
 # RING CLOCK
-# The ring clock gets a trunk of its own along the same route, so that the tiles' ring
-# clock pins hang on leaves too. The tree builder left them on one unbuffered net, at a
-# slew of 291 ps (P13 clock trial C0). It also hung the reset synchronizer, at the west
-# edge, on the leaf nets of the ring's other registers 135 um away, at a clock slew of
-# 118 ps (trial C1), so its two flip-flops get a tap of their own.
+# The ring clock gets a second trunk along the same route, with the tiles' ring clock pins
+# on its leaves, and the ring reset synchronizer gets a separate tap. The tree builder left
+# the tile pins on one unbuffered net at a slew of 291 ps (P13 clock trial C0), and hung the
+# synchronizer at the west edge on leaf nets 135 um away, at a slew of 118 ps (trial C1).
 set ring_port [$block findBTerm ring_clk]
 set ring_net [$ring_port getNet]
 set ring_sinks {}
@@ -338,9 +339,9 @@ proc clock_of {name} {
   expr {[string match ring* $name] ? "ring_clk" : "clk"}
 }
 
-# Delay buffers go in ahead of a tap buffer, beside it. Legalization spreads them, which
-# added up to 16 ps to a chain of 19 (trial C4), so each round is measured on a legal
-# placement.
+# Delay buffers go in ahead of a tap buffer, beside it. Each round is measured on a legal
+# placement, because legalization spreads them and added up to 16 ps to a chain of 19
+# (trial C4).
 proc add_delay {name count} {
   lassign [dict get $::taps $name] x y
   set input [[$::block findInst clock_tap_$name] findITerm A]

@@ -11,12 +11,11 @@ set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
 
 # M5 STRAPS
-# The spine's M5 straps run up to the tiles' pin edges. They take the x offset, in track
-# steps over one pitch, at which the fewest tile pins stand in their way. They are 0.216 um
-# wide, as in the tile, so that pdngen joins them with the kit's wide V4 and V5 cuts, each
-# as wide as the strap it meets, as the deck's V*.M*.AUX.2 rules want: with 0.12 um straps
-# and arrays of small cuts, a partial DRC of run P6 found 8,465 V2, 1,321 V5 and about
-# 1,000 V4 items in 30 of 266 windows (review row 21).
+# The spine's M5 straps run up to the tiles' pin edges, at the offset within one pitch
+# where the fewest tile pins stand in their way. They are 0.216 um wide, as in the tile, so
+# that pdngen joins them with the kit's wide V4 and V5 cuts, as the deck's V*.M*.AUX.2
+# rules want. The 0.12 um straps of run P6 took arrays of small cuts that broke those
+# rules (review row 21).
 set m5_width 0.216
 set m5_spacing 0.072
 set m5_pitch 10.8
@@ -72,13 +71,12 @@ set first_pair [expr {$spine_bottom + ($spine - ($spine_pairs - 1) * $m6_pitch -
 set m6_offset [expr {fmod($first_pair - $core_y, $m6_pitch)}]
 
 # M7 TO M9 STRAPS
-# M7 takes the current from the M8 straps down to the spine's M6 straps and to the tiles'
-# M6 pins. It is 0.288 um wide, as the M6 straps and pins are, which is the one width for
-# which the kit has a wide V6 cut that spans the M7 strap (V6.M7.AUX.2: 2,732 items with
-# 0.544 um straps and arrays of small cuts in the partial DRC of run P6). Each M7 segment
-# carries its current at most half the M8 pitch, 3.2 um. M8 and M9 carry power only, at
-# 2 um, the widest the kit allows, and every 25 um bump covers three or four M9 straps of
-# its own net.
+# M7 takes the current from the M8 straps down to the spine's M6 straps and the tiles' M6
+# pins. It is 0.288 um wide, like the M6 straps and pins, the only width for which the kit
+# has a wide V6 cut that spans the strap (V6.M7.AUX.2 items with 0.544 um straps in run P6).
+# Each M7 segment carries its current at most half the M8 pitch, 3.2 um. M8 and M9 carry
+# power only, 2 um wide, the widest the kit allows, and every 25 um bump covers three or
+# four M9 straps of its net.
 set m7_width 0.288
 set m7_spacing 0.544
 set m7_pitch 10.8

@@ -1,16 +1,13 @@
 # IDEAL LATENCY OF THE TILE CLOCK PINS
-# Until the tree is built every clock pin is ideal, while the tile's timing view counts the
-# tile's own tree into each of its arcs. The tree will clock each tile early by that
-# insertion delay. A path launched in a tile needs that as a negative latency at the tile's
-# clock pin, read from the slow view: without it, placement sees every tile output about
-# 190 ps late. A path captured in a tile needs none, because OpenSTA already moves an ideal
-# capture at a block by the view's clock tree path ("macro clock tree delay"). With the
-# negative latency on both, run P6's placement counted the insertion twice at every tile
-# input: its worst placed path, a lane valid into tile 6, read -210.2 ps at placement and
-# +47.5 ps after the tree. Setup launches on the late latency and captures on the early
-# one, so the pins get the insertion as their late latency and none as their early one.
-# Hold at placement then reads optimistic at the tiles; the flow repairs hold only once the
-# tree is built, where the pins take their propagated arrival.
+# The tile's timing view counts the tile's tree into each arc, and the built tree will clock
+# each tile early by that insertion delay. Setup launches on the late latency and captures
+# on the early one, so until the tree is built the tile clock pins get the slow view's
+# insertion as a negative late latency and 0 as their early one. Without the late latency
+# placement sees every tile output about 190 ps late. A capture needs none, because OpenSTA
+# already moves an ideal capture at a block by the view's clock tree path ("macro clock tree
+# delay"), and a negative latency on both counted the insertion twice at every tile input
+# (run P6). Hold at placement therefore reads optimistic at the tiles, and is repaired only
+# after the tree.
 set file [open $::env(TILE_SLOW_LIB)]
 set view [read $file]
 close $file
@@ -28,7 +25,7 @@ foreach pin {clk ring_clk} {
     error "latency: no tile pin $pin"
   }
   # Once the tree is built the pins take their propagated arrival, and the latency set
-  # before it in the same session must go.
+  # before it in the same session must be removed.
   if {!$::ideal_latency} {
     unset_clock_latency $pins
     continue

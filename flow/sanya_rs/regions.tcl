@@ -1,11 +1,10 @@
 # WEST-END REGION
 # The dispatch inputs leave 556 ps inside the block for the first half of the scoreboard
 # read, the same-group check and the spine snoop. Left to itself, the placer draws the
-# scoreboard towards the spine bank and the lane registers in the middle of the die, 200
-# to 380 um from the pins. The region holds these pin-cycle cones, with their registers,
-# the rest of the scoreboard, the credits and the D0 registers, in the west end of the
-# spine. It is one box, because the placer spreads a region's cells over the bounding box
-# of its boxes, tiles included.
+# scoreboard 200 to 380 um from the pins, towards the spine bank and the lane registers.
+# The region holds these pin-cycle cones and their registers, the rest of the scoreboard,
+# the credits and the D0 registers in the west end of the spine. It is one box, because the
+# placer spreads a region's cells over the bounding box of its boxes, tiles included.
 
 # Cells in the fan-in cone of a pin, back to ports, flip-flops and blocks.
 proc fanin_cone {iterm visited_name} {
@@ -75,12 +74,12 @@ foreach {name inst} [array get members] {
 puts [format "region: west_end, %d cells, %.0f um2, spine to x %.1f um" [array size members] $area $spine_east]
 
 # RESERVE STRIPES
-# The scoreboard's read muxes need more wire than their cells' area gives: with the global
-# density alone, the placer packs the west block's cells to 60-80% against its east side and
-# leaves its west half empty, and the horizontal layers there overflow (trial P5d). Upright
-# placement blockages over a share of the block, one every 5.4 um, keep that share of it free
-# of cells, so that the cells spread over the whole block. Placement removes them after
-# global placement (flow/place.tcl). They block no routing layer.
+# The scoreboard's read muxes need more wire than their cells' area gives. With the global
+# density alone the placer packs the west block's cells to 60-80% against its east side,
+# leaves its west half empty and overflows the horizontal layers there (trial P5d). Upright
+# placement blockages, one every 5.4 um, keep a share of the block free of cells until
+# global placement has spread them, and placement then removes them. They block no routing
+# layer.
 if {$west_block > 0 && [info exists ::env(REGION_RESERVE)] && $::env(REGION_RESERVE) > 0} {
   set pitch 5.4
   set width [expr {$step / 8.0 * round($pitch * $::env(REGION_RESERVE) / ($step / 8.0))}]

@@ -162,13 +162,11 @@ proc place_bank {name flops x_middle y_middle width} {
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 
 # LOAD-TAG REGISTERS
-# The load-return tags have 720 ps outside the block, which leaves 391 ps inside, and
-# arrive on the east edge. Their registers feed both spine banks and the dispatch-cycle
-# snoop in the west block. Fixed at the east edge, level with their pins, they were 700 um
-# from the snoop, and the tree clocked them about 300 ps after the registers' mean arrival
-# (run P6, review row 20). They are fixed midway between the pins and the tile columns'
-# west end, so that the pin-to-register wire and the register-to-snoop wire each span
-# about half the die.
+# The load-return tags arrive on the east edge with 720 ps outside the block, which leaves
+# 391 ps inside, and their registers feed both spine banks and the dispatch-cycle snoop in
+# the west block. They are fixed midway between the pins and the tile columns' west end, so
+# that the wires before and after them each span about half the die. At the east edge they
+# were too far from the snoop and clocked late (run P6, review row 20).
 set load_registers [flops_fed_by {string match tag_in_*}]
 set pin_heights {}
 foreach bterm [$block getBTerms] {
@@ -282,14 +280,13 @@ set lane_middle [expr {([tcl::mathfunc::min {*}$lane_pins] + [tcl::mathfunc::max
 place_bank lanes [flops_driving *u_tile/lane_* 1] $lane_middle $spine_middle $::env(LANE_BANK_WIDTH)
 
 # RESET SYNCHRONIZERS
-# The core reset input is asynchronous and keeps only a bound from its pin to its
-# synchronizer's clear pins (constraints, asynchronous resets): one core period from the
-# clock's edge, of which the port's input budget against the registers' mean clock arrival
-# takes 850 ps. Left to the placer, the synchronizer sat among its thousands of loads, and
-# the wire from the pin took 417 ps of the 261 ps left (trial on run P10's tree). Each reset
-# synchronizer's two flip-flops are fixed beside their reset pin at the west edge, the ring's
-# too for the same reason at its slower clock. The synchronized reset leaves them as a
-# registered signal with a whole cycle to its loads.
+# The asynchronous core reset keeps only a bound of one core period from its pin to the
+# synchronizer's clear pins. On run P10's tree the input budget against the registers' mean
+# clock arrival took 850 ps of it, and the placer had put the synchronizer among its
+# thousands of loads, so the wire from the pin took 417 ps of the 261 ps left. Both reset
+# synchronizers' flip-flops are therefore fixed beside their reset pins at the west edge,
+# the ring's for the same reason at its slower clock. The synchronized reset leaves them
+# registered, with a whole cycle to its loads.
 set core_west [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 foreach {pin sync} {rst_n u_core_reset_sync ring_rst_n u_ring_reset_sync} {
   set bterm [$block findBTerm $pin]
@@ -312,16 +309,15 @@ foreach {pin sync} {rst_n u_core_reset_sync ring_rst_n u_ring_reset_sync} {
 
 # SCOREBOARD ROW SLICES
 # Each table bit drives the AND-OR of all 18 reads, and each column select 64 of them.
-# Placed freely, those cells scatter over the west block and their fan-out trees gave it
-# about 50 um of wire per um2 against the tile's 19 (runs P11 and P12). Each row slice's
-# flip-flops, its 64 table bits and its 90 read registers, are fixed in a band of its own,
-# 16 bands stacked along the west edge beside the dispatch pins, so that the placer puts
-# the slice's AND-ORs between them and only the column selects, the set and clear decode
-# and the slices' D1 terms cross the array.
-# The parent's pending registers can take a slice's name from the net they drive, and are
-# left to the placer. Every band holds its flip-flops in the same order, table bits column by column and read
-# registers read by read, so that each column's and each read's nets run straight across
-# the bands (review row 24).
+# Placed freely, their fan-out trees gave the west block about 50 um of wire per um2 against
+# the tile's 19 (runs P11 and P12). Each row slice's 64 table bits and 90 read registers are
+# fixed in one of 16 bands stacked along the west edge beside the dispatch pins, so that the
+# slice's AND-ORs are placed between them and only the column selects, the set and clear
+# decode and the slices' D1 terms cross the array. Every band holds its flip-flops in the
+# same order, table bits column by column and read registers read by read, so that each
+# column's and each read's nets run straight across the bands (review row 24). The parent's
+# pending registers can take a slice's name from the net they drive, and are left to the
+# placer.
 proc slice_order {inst} {
   set name [$inst getName]
   if {[regexp {\.ready\\?\[([0-9]+)\\?\]} $name -> column]} {

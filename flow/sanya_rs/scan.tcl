@@ -7,8 +7,9 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # SCAN FLIP-FLOPS
 # Each flip-flop of the top is rebuilt as its scan twin under the same name, on the same
-# nets, in the same region and, if the floorplan fixed it, in the same place, with its
-# scan enable on scan_en. The reset synchronizers keep their asynchronous flops and stay off the chains.
+# nets, in the same region and, if the floorplan fixed it, in the same place, with its scan
+# enable on scan_en. The reset synchronizers keep their asynchronous flip-flops and stay off
+# the chains.
 set swapped 0
 foreach inst [$block getInsts] {
   set twin [scan_twin [$inst getMaster]]
@@ -153,8 +154,8 @@ proc chain_order {insts} {
 # STITCHING
 # The RTL joins scan_in to tile 0, each tile to the next, and tile 7 to scan_out. The top's
 # flip-flops go between tile 7 and scan_out, so that every tile input stays as the RTL has
-# it and only the scan_out ports are rewired (equivalence compares the tiles' inputs; the
-# first pass, P6, put them ahead of tile 0 and failed there).
+# it and only the scan_out ports are rewired. Equivalence compares the tiles' inputs, and
+# run P6, which put the top's flip-flops ahead of tile 0, failed there.
 set report [open $out/reports/scan_chains.txt w]
 foreach chain [lsort [dict keys $flops]] {
   set order {}
