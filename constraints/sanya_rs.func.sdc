@@ -66,20 +66,17 @@ set_output_delay {*}$ring -max 2500 [get_ports {scan_out[1]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
 
 # ASYNCHRONOUS RESETS
-# rst_n is asserted asynchronously and leaves through a two-flop reset synchronizer (plan,
-# clocks and resets). In this mode it reaches only the asynchronous clear pins of the
-# synchronizer's two flip-flops, which retime the release, so the input keeps a bound
-# instead of a recovery and removal check against the clock's edge: one core period from the
-# edge. The input delay counts from the registers' mean clock arrival (its reference pin),
-# which the bound's -ignore_clock_latency does not remove, so rst_n is given no external
-# delay of its own: with the 556 ps of the other core inputs, the mean arrival of 707 ps
-# after the tree left the bound 183.7 ps short before any wire (run P11, tree stage), and
-# the setup repair, led by that path, did not end its first pass in 35 minutes on P10's
-# tree or in 10 on P11's.
-# The removal check had put hold buffers on rst_n that then broke its recovery check (run
-# P9: -138.3 ps in the final stage's estimate). ring_rst_n keeps its recovery and removal
-# checks against ring_clk, whose 5 ns period leaves them slack, since a bound may not exceed
-# the core period.
+# rst_n is asserted asynchronously and in this mode reaches only the asynchronous clear pins
+# of the two-flop reset synchronizer, which retimes the release. It therefore keeps a bound
+# of one core period from the clock's edge instead of recovery and removal checks. Its
+# input delay counts from the registers' mean clock arrival, which the bound's
+# -ignore_clock_latency does not remove, so the delay is 0. With the 556 ps of the other
+# core inputs the bound was spent before any wire, and setup repair led by that path did
+# not finish its first pass (runs P10 and P11).
+# Hold from rst_n is cut, because the removal check put hold buffers on rst_n that then
+# broke its recovery check (run P9). ring_rst_n takes no bound, since a bound may not exceed
+# the core period, and keeps its recovery and removal checks against ring_clk, whose 5 ns
+# period leaves them slack.
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

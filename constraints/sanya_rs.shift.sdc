@@ -10,7 +10,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # MODE
 # Shift mode selects the scan input of every flop and forces the clock gates open.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode passes the reset pins straight through the synchronizers, so the tester owns them.
+# Test mode passes the reset pins straight through the synchronizers, so the tester
+# controls them.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES

@@ -40,7 +40,8 @@ set_input_delay {*}$core -max 320 [get_ports spine_*]
 set_input_delay {*}$core -min 0 [get_ports spine_*]
 
 # ISSUE PAYLOAD AND RESULT TAG
-# The tile keeps 150 ps from the register clock to the pin, so 1111 - 33 - 150 = 928 ps lie outside.
+# The tile keeps 150 ps from the register clock to the pin, so 1111 - 33 - 150 = 928 ps
+# lie outside.
 set_output_delay {*}$core -max 928 [get_ports {issue_* result_*}]
 set_output_delay {*}$core -min 0 [get_ports {issue_* result_*}]
 
@@ -51,7 +52,8 @@ set_output_delay {*}$ring -max 2500 [get_ports {ring_out_* ring_enable}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_* ring_enable}]
 
 # RESETS
-# Both resets come already synchronized from the west end of the top and get half their period outside.
+# Both resets arrive synchronized from the west end of the top and get half their period
+# outside.
 set_input_delay {*}$core -max 555.5 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$ring -max 2500 [get_ports ring_rst_n]
@@ -73,6 +75,6 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
 # stable, so each is bounded to one core period instead of being cut.
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks ring_clk] -to [get_clocks clk]
-# Hold between asynchronous clocks has no fixed edge to be checked against.
+# Hold between asynchronous clocks has no fixed edge to check against.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

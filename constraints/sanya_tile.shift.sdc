@@ -38,7 +38,8 @@ set_output_delay {*}$ring -max 5000 [get_ports {scan_out[1]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
 
 # CORE PORTS
-# The data inputs still reach the flip-flops' D pins, which the scan cell times in every state of its enable.
+# The data inputs still reach the flip-flops' D pins, which the scan cell times in every
+# state of its enable.
 set_input_delay {*}$core -max 5000 [get_ports {lane_* take_* spine_* rst_n scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {lane_* take_* spine_* rst_n scan_en test_mode}]
 set_output_delay {*}$core -max 5000 [get_ports {issue_* result_*}]
@@ -55,6 +56,6 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_* ring_enable}]
 # crossings keep their bound of one core period.
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks ring_clk] -to [get_clocks clk]
-# Hold between asynchronous clocks has no fixed edge to be checked against.
+# Hold between asynchronous clocks has no fixed edge to check against.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
