@@ -18,8 +18,9 @@ foreach lib $::env(FAST_LIBS) {
 # wires move, so the constraints are read again once the wires have parasitics (placement,
 # global_routing, a SPEF file or none). The first read, without the tree, defines the clocks
 # for the clock wires' estimate.
-# Clock wires keep the platform's estimate, whose median register latency on the routed
-# tile came within 5 ps of extraction. M5's values read 50 ps short and hid 40 ps of skew.
+# The tile's clock wires keep the platform's estimate, whose median register latency on the
+# routed tile came within 5 ps of extraction. M5's values read 50 ps short and hid 40 ps of
+# skew. The top sets its own from the tree stage on (CLOCK_RC_LAYERS in its RC_TCL).
 proc read_constraints {parasitics} {
   source $::env(RC_TCL)
   set tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]

@@ -196,8 +196,8 @@ dict for {name sinks} $groups {
 # RING CLOCK
 # The ring clock gets a second trunk along the same route, with the tiles' ring clock pins
 # on its leaves, and the ring reset synchronizer gets a separate tap. The tree builder left
-# the tile pins on one unbuffered net at a slew of 291 ps (P13 clock trial C0), and hung the
-# synchronizer at the west edge on leaf nets 135 um away, at a slew of 118 ps (trial C1).
+# the tile pins on one unbuffered net at a slew of 291 ps, and hung the synchronizer at the
+# west edge on leaf nets 135 um away, at a slew of 117.4 ps (P13 clock trial C0).
 set ring_port [$block findBTerm ring_clk]
 set ring_net [$ring_port getNet]
 set ring_sinks {}
