@@ -165,11 +165,11 @@ TOP_PRE_ROUTE_SETUP = 1
 TOP_SETUP_ITERATIONS = 20
 # 0 stops after global routing, as the first and second full passes did (runs P6 and P9).
 TOP_ROUTE_DETAILED = 1
-# Detailed routing ends after its first iteration so that a run ends in the session. On run
-# P10's tree that iteration took 75 minutes at 8 threads and a peak of 35.5 GB, and the
-# second had done a fifth of its work after 30 minutes (run P11). The router counts the bound
-# inclusively, so 0 is the first iteration only (with 1, run P11 went on to a second).
-TOP_DRT_END_ITER = 0
+# Detailed routing ends after its second iteration so that a run ends in the session. The
+# router counts the bound inclusively. On P14's global route the first iteration took 27
+# minutes at 8 threads and left 84,304 violations, and the second 36 minutes and 59,949
+# (run P16, peak 34.5 GB), nearly all in the west block, which does not route clean.
+TOP_DRT_END_ITER = 1
 # Where the tree stage and the repair on the global routes run, they mend hold only. Setup
 # repair in the tree stage did not end its first pass in 25 minutes on run P5, nor did later
 # setup repairs in 35 minutes on run P10's tree and in 10 and 15 minutes on run P11's, where

@@ -21,13 +21,13 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | tile static IR, 1.25 x virus power | <= 3% per rail | 0.36% VDD, 0.30% VSS (`doc/ir_drop.rst`) | T7, `make ir-instances` |
 | top outline | <= 130,000 um2 | 125,551 um2 (775.008 x 162.000 um) | P13b, P14 |
 | top setup, SS | >= 0 ps | -256.0 ps at sign-off (dispatch pins into the scoreboard's read registers, 1,800 endpoints) | P14 sign-off, 2654692 |
-| top hold, FF | >= 0 ps | met in both modes (+0.8 ps) | P14 sign-off, 2654692 |
+| top hold, FF | >= 0 ps | met in both modes (+0.8 ps) at sign-off; flat timing across the levels -4.2 ps at FF (8 endpoints) | P14 sign-off and `make flat-timing`, 2654692 |
 | top detailed routing | no violations | 84,304 after the router's first iteration; the sign-off check lists 61,813 markers and 1,258 shorts, nearly all in the west block (P11: 87,012) | P14, 2654692 |
 | top slew | <= 320 ps | 1,302 pins over, worst 471 ps, nothing repaired on routed wires | P14 sign-off |
-| skew across the hierarchy | <= 100 ps | 41.4 ps at SS and 69.3 ps at FF on the placement estimate with the clock trunk; 142.9 ps routed with the stock tree (P11) | trial C5 on P13b, cc3421d |
+| skew across the hierarchy | <= 100 ps | 69.7 ps at SS, 109.8 ps at FF (the trunk is balanced at SS; P11 with the stock tree: 142.9 ps at SS) | P14, `make clock-skew` |
 | port skew at `tag_out_*` | <= 55.6 ps | 59.4 ps at FF routed with the clock trunk (P11 stock tree: 103.4 ps); the ring synchronizer's clock slew now passes | P14 sign-off |
-| static IR per tile instance and top | <= 3% per rail at 1.25 x virus power | not measured on a routed top without shorts; P11: tile instances 1.21% to 2.01%, top cells 1.60% VDD | P11 |
-| SLVT share | <= 28% of cells | 14.4% (tile 14.6%, top 13.6%) | T6 and P11 |
+| static IR per tile instance and top | <= 3% per rail at 1.25 x virus power | tile instances 1.21% to 2.01% on both rails, top cells 1.56% on VDD; top cells 37.5% on VSS through the shorts of the unfinished route (`doc/ir_drop.rst`) | P14 and T7, `make ir-instances` |
+| SLVT share | <= 28% of cells | 15.9% (tile 14.6%, top 20.7%) | T7 and P14, `make slvt-share` |
 | tile cells | about 24,000 | 24,044 synthesized, 25,573 placed and routed | T7 |
 | top cells | about 17,000 in the requirements; planned size corrected to about 41,000 (`doc/plan.rst`) | 40,791 synthesized (3,778 flip-flops), 55,736 placed and routed | P13b |
 | virus power | | one tile 10.62 mW, the block 134.7 mW at TT | T7, P14 |
@@ -57,7 +57,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | command | result |
 |---|---|
 | `make tile` | tile from RTL to GDS and its timing views |
-| `make top-place`, `make top-grt`, `make top-route`, `make top` | top through placement, through global routing (`5_1_grt.odb`), through detailed routing (`5_route.odb`), or to its final database and GDS, on the tile's views (`TOP_TILE_VIEWS` names another folder of views); the detailed route stops after the router's first iteration (`TOP_DRT_END_ITER`) |
+| `make top-place`, `make top-grt`, `make top-route`, `make top` | top through placement, through global routing (`5_1_grt.odb`), through detailed routing (`5_route.odb`), or to its final database and GDS, on the tile's views (`TOP_TILE_VIEWS` names another folder of views); the detailed route stops after the router's second iteration (`TOP_DRT_END_ITER`) |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the checks of our own |
 | `make views` | the hand-off of both levels in `build/sanya_tile/handoff` and `build/sanya_rs/handoff`: GDS, abstract, Liberty per corner, netlist, SPEF and the SDC of each mode |
 | `make TILE_ECO=1 tile`, `make TOP_ECO=1 top` | the flow with the ECO stage on the routed database (off by default) |
