@@ -69,7 +69,7 @@ Review of the plan
      - serious
      - 150 ps from the tile clock pin to its output and 330 ps of spine, which leaves about 150 ps.
      - Top-level timing of ``issue_*`` at the slow corner, and flat timing
-     - open until the top is routed
+     - Open. The sign-off run of P14, on an unfinished route, reads -53.9 ps of output setup at SS on tile 1's ``issue_src2_tag`` (22 endpoints).
    * - 10
      - The outline was sized before cell-area growth, and the routed tile would sit at 56 to 65%.
      - serious
@@ -81,7 +81,7 @@ Review of the plan
      - serious
      - Top 2.0% and tile 0.4% at the virus power, 2.4% together, which is 3% at 1.25 times. The bump feed and the M8 and M9 straps are sized from the first power run.
      - Sign-off IR check at both levels, and our own per-instance IR script at 1.25 times
-     - open until the first power run
+     - Met on VDD and at the tile instances on both rails. In P14 the top takes at most 1.37% at an instance's pins and the tile 0.29%, at most 2.01% together at 1.25 times. The top's own cells read 37.5% on VSS through the shorts of the unfinished route, so the row stays open until the top routes clean.
    * - 12
      - The scoreboard alone, with 72 selections of 256 to 1, exceeds the estimate of 17,000 cells for the top.
      - minor
