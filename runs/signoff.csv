@@ -8,14 +8,14 @@ sanya_rs,core_area_um2,124540
 sanya_rs,die_area_um2,125551
 sanya_rs,excepted_endpoints,88
 sanya_rs,exceptions,15
-sanya_rs,hold_slack_ns,0.000751
+sanya_rs,hold_slack_ns,0.000733
 sanya_rs,max_delays_ns,1.111
 sanya_rs,period_ns,1.111
-sanya_rs,power_mw,134.72
-sanya_rs,setup_slack_ns,-0.255965
+sanya_rs,power_mw,134.777
+sanya_rs,setup_slack_ns,-0.246883
 sanya_rs,synth_cells,40791
 sanya_rs,timed_endpoints,24015
-sanya_rs,wire_length_um,1.63395e+06
+sanya_rs,wire_length_um,1.63604e+06
 sanya_tile,bench_cycles,1587
 sanya_tile,bench_steady_end_ns,1692.6
 sanya_tile,bench_steady_start_ns,73.9
