@@ -3,7 +3,7 @@ Sanya-RS integration notes
 
 ``sanya_rs`` is placed once per core, with rename on its west edge and the execution units on its east edge. It contains eight hardened instances of ``sanya_tile`` in two rows of four, either side of a horizontal spine, and the top's logic in a west block and along the spine. The ports, their timing and the ring registers are specified in the Sanya-RS interface, and the sizes used below are derived in the Sanya-RS plan. Each figure names the run that made it, as listed in Runs.
 
-The block is not signed off. The tile is signed off (runs T5, T6 and T7). The timing, clock and IR figures of the top below come from run P14, whose detailed route is unfinished, and they will change.
+The block is not signed off. The tile is signed off (runs T5, T6 and T7). The timing, clock and IR figures of the top below come from runs P14 and P16, whose detailed routes are unfinished, and they will change.
 
 Hookup
 ------
@@ -270,15 +270,15 @@ The same target writes the hand-off table ``doc/ir_drop.rst`` (Static IR drop by
      - T5 and T6 sign-off ``ir``
    * - eight tile instances, VDD and VSS, 1.25 x virus power
      - 1.21% to 1.90% on VDD, 1.21% to 2.01% on VSS
-     - P14, ``make ir-instances``
+     - P16, ``make ir-instances``
    * - cells of the top, VDD, 1.25 x virus power
      - 1.56%
-     - P14, ``make ir-instances``
+     - P16, ``make ir-instances``
    * - cells of the top, VSS
-     - Not measured on a clean route. The unfinished route shorts VSS to signal nets, which reads 30.0% (210 mV) at the virus power at (513.1, 110.2) um.
-     - P14 sign-off ``ir``
+     - Not measured on a clean route. The unfinished route shorts VSS to signal nets, which reads 30.1% (211 mV) at the virus power at (513.1, 110.2) um.
+     - P16 sign-off ``ir``
 
-These figures come from a database whose route is unfinished, and they stand until the top routes clean. The committed table and maps were made from the sign-off runs of T7 and P14.
+These figures come from a database whose route is unfinished, and they stand until the top routes clean. The committed table and maps were made from the sign-off runs of T7 and P16.
 
 Hot spots under the virus
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,11 +327,11 @@ The views are built under ``build/`` and are not committed. ``make views`` build
    * - top
      - GDS, netlist, DEF, SPEF
      - ``make top``, ``build/sanya_rs/6_final.gds``, ``6_final.v``, ``6_final.def``, ``6_final.spef``
-     - run P14, commit 2654692, on the tile views of T7
+     - run P16, commit abbae5e, on the tile views of T7
    * - top
      - LEF and Liberty, SS, TT and FF
      - ``make top-views``, ``build/sanya_rs/views/``
-     - run P14, with the flow of 36597f4
+     - run P16, with the flow of abbae5e
    * - top
      - bump pattern
      - ``make top-bumps``, ``build/sanya_rs/bumps.toml``
@@ -343,6 +343,6 @@ The views are built under ``build/`` and are not committed. ``make views`` build
    * - both
      - SPEF per corner
      - ``build/signoff/NAME/parasitics/`` of the sign-off run
-     - T7 and P14 sign-off runs
+     - T7 and P16 sign-off runs
 
-The flow writes one SPEF per level from a single extraction with the PDK rules, and it serves both corners. The views of the top come from a database whose detailed route is unfinished (P14), and they hold its timing, not a signed-off one.
+The flow writes one SPEF per level from a single extraction with the PDK rules, and it serves both corners. The views of the top come from a database whose detailed route is unfinished (P16), and they hold its timing, not a signed-off one.

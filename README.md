@@ -2,9 +2,9 @@
 
 Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rename dispatches up to six micro-ops per cycle into it. The top steers each one to one of eight issue-queue tiles, one per execution port, where it waits for its two register sources and its flags source and then issues oldest-first. The block is built in ASAP7 for 0.9 GHz at the slow corner as two levels: the tile `sanya_tile`, hardened once and placed eight times, and the top `sanya_rs` with the steering, the 256-entry ready scoreboard, the tag spine and the ring controller.
 
-![Top level, M4, M6 and M7, run P13b](runs/sanya_rs.png)
+![Top level, M4, M6 and M7, run P16](runs/sanya_rs.png)
 
-**The block is not signed off.** The tile is: its sign-off run gives SIGNOFF PASS (run T7, commit f139ca1, the tile rebuilt from RTL in this checkout's flow). The top is not: its latest run, P14, passes 22 checks of its sign-off run (DRC left out), hold among them, but its west block, which holds the scoreboard and the steering, does not route, so the top's LVS, IR, DRC and routed timing stay open. No release has been made. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`.
+**The block is not signed off.** The tile is: its sign-off run gives SIGNOFF PASS, also under the release bars (run T7, commit f139ca1). The top is not. Its best routed database, run P16, passes 22 checks of its sign-off run, hold among them, and every failure is on the pending list (SIGNOFF OPEN). But the west block, which holds the scoreboard and the steering, does not route, so the top's routing, LVS, IR, DRC, setup and slew stay open. Release 1.0 is made from P16's database on that basis. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`.
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog and KLayout. Nothing else is installed by the flow.
 
@@ -20,19 +20,20 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | skew within a tile | <= 80 ps | 26.5 ps | T7 sign-off |
 | tile static IR, 1.25 x virus power | <= 3% per rail | 0.36% VDD, 0.30% VSS (`doc/ir_drop.rst`) | T7, `make ir-instances` |
 | top outline | <= 130,000 um2 | 125,551 um2 (775.008 x 162.000 um) | P13b, P14 |
-| top setup, SS | >= 0 ps | -256.0 ps at sign-off (dispatch pins into the scoreboard's read registers, 1,800 endpoints) | P14 sign-off, 2654692 |
-| top hold, FF | >= 0 ps | met in both modes (+0.8 ps) at sign-off; flat timing across the levels -4.2 ps at FF (8 endpoints) | P14 sign-off and `make flat-timing`, 2654692 |
-| top detailed routing | no violations | 84,304 after the router's first iteration; the sign-off check lists 61,813 markers and 1,258 shorts, nearly all in the west block (P11: 87,012) | P14, 2654692 |
-| top slew | <= 320 ps | 1,302 pins over, worst 471 ps, nothing repaired on routed wires | P14 sign-off |
-| skew across the hierarchy | <= 100 ps | 69.7 ps at SS, 109.8 ps at FF (the trunk is balanced at SS; P11 with the stock tree: 142.9 ps at SS) | P14, `make clock-skew` |
-| port skew at `tag_out_*` | <= 55.6 ps | 59.4 ps at FF routed with the clock trunk (P11 stock tree: 103.4 ps); the ring synchronizer's clock slew now passes | P14 sign-off |
-| static IR per tile instance and top | <= 3% per rail at 1.25 x virus power | tile instances 1.21% to 2.01% on both rails, top cells 1.56% on VDD; top cells 37.5% on VSS through the shorts of the unfinished route (`doc/ir_drop.rst`) | P14 and T7, `make ir-instances` |
-| SLVT share | <= 28% of cells | 15.9% (tile 14.6%, top 20.7%) | T7 and P14, `make slvt-share` |
+| top setup, SS | >= 0 ps | -246.9 ps at sign-off (dispatch pins into the scoreboard's read registers, 1,830 endpoints) | P16 sign-off, abbae5e |
+| top hold, FF | >= 0 ps | met in both modes (+0.7 ps) at sign-off; flat timing across the levels -6.5 ps at FF (14 endpoints) | P16 sign-off and `make flat-timing`, abbae5e |
+| top detailed routing | no violations | 59,949 after the router's second iteration (84,304 after its first); the sign-off check lists 49,267 markers and LVS 620 shorts, nearly all in the west block | P16 sign-off, abbae5e |
+| top DRC | no class beyond a stock block's | 4,731 judged markers in 17 rules, 4,701 of them in the west block | P16 sign-off |
+| top slew | <= 320 ps | 1,390 pins over, worst 478 ps, nothing repaired on routed wires | P16 sign-off |
+| skew across the hierarchy | <= 100 ps | 69.5 ps at SS, 109.3 ps at FF (the trunk is balanced at SS; P11 with the stock tree: 142.9 ps at SS) | P16, `make clock-skew` |
+| port skew at `tag_out_*` | <= 55.6 ps | 60.0 ps at FF with the clock trunk (P11 stock tree: 103.4 ps); the ring synchronizer's clock slew passes | P16 sign-off |
+| static IR per tile instance and top | <= 3% per rail at 1.25 x virus power | tile instances 1.21% to 2.01% on both rails, top cells 1.56% on VDD; top cells 37.6% on VSS through the shorts of the unfinished route (`doc/ir_drop.rst`) | P16 and T7, `make ir-instances` |
+| SLVT share | <= 28% of cells | 15.9% (tile 14.6%, top 20.7%) | T7 and P16, `make slvt-share` |
 | tile cells | about 24,000 | 24,044 synthesized, 25,573 placed and routed | T7 |
 | top cells | about 17,000 in the requirements; planned size corrected to about 41,000 (`doc/plan.rst`) | 40,791 synthesized (3,778 flip-flops), 55,736 placed and routed | P13b |
-| virus power | | one tile 10.62 mW, the block 134.7 mW at TT | T7, P14 |
-| scan chains | every chain shifts | tile 2,213 and 37; top with its tiles 21,437 on `clk` and 337 on `ring_clk`, all pass | T7, P13b, `make check-sim-top` |
-| reset, four-state | no control output unknown | tile and top pass | T7, P13b |
+| virus power | | one tile 10.62 mW, the block 134.8 mW at TT | T7, P16 |
+| scan chains | every chain shifts | tile 2,213 and 37; top with its tiles 21,437 on `clk` and 337 on `ring_clk`, all pass | T7, P16, `make check-sim-top` |
+| reset, four-state | no control output unknown | tile and top pass | T7, P16 |
 | mutants at the top | every mutant caught | 30 of 30, no survivor | 97208dc |
 
 ## Layout of the repository
@@ -58,7 +59,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 |---|---|
 | `make tile` | tile from RTL to GDS and its timing views |
 | `make top-place`, `make top-grt`, `make top-route`, `make top` | top through placement, through global routing (`5_1_grt.odb`), through detailed routing (`5_route.odb`), or to its final database and GDS, on the tile's views (`TOP_TILE_VIEWS` names another folder of views); the detailed route stops after the router's second iteration (`TOP_DRT_END_ITER`) |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the checks of our own |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each (the tile's beside the top's flow), then the checks of our own; about 4 hours on 15 cores, from the stage times in `runs/runs.rst` |
 | `make views` | the hand-off of both levels in `build/sanya_tile/handoff` and `build/sanya_rs/handoff`: GDS, abstract, Liberty per corner, netlist, SPEF and the SDC of each mode |
 | `make TILE_ECO=1 tile`, `make TOP_ECO=1 top` | the flow with the ECO stage on the routed database (off by default) |
 | `make ir-instances` | the IR table `doc/ir_drop.rst` and the drop maps in `runs/` from the sign-off runs |
@@ -75,5 +76,5 @@ It runs the bench, coverage and mutants at the top, the tile's bench, the tile t
 
 ## Status
 
-- Done: specification, model and RTL of both levels at full size; the scoreboard built as 16 row slices after RTL freeze (28c3050, review rows 23 to 26); bench (12 runs), coverage and mutants in CI; the tile from RTL to GDS with SIGNOFF PASS (T7); the top from RTL to GDS with signal wires (P13b); the clock trunk (cc3421d); the ECO stage on the routed database (de07608, off); the views and hand-off of both levels (`make views`); the IR hand-off table and maps for the tile (`doc/ir_drop.rst`).
-- Open at the top: the west block's routing (the slices cut its wire by a tenth, not the half that routing needs, and spreading it by padding diverged, P13c), and with it LVS, IR, DRC and the routed timing and slew; D1 (review row 18) and the long spine paths (take registers to the far tiles, the core reset to the east bank); the top's row of the IR table; one `make signoff` from a clean checkout and release 1.0.
+- Done: specification, model and RTL of both levels at full size; the scoreboard built as 16 row slices after RTL freeze (28c3050, review rows 23 to 26); bench (12 runs), coverage and mutants in CI; the tile from RTL to GDS with SIGNOFF PASS, also under the release bars (T7); the top from RTL to GDS with signal wires and a sign-off run with every failure on the pending list (P16); the clock trunk (cc3421d); the ECO stage on the routed database (de07608, off); the views and hand-off of both levels (`make views`, tile from T7, top from P16); the IR hand-off table and maps for every tile instance and the top (`doc/ir_drop.rst`).
+- Open at the top: the west block's routing, and with it LVS, IR on VSS, DRC and the routed setup and slew. Four attempts have not made it route: a wider block (P12), the scoreboard as row slices (P13b, a tenth less wire), padding in a wider block (P13c) and a lower placement density (P15a to P15c). A second detailed-route iteration (P16) removes 29% of the router's violations where the tile's removes 78%. The block carries about 43 um of placed wire per um2 where its cells stand, against the tile's 19.6, so the next step is an architecture change that lowers the fan-out of the scoreboard's table and column selects. Also open are D1 (review row 18), the long spine paths (take registers to the far tiles, the core reset to the east bank), port skew and skew across the hierarchy at FF (the trunk is balanced at SS), and one `make signoff` from a clean checkout, which has not been run in one piece.
