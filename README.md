@@ -4,7 +4,7 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 ![Top level, M4, M6 and M7, run P16](runs/sanya_rs.png)
 
-**The block is not signed off.** The tile is: its sign-off run gives SIGNOFF PASS, also under the release bars (run T7, commit f139ca1). The top is not. Its best routed database, run P16, passes 22 checks of its sign-off run, hold among them, and every failure is on the pending list (SIGNOFF OPEN). But the west block, which holds the scoreboard and the steering, does not route, so the top's routing, LVS, IR, DRC, setup and slew stay open. Release 1.0 is made from P16's database on that basis. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`.
+**The block is not signed off.** The tile is: its sign-off run gives SIGNOFF PASS, also under the release bars (run T7, commit f139ca1). The top is not. Its best routed database, run P16, passes 22 checks of its sign-off run, hold among them, and every failure is on the pending list (SIGNOFF OPEN). But the west block, which holds the scoreboard and the steering, does not route, so the top's routing, LVS, IR, DRC, setup and slew stay open. No release has been made: release 1.0 is to come from P16's database on that basis, once one `make signoff` from a clean checkout has been run and compared with this table. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`.
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog and KLayout. Nothing else is installed by the flow.
 
