@@ -76,5 +76,5 @@ It runs the bench, coverage and mutants at the top, the tile's bench, the tile t
 
 ## Status
 
-- Done: specification, model and RTL of both levels at full size; the scoreboard built as 16 row slices after RTL freeze (28c3050, review rows 23 to 26); bench (12 runs), coverage and mutants in CI; the tile from RTL to GDS with SIGNOFF PASS, also under the release bars (T7); the top from RTL to GDS with signal wires and a sign-off run with every failure on the pending list (P16); the clock trunk (cc3421d); the ECO stage on the routed database (de07608, off); the views and hand-off of both levels (`make views`, tile from T7, top from P16); the IR hand-off table and maps for every tile instance and the top (`doc/ir_drop.rst`).
+- Done: specification, model and RTL of both levels at full size; the scoreboard built as 16 row slices after RTL freeze (28c3050, review rows 23 to 26); bench (12 runs), coverage and mutants in CI; the tile from RTL to GDS with SIGNOFF PASS, also under the release bars (T7); the top from RTL to GDS with signal wires and a sign-off run with every failure on the pending list (P16), whose run under the release bars fails on those seven items; the clock trunk (cc3421d); the ECO stage on the routed database (de07608, off); the views and hand-off of both levels (`make views`, tile from T7, top from P16); the IR hand-off table and maps for every tile instance and the top (`doc/ir_drop.rst`).
 - Open at the top: the west block's routing, and with it LVS, IR on VSS, DRC and the routed setup and slew. Four attempts have not made it route: a wider block (P12), the scoreboard as row slices (P13b, a tenth less wire), padding in a wider block (P13c) and a lower placement density (P15a to P15c). A second detailed-route iteration (P16) removes 29% of the router's violations where the tile's removes 78%. The block carries about 43 um of placed wire per um2 where its cells stand, against the tile's 19.6, so the next step is an architecture change that lowers the fan-out of the scoreboard's table and column selects. Also open are D1 (review row 18), the long spine paths (take registers to the far tiles, the core reset to the east bank), port skew and skew across the hierarchy at FF (the trunk is balanced at SS), and one `make signoff` from a clean checkout, which has not been run in one piece.
