@@ -43,7 +43,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | `doc/` | the plan (`plan.rst`), the specification of ports and registers (`interface.rst`), the review table (`design_review.rst`) and the integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | cycle-accurate model of the specification on both clocks |
-| `tb/` | self-checking top-level bench, run in lockstep with the model |
+| `tb/` | self-checking top-level testbench, run in lockstep with the model |
 | `constraints/` | SDC per level and mode, in ps and fF |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `make` |
 | `scripts/` | checks of our own and the bump generator |
@@ -72,9 +72,22 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the bench, coverage and mutants at the top, the tile's bench, the tile through placement with its early sign-off, the floorplan and scan rules (and their check on a bad input), and the top's synthesis with its early sign-off. The steps run side by side, at most three at a time, and a step that reads another's database or netlist starts after it. Their core counts in `flow/checks.mk` fill the 15 cores of the CI machine, so a smaller machine needs lower ones, for example `make ci CI_CORES_FUNCTION=4 CI_CORES_LAYOUT=1 CI_CORES_OTHER=1`. Each step's output is printed when the step ends. The run ends with a line `ci: N passed, N failed`, in which a step that could not start counts as failed.
+It runs the testbench, coverage and mutants at the top, the testbench of the tile, the tile through placement with its early sign-off, the floorplan and scan rules (and their check on a bad input), and the top's synthesis with its early sign-off. The steps run side by side, at most three at a time, and a step that reads another's database or netlist starts after it. Their core counts in `flow/checks.mk` fill the 15 cores of the CI machine, so a smaller machine needs lower ones, for example `make ci CI_CORES_FUNCTION=4 CI_CORES_LAYOUT=1 CI_CORES_OTHER=1`. Each step's output is printed when the step ends. The run ends with a line `ci: N passed, N failed`, in which a step that could not start counts as failed.
 
 ## Status
 
-- Done: specification, model and RTL of both levels at full size; the scoreboard built as 16 row slices after RTL freeze (28c3050, review rows 23 to 26); bench (12 runs), coverage and mutants in CI; the tile from RTL to GDS with SIGNOFF PASS, also under the release bars (T7); the top from RTL to GDS with signal wires and a sign-off run with every failure on the pending list (P16), whose run under the release bars fails on those seven items; the clock trunk (cc3421d); the ECO stage on the routed database (de07608, off); the views and hand-off of both levels (`make views`, tile from T7, top from P16); the IR hand-off table and maps for every tile instance and the top (`doc/ir_drop.rst`).
-- Open at the top: the west block's routing, and with it LVS, IR on VSS, DRC and the routed setup and slew. Four attempts have not made it route: a wider block (P12), the scoreboard as row slices (P13b, a tenth less wire), padding in a wider block (P13c) and a lower placement density (P15a to P15c). A second detailed-route iteration (P16) removes 29% of the router's violations where the tile's removes 78%. The block carries about 43 um of placed wire per um2 where its cells stand, against the tile's 19.6, so the next step is an architecture change that lowers the fan-out of the scoreboard's table and column selects. Also open are D1 (review row 18), the long spine paths (take registers to the far tiles, the core reset to the east bank), port skew and skew across the hierarchy at FF (the trunk is balanced at SS), and one `make signoff` from a clean checkout, which has not been run in one piece.
+Done:
+
+- Specification, model and RTL of both levels at full size. The scoreboard was rebuilt as 16 row slices after RTL freeze (28c3050, review rows 23 to 26).
+- Testbench (12 runs), coverage and mutants, all in CI.
+- The tile from RTL to GDS with SIGNOFF PASS, also under the release bars (T7).
+- The top from RTL to GDS with signal wires (P16). Its sign-off run has every failure on the pending list, and its run under the release bars fails on those seven items.
+- The clock trunk of the top (cc3421d) and the ECO stage on the routed database (de07608, off by default).
+- Views and hand-off of both levels (`make views`, the tile from T7 and the top from P16), and the IR hand-off table and maps for every tile instance and the top (`doc/ir_drop.rst`).
+
+Open at the top:
+
+- The west block does not route, and with it LVS, IR on VSS, DRC and the routed setup and slew stay open. Four attempts have not made it route: a wider block (P12), the scoreboard as row slices (P13b, a tenth less wire), padding in a wider block (P13c) and a lower placement density (P15a to P15c). A second detailed-route iteration (P16) removes 29% of the router's violations, where the tile's removes 78%. The block carries about 43 um of placed wire per um2 where its cells stand, against 19.6 in the tile. The next step is an architecture change that lowers the fan-out of the scoreboard's table bits and column selects.
+- D1 (review row 18) and the long spine paths (take registers to the far tiles, the core reset to the east bank).
+- Port skew and skew across the hierarchy at FF, because the trunk is balanced at SS.
+- One `make signoff` from a clean checkout, which has not been run in one piece, and release 1.0.
