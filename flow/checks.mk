@@ -90,7 +90,9 @@ top-pictures: $(TOP_BUILD)/6_final.gds
 
 # RELEASE RUN
 # The tile's sign-off runs beside the top's flow (8 threads), and must end before the top's
-# sign-off, whose levels check reads it.
+# sign-off, whose levels check reads it. Both sign-off runs write their figures to
+# runs/signoff.csv. The checks of our own, the views, the IR table and the pictures follow
+# side by side, and -k lets every one of them run when another misses its target.
 SIGNOFF_TILE_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 14
 .PHONY: signoff signoff-tile signoff-top
@@ -98,8 +100,9 @@ signoff:
 	$(MAKE) --no-print-directory tile
 	$(MAKE) --no-print-directory -j 2 signoff-tile top
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory check-sim-tile check-sim-top checks-levels checks-levels-fault
+	$(MAKE) --no-print-directory -k -j 3 check-sim-tile check-sim-top checks-levels checks-levels-fault \
+	  views pictures top-pictures
 signoff-tile:
-	$(SIGNOFF) signoff/sanya_tile.toml -j $(SIGNOFF_TILE_CORES) --out $(BUILD)/signoff/sanya_tile
+	$(SIGNOFF) signoff/sanya_tile.toml -j $(SIGNOFF_TILE_CORES) --record --out $(BUILD)/signoff/sanya_tile
 signoff-top:
-	$(SIGNOFF) signoff/sanya_rs.toml -j $(SIGNOFF_TOP_CORES) --out $(BUILD)/signoff/sanya_rs
+	$(SIGNOFF) signoff/sanya_rs.toml -j $(SIGNOFF_TOP_CORES) --record --out $(BUILD)/signoff/sanya_rs
