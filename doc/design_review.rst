@@ -20,7 +20,7 @@ Review of the plan
      - The credit is held back at four free entries. Rename registers the credit, and a group is therefore steered several cycles after the credit it used. Three groups of two then reach a tile with four free entries.
      - serious
      - The threshold was raised to six, and then to eight by row 13.
-     - ``credit``, in which a lone tile fills to exactly 24 entries at the longest rename lag and no micro-op is lost
+     - ``credit``, in which a lone tile fills to exactly its 27 entries at the longest rename lag and no micro-op is lost
      - fixed
    * - 2
      - Two lanes of one group, both consumers of producers in a tile with one free entry, each see room, and the count wraps.
@@ -73,7 +73,7 @@ Review of the plan
    * - 10
      - The outline was sized before cell-area growth, and the routed tile would sit at 56 to 65%.
      - serious
-     - The outline comes from the cell area of the scan netlist times 1.24 over 0.52, computed by the floorplan script.
+     - The outline comes from the cell area of the scan netlist times a growth factor over 0.52, computed by the floorplan script. The factor was 1.24 at first and is 1.08 since the routed tiles grew less.
      - Floorplan check in CI on the placed tile, and routed utilization
      - fixed
    * - 11
