@@ -12,10 +12,10 @@ set_dont_use $::env(DONT_USE)
 if {[info exists ::env(PRE_CTS_REPAIR)] && $::env(PRE_CTS_REPAIR)} {
   set_max_transition 320 [current_design]
   repair_electrical
-  detailed_placement
+  legalize
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-  detailed_placement
+  legalize
   estimate_parasitics -placement
   report_stage pre_cts
 }
@@ -35,7 +35,7 @@ if {[info exists ::env(CLOCK_TCL)] && $::env(CLOCK_TCL) ne ""} {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-detailed_placement
+legalize
 
 # PORT BUDGETS
 # The budgets count from the registers' mean clock arrival, which exists only now, so the
@@ -59,7 +59,7 @@ if {![info exists ::env(CTS_REPAIR)] || $::env(CTS_REPAIR)} {
   repair_timing {*}$kinds -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
     -repair_tns $tns
 }
-detailed_placement
+legalize
 check_placement
 estimate_parasitics -placement
 

@@ -65,6 +65,18 @@ proc read_constraints {parasitics} {
   }
 }
 
+# LEGALIZATION
+# DPL_MAX_DISPLACEMENT widens detailed placement's search from its default of 500 sites and
+# 100 rows. On the top the west block is full with its padding, and a repair buffer can find
+# no free site within the default window (DPL-0036 on one buffer in the release run R1).
+proc legalize {} {
+  if {[info exists ::env(DPL_MAX_DISPLACEMENT)] && $::env(DPL_MAX_DISPLACEMENT) ne ""} {
+    detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+  } else {
+    detailed_placement
+  }
+}
+
 # ELECTRICAL REPAIR
 # Repair leaves a net under case analysis alone, and at the top test_mode runs the length of
 # the die to all eight tiles, so TEST_MODE_STATIC = 1 lifts its case analysis for this step.

@@ -46,12 +46,12 @@ estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
 repair_electrical
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # SETUP REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-detailed_placement
+legalize
 # The wirelength improver pulls the top's spread west-block cells back together and costs
 # setup (trial F3), but without it global routing overflowed three times as much (trials G1
 # and G2), so both levels keep it.

@@ -39,7 +39,7 @@ if {$part eq "detailed"} {
       repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) {*}$bound
     }
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    detailed_placement
+    legalize
     estimate_parasitics -placement
     report_stage pre_route
   }
@@ -104,7 +104,7 @@ if {$part eq "detailed"} {
     }
     repair_timing {*}$kinds -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
       -repair_tns $tns
-    detailed_placement
+    legalize
     global_route -end_incremental -congestion_report_file $out/reports/route.congestion_repaired.rpt
     estimate_parasitics -global_routing
     report_stage global_route_repaired

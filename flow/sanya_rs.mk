@@ -85,6 +85,10 @@ TOP_DENSITY = 0.60
 # trial global route's overflow by a fifth (trials P8a and P8c). One site made global
 # placement diverge (trial P8b).
 TOP_PADDING ?= 2
+# Detailed placement searches 1,000 sites and 200 rows either way, twice its default, because
+# with the padding the west block holds no free site for a late repair buffer within the
+# default window (DPL-0036 at the first legalization of the release run R1).
+TOP_DPL_MAX_DISPLACEMENT = 1000 200
 # Routability-driven global placement (review row 19)
 TOP_ROUTABILITY = 1
 # Wirelength improver after legalization
@@ -206,7 +210,7 @@ TOP_IDEAL_LATENCY_TCL = flow/sanya_rs/latency.tcl
 TOP_THREADS ?= 8
 TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 top_env = env $(foreach name,$(1),$(name)='$(TOP_$(name))')
-TOP_COMMON = DESIGN STAGE_DIR FLOW_HOME SDC SLOW_LIBS FAST_LIBS RC_TCL DONT_USE SCAN_EN_SETUP TEST_MODE_STATIC IDEAL_LATENCY_TCL TILE_SLOW_LIB ESTIMATE_CLOCK_WIRES
+TOP_COMMON = DESIGN STAGE_DIR FLOW_HOME SDC SLOW_LIBS FAST_LIBS RC_TCL DONT_USE SCAN_EN_SETUP TEST_MODE_STATIC IDEAL_LATENCY_TCL TILE_SLOW_LIB ESTIMATE_CLOCK_WIRES DPL_MAX_DISPLACEMENT
 TOP_SYNTH = DESIGN STAGE_DIR FLOW_HOME CELL_LIBS DONT_USE RTL TILE_RTL PERIOD DFF_LIB TIE_HIGH TIE_LOW MIN_BUFFER
 TOP_FLOORPLAN = $(TOP_COMMON) TECH_LEF CELL_LEFS TILE_LEF SITE SPINE CHANNEL MARGIN_WEST MARGIN_EAST \
   ROW_STAGGER TILE_HALO BUMP_PITCH TAP_CELL TAP_DISTANCE TIE_HIGH TIE_LOW MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER \

@@ -380,7 +380,7 @@ dict for {name window} $windows {
 }
 set rounds $::env(CLOCK_BALANCE_ROUNDS)
 for {set round 1} {$round < $rounds && [dict size $start]} {incr round} {
-  detailed_placement
+  legalize
   estimate_parasitics -placement
   set windows [balance_windows]
   set added 0
@@ -399,7 +399,7 @@ for {set round 1} {$round < $rounds && [dict size $start]} {incr round} {
     break
   }
 }
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 set slow [tap_windows slow]
