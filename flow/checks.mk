@@ -75,6 +75,25 @@ ci-top-early: ci-top-synthesis
 	@sh scripts/ci_step.sh $(CI_RESULTS) "top early sign-off" \
 	  $(SIGNOFF) signoff/sanya_rs.toml --early $(TOP_BUILD)/1_synth.v -j $(CI_CORES_OTHER) --out $(BUILD)/signoff/ci_sanya_rs_early
 
+# GRID TRACKS
+# The M3 and M4 tracks of the tile that its supply grid's straps and via stacks cut, in the
+# tile's final database (Sanya-RS integration notes, Hot spots under the virus).
+.PHONY: tile-grid-tracks
+tile-grid-tracks: $(TILE_BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/checks/sanya_tile
+	GRID_DB=$(TILE_BUILD)/6_final.odb GRID_OUT=$(BUILD)/checks/sanya_tile/grid_tracks.txt \
+	  $(OPENROAD) scripts/grid_tracks.tcl > $(BUILD)/checks/sanya_tile/grid_tracks.log 2>&1
+	cat $(BUILD)/checks/sanya_tile/grid_tracks.txt
+
+# TILE POWER BY KIND OF CELL
+# The virus power of the tile's cells by kind, from the power check of its sign-off run.
+.PHONY: tile-power-groups
+tile-power-groups:
+	@mkdir -p $(BUILD)/checks/sanya_tile
+	POWER_TSV=$(BUILD)/signoff/sanya_tile/power/instances.tsv \
+	  POWER_OUT=$(BUILD)/checks/sanya_tile/power_groups.txt python3 scripts/power_groups.py
+	cat $(BUILD)/checks/sanya_tile/power_groups.txt
+
 # LAYOUT PICTURES
 # The tile is drawn on M4 to M6 only, where its tag buses and grid show. The top is drawn on
 # M4, M6 and M7, where the spine's wires and the tiles' grids show.
