@@ -57,19 +57,19 @@ Review of the plan
      - serious
      - Every node answers from ring-domain state. Controls cross as single bits through synchronizers, status is copied by a free-running handshake, and a core-in-reset flag can be read.
      - ``ring`` (back-to-back accesses and accesses during a core reset), ``core_reset`` and ``ring_reset`` (an access in the first cycle after each reset), and the sign-off crossings check
-     - Fixed in RTL. The crossings check runs with the first full sign-off.
+     - Fixed. The sign-off crossings check passes at both levels (T7, P16 and R1 sign-off runs).
    * - 8
      - Spine tag register to tile ready flip-flop used 350 + 730 = 1,080 ps of a 1,078 ps cycle before skew, derate and scan mux.
      - serious
      - The path is split into 320 ps outside the tile and 580 ps inside, which leaves about 180 ps.
      - Placed timing of both levels at the slow corner, and flat timing across the levels
-     - open until the flat timing run
+     - Open. In the flat timing of run R1 at SS (a query of the ``make flat-timing`` session for the ready flip-flops of the tiles) the worst such path runs from the spine register ``bus_tag[33]`` into ``ready[0]`` of entry 13 in tile 3 and misses by 196.5 ps. The register's clock arrives 64.6 ps after that of the flip-flop, and the path takes about 547 ps from the register's clock to the tile's pin, where 320 ps were planned, on an unfinished route.
    * - 9
      - The issue outputs kept 3 ps, with 1,111 - 445 - 33 = 633 ps against 300 + 330 ps planned.
      - serious
      - 150 ps from the tile clock pin to its output and 330 ps of spine, which leaves about 150 ps.
      - Top-level timing of ``issue_*`` at the slow corner, and flat timing
-     - Open. The sign-off run of P14, on an unfinished route, reads -53.9 ps of output setup at SS on tile 1's ``issue_src2_tag`` (22 endpoints).
+     - Open. The sign-off run of R1, on an unfinished route, reads -152.1 ps of output setup at SS on tile 0's ``issue_dst_tag`` (97 endpoints). P16 read -54.4 ps on tile 1's ``issue_src2_tag`` (23 endpoints).
    * - 10
      - The outline was sized before cell-area growth, and the routed tile would sit at 56 to 65%.
      - serious
@@ -81,7 +81,7 @@ Review of the plan
      - serious
      - Top 2.0% and tile 0.4% at the virus power, 2.4% together, which is 3% at 1.25 times. The bump feed and the M8 and M9 straps are sized from the first power run.
      - Sign-off IR check at both levels, and our own per-instance IR script at 1.25 times
-     - Met on VDD and at the tile instances on both rails. In P14 the top takes at most 1.37% at an instance's pins and the tile 0.29%, at most 2.01% together at 1.25 times. The top's own cells read 37.5% on VSS through the shorts of the unfinished route, so the row stays open until the top routes clean.
+     - Met on VDD and at the tile instances on both rails. In R1 the eight instances read 1.21% to 2.01% at 1.25 times. The worst is tile 4 on VSS, where the top takes 1.37% at its pins and the tile 0.24% at the virus power. The top's own cells read 33.59% on VSS through the shorts of the unfinished route, so the row stays open until the top routes clean.
    * - 12
      - The scoreboard alone, with 72 selections of 256 to 1, exceeds the estimate of 17,000 cells for the top.
      - minor
@@ -165,19 +165,19 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
 
        The route stage of run P9 had run global routing without its extra rounds, to avoid the restarts that follow a route ending with overflow. With up to 30 rounds, trial global routes of the tree of run P10 end with no overflow after 9 or 10 of them (M2 48.6%, M4 36.8% used), and the flow now allows them (commit d115d95).
      - Trial global routes of the top, and the routed top
-     - Fixed at global routing (run P11, 0 overflow). Open in detailed routing, where the first iteration of run P11 left 87,012 violations. 92% of them lie in the west block, whose nets carry about three times the placed wire per um\ :sup:`2` of the tile.
+     - Fixed at global routing (run P11, 0 overflow). Open in detailed routing, where the first iteration of run P11 left 87,012 violations. 92% of them lie in the west block, whose nets carry about three times the placed wire per um\ :sup:`2` of the tile. On the row slices with a second router iteration the router leaves 59,949 violations in run P16 and 57,743 in run R1, and the sign-off routing check 49,267 and 48,207 markers, nearly all in the west block.
    * - 20
      - With the west block, the die is 775 um long. The load-tag registers sit at the east edge, level with the ``tag_in_*`` pins, and feed both spine banks and the snoop registers of the dispatch cycle in the west block, about 700 um away (-313.9 ps after the tree in run P6). The tree also clocks them about 300 ps after the mean arrival of the registers, against which the ``tag_in_*`` budgets are timed, and their inputs miss hold by 294.5 ps.
      - serious
      - The floorplan fixes the load-tag registers midway between their pins and the west end of the tile columns (x = 447 um). The wire from pin to register, inside the 391 ps that the inputs leave, and the wire from register to snoop then each span about half the die (commit 7db5026).
      - The routed top at the slow and fast corners, and run P9 after the tree
-     - fixed in the floorplan, not yet judged after the tree
+     - Fixed in the floorplan. On the routed top of run P16 hold is met in both modes at FF (+0.7 ps at sign-off). In run R1 hold misses by 32.3 ps at FF on 44 endpoints, the worst of them a scan input in the spine (``take_valid[3]`` into ``bus_valid[8]``).
    * - 21
      - The top's grid joins its M7 and M8 straps with arrays of V7 cuts under 2.0 um M8 straps. The DRC deck of the PDK requires each V7 to be as wide as the M8 it meets (V7.M8.AUX.2), and a partial DRC of the top's GDS finds 28,983 such items in 30 of 266 windows, with the same kind at V6, V5, V4 and V2.
      - serious
      - In part. The tile grid, which passes the deck, uses the wide cuts of the PDK, each as wide as the strap it meets. The M5 straps of the top are now 0.216 um and its M7 straps 0.288 um, as the tile M5 and M6 are, so that pdngen takes the wide V4, V5 and V6 rules of the PDK, with V6 rows 48 nm apart (commit ecd00a5). The PDK has no wide rule for V7 or V8, and the V7 arrays under the M8 straps remain. The DRC of the sign-off command counts the V1 to V7 width rules (V2.M3.AUX.2 to V7.M8.AUX.2) among the rules that the stock supply grids of the platform break too, and does not judge them. It fails only on rules that stock blocks do not break.
      - DRC of the top's GDS by the sign-off command
-     - Judged on run P11's GDS. The V7 arrays give 88,323 V7.M8.AUX.2 markers in 266 of 1,326 windows, in the class that the command does not judge. The 173 judged markers outside the west block lie on M4 and its vias in the spine and at the pin edges of the tiles, and have not been sorted between the grid and the signal wires.
+     - Judged on run P11's GDS. The V7 arrays give 88,323 V7.M8.AUX.2 markers in 266 of 1,326 windows, in the class that the command does not judge. The 173 judged markers outside the west block lie on M4 and its vias in the spine and at the pin edges of the tiles, and have not been sorted between the grid and the signal wires. On the GDS of run R1 the command judges 4,611 markers, of which 41 lie outside the west block, along the spine and nearly all on M4 and its vias (P16: 4,731 and 30), and leaves 196,355 markers unjudged in the rules that stock blocks break too, the V7 arrays among them.
    * - 22
      - At placement the top counts each tile's insertion delay twice at the tile inputs. The flow gave the tiles' clock pins the view's insertion (191 ps) as a negative ideal latency, and OpenSTA also moves an ideal capture at a block by the clock tree path of the view. Run P6's worst placed path, ``take_valid[13]`` into tile 6, read -210.2 ps at placement and +47.5 ps after the tree, and the setup repair of placement worked on paths that were not short.
      - serious

@@ -3,7 +3,7 @@ Sanya-RS integration notes
 
 ``sanya_rs`` is placed once per core, with rename on its west edge and the execution units on its east edge. It contains eight hardened instances of ``sanya_tile`` in two rows of four, either side of a horizontal spine, and the top's logic in a west block and along the spine. The ports, their timing and the ring registers are specified in the Sanya-RS interface, and the sizes used below are derived in the Sanya-RS plan. Each figure names the run that made it, as listed in Runs.
 
-The block is not signed off. The tile is signed off (runs T5, T6 and T7). The timing, clock and IR figures of the top below come from runs P14 and P16, whose detailed routes are unfinished, and they will change.
+The block is not signed off. The tile is signed off (runs T5 to T7 and R1). The figures below come from the release run R1. Those of the top's timing, clocks and IR come from a detailed route that is unfinished, and they will change.
 
 Hookup
 ------
@@ -24,8 +24,8 @@ Outline and pins
      - tile ``sanya_tile``
      - top ``sanya_rs``
    * - die
-     - 147.528 um x 50.220 um, 7,408.86 um\ :sup:`2` (run T5)
-     - 775.008 um x 162.000 um, 125,551 um\ :sup:`2` (runs P6 to P11)
+     - 147.528 um x 50.220 um, 7,408.86 um\ :sup:`2` (runs T5 to R1)
+     - 775.008 um x 162.000 um, 125,551 um\ :sup:`2` (runs P13b to R1)
    * - core
      - 146.448 um x 49.140 um, 0.54 um margin
      - 0.54 um margin
@@ -50,7 +50,7 @@ Every signal pin of the tile is on its south edge, on M5 tracks (0.048 um pitch)
 
 The pins of the top sit on the west and east edges, on M4 and M6 in turn, clear of the M6 straps. They are 0.192 um long and 0.024 um (M4) or 0.032 um (M6) wide.
 
-.. list-table:: Top pin edges in the floorplan of P11, north to south (``flow/sanya_rs/pins.tcl``)
+.. list-table:: Top pin edges in the floorplan of R1, north to south (``flow/sanya_rs/pins.tcl``)
    :header-rows: 1
 
    * - edge
@@ -134,42 +134,42 @@ The port budgets (Sanya-RS interface, Port timing) count from the mean clock arr
      - run
    * - tile
      - ``clk`` latency, clock pin to registers
-     - 235.7 ps
-     - T6, sign-off
+     - 235.4 ps
+     - R1, sign-off
    * - tile
      - clock tree path in the timing views
-     - 191.0 to 226.5 ps at SS, 112.8 to 137.6 ps at FF
-     - T6 views
+     - 190.3 to 225.9 ps at SS, 112.6 to 137.8 ps at FF
+     - R1 views
    * - tile
      - ``clk`` skew
-     - 26.5 ps (limit 80 ps)
-     - T5 and T6
+     - 26.8 ps (limit 80 ps)
+     - R1, sign-off
    * - top
      - ``clk`` mean arrival at the port registers
-     - 715.6 ps at SS, 436.8 ps at FF
-     - P14, sign-off
+     - 724.1 ps at SS, 444.1 ps at FF
+     - R1, sign-off
    * - top
      - latest port register
-     - 740.9 ps at SS (``next_tag[66]``, 25.2 ps after the mean), 496.2 ps at FF (``tag_out_valid[1]``, 59.4 ps after the mean, where sign-off allows 55.6 ps)
-     - P14, sign-off
+     - ``tag_out_valid[1]`` at 772.1 ps at SS (48.0 ps after the mean) and 523.7 ps at FF (79.6 ps after the mean, where sign-off allows 55.6 ps)
+     - R1, sign-off
    * - top
      - ``clk`` arrival at the registers of the top and of the tiles
-     - 703.3 to 741.9 ps and 717.0 to 773.0 ps at SS, 420.2 to 499.1 ps and 484.0 to 530.0 ps at FF
-     - P14, ``make clock-skew``
+     - 703.9 to 802.1 ps and 763.9 to 819.4 ps at SS, 420.4 to 548.7 ps and 520.5 to 566.9 ps at FF
+     - R1, ``make clock-skew``
    * - top
      - ``clk`` skew across the hierarchy
-     - 69.7 ps at SS, 109.8 ps at FF (limit 100 ps)
-     - P14, ``make clock-skew``
+     - 115.5 ps at SS, 146.6 ps at FF (limit 100 ps)
+     - R1, ``make clock-skew``
    * - top
      - ``ring_clk`` mean arrival at the port registers
-     - 579.1 ps at SS, 349.1 ps at FF
-     - P14, sign-off
+     - 572.8 ps at SS, 345.9 ps at FF
+     - R1, sign-off
    * - top
      - ``ring_clk`` skew across the hierarchy
-     - 28.5 ps at SS, 81.4 ps at FF
-     - P14, ``make clock-skew``
+     - 30.6 ps at SS, 81.1 ps at FF
+     - R1, ``make clock-skew``
 
-The clock trunk of the top (``flow/sanya_rs/clock.tcl``) is balanced at the slow corner, so the top's registers run up to 64 ps ahead of the tiles' flip-flops at FF.
+The clock trunk of the top (``flow/sanya_rs/clock.tcl``) is balanced at the slow corner, so at FF the earliest of the top's registers run 100 ps ahead of the tiles' earliest flip-flops. On R1's unfinished route some of the top's registers also arrive late, up to 802.1 ps at SS, which the trunk's balance on P16 (702.5 to 740.5 ps) did not show.
 
 Resets and bring-up
 -------------------
@@ -201,24 +201,24 @@ The chains are stitched by the scan stage (``flow/sanya_rs/scan.tcl``) in the or
      - 0
      - ``clk``
      - 2,213
-     - T6 netlist
+     - R1 netlist
    * - tile
      - 1
      - ``ring_clk``
      - 37
-     - T6 netlist
+     - R1 netlist
    * - top with its tiles
      - 0
      - ``clk``
      - 21,437 (8 x 2,213 in the tiles and 3,733 in the top)
-     - P11 and P13b netlists
+     - R1 netlist
    * - top with its tiles
      - 1
      - ``ring_clk``
      - 337 (8 x 37 in the tiles and 41 in the top)
-     - P11 and P13b netlists
+     - R1 netlist
 
-Every chain shifts end to end on the final netlists (``make check-sim-tile``, ``make check-sim-top``). Flat timing across the levels in shift mode meets setup and misses hold by 4.2 ps at FF on the ring data registers into tile 0's ``ring_out_data`` (P14, ``make flat-timing``).
+Every chain shifts end to end on the final netlists (``make check-sim-tile``, ``make check-sim-top``). Flat timing across the levels in shift mode meets setup and misses hold by 38.8 ps at FF (179 endpoints), worst from the lane register ``lane_dst_tag[1]`` into tile 0 (R1, ``make flat-timing``).
 
 Power virus
 -----------
@@ -237,16 +237,16 @@ The virus is the testbench run ``+test=virus +seed=1`` of ``tb/sanya_tb.sv``, at
      - run
    * - micro-ops issued per cycle, steady state
      - 6.000
-     - T5 sign-off ``bench``, P14 sign-off ``goals``
+     - R1, tile sign-off ``bench`` and top sign-off ``goals``
    * - steady window
      - 73.9 to 1,692.6 ns
-     - T5 sign-off
+     - R1, tile sign-off
    * - one tile, TT
      - 10.62 mW, 1.43 W/mm\ :sup:`2` of its die
-     - T5 and T6 sign-off ``power``
+     - R1, tile sign-off ``power``
    * - whole block, TT
-     - 134.7 mW, of which the eight tiles take 84.9 mW, and 1.07 W/mm\ :sup:`2` of the die
-     - P14 sign-off ``power``
+     - 134.75 mW, of which the eight tiles take 84.97 mW, and 1.07 W/mm\ :sup:`2` of the die
+     - R1, top sign-off ``power``
 
 The run also prints the average tile occupancy and the ``tag_out_*`` toggles per port and cycle. No run has recorded them yet, and neither figure is measured.
 
@@ -267,18 +267,18 @@ The same target writes the hand-off table ``doc/ir_drop.rst`` (Static IR drop by
      - run
    * - tile alone, worst rail, virus power
      - 0.29% of 0.7 V (2.0 mV)
-     - T5 and T6 sign-off ``ir``
+     - R1, tile sign-off ``ir``
    * - eight tile instances, VDD and VSS, 1.25 x virus power
      - 1.21% to 1.90% on VDD, 1.21% to 2.01% on VSS
-     - P16, ``make ir-instances``
+     - R1, ``make ir-instances``
    * - cells of the top, VDD, 1.25 x virus power
-     - 1.56%
-     - P16, ``make ir-instances``
+     - 1.57%
+     - R1, ``make ir-instances``
    * - cells of the top, VSS
-     - Not measured on a clean route. The unfinished route shorts VSS to signal nets, which reads 30.1% (211 mV) at the virus power at (513.1, 110.2) um.
-     - P16 sign-off ``ir``
+     - Not measured on a clean route. The unfinished route shorts VSS to signal nets, which reads 26.9% (188 mV) at the virus power at (229.3, 51.8) um.
+     - R1, top sign-off ``ir``
 
-These figures come from a database whose route is unfinished, and they stand until the top routes clean. The committed table and maps were made from the sign-off runs of T7 and P16.
+These figures come from a database whose route is unfinished, and they stand until the top routes clean. The committed table and maps were made from the sign-off runs of R1.
 
 Hot spots under the virus
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -300,9 +300,65 @@ We expected the CAM columns, the flop-dense entry array and their clock buffers 
        - 0.29%, within the 0.4% share
        - T5
 
-- The tag buses kept their tracks. T5 and T6 route with no overflow and no DRC marker, and meet setup with +9.7 ps. How many M3 and M4 tracks the M5 via stacks take from the tag wires is not measured.
-- Under the present grid the worst drop of the tile again lies at input buffers in the bottom row at the pin edge (T7 sign-off, virus power). On VDD it is ``input256`` (of ``lane_src1_tag[10]``) at (18.549, 0.81) um with 2.02 mV, and on VSS ``input294`` (of ``lane_src1_tag[45]``) at (21.357, 0.54) um with 1.69 mV. On the older grid (T3, T4) it was the input buffer at (19.143, 0.81) um, fed over too few M6 pin shapes. These are port buffers, not cells of the CAM columns.
-- The power of the CAM columns, the entry array and the clock buffers has not been separated. The sign-off power check gives every instance, but no run has summed them by group.
+- The tag buses kept their tracks. The tile routes with no overflow and no DRC marker and meets setup (+9.2 ps in R1). The via stacks under the M5 straps cut 15.5% of the M4 tracks, on which the tag buses cross the entry array, and 12.1% of the M3 tracks (``make tile-grid-tracks`` on the R1 tile). A cut track has a supply shape on its wire every 3.6 um or less, so it carries no long wire.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - layer
+       - tracks in the core
+       - cut by the grid
+       - supply shapes on them
+     * - M3, vertical
+       - 4,068
+       - 492 (12.1%)
+       - 22,509
+     * - M4, horizontal
+       - 1,024
+       - 159 (15.5%)
+       - 13,038
+
+  That leaves 865 whole M4 tracks across the 49.1 um of the core for the 90 tag wires and the other east-west signals.
+- Under the present grid the worst drop of the tile again lies at input buffers in the bottom row at the pin edge (R1 tile sign-off, virus power, as in T7). On VDD it is ``input256`` (of ``lane_src1_tag[10]``) at (18.549, 0.81) um with 2.02 mV, and on VSS ``input294`` (of ``lane_src1_tag[45]``) at (21.357, 0.54) um with 1.70 mV. On the older grid (T3, T4) it was the input buffer at (19.143, 0.81) um, fed over too few M6 pin shapes. These are port buffers, not cells of the CAM columns.
+- The virus power of the tile by kind of cell (``make tile-power-groups`` on the R1 tile sign-off, TT) puts the compare gates and the buffers ahead of the flip-flops and the clock tree. The netlist is flat, so the cells are sorted by cell type and name, not by unit. We have not traced which buffers drive the tag broadcasts, nor whether every XOR gate belongs to a tag compare.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - kind
+       - cells
+       - power (mW)
+       - share
+     * - XOR and XNOR gates
+       - 8,169
+       - 3.218
+       - 30.3%
+     * - repair buffers
+       - 3,434
+       - 3.454
+       - 32.5%
+     * - flip-flops
+       - 2,250
+       - 1.291
+       - 12.2%
+     * - clock tree and clock gates
+       - 627
+       - 0.893
+       - 8.4%
+     * - port buffers
+       - 502
+       - 0.569
+       - 5.4%
+     * - other logic
+       - 10,593
+       - 1.197
+       - 11.3%
+     * - the tile
+       - 25,575 and 32,811 taps and fill
+       - 10.621
+       - 100%
+
+  The flip-flops and the clock tree take a fifth of the power (20.6%), and the worst drop does not lie among them.
 
 Views
 -----
@@ -319,23 +375,23 @@ The views are built under ``build/`` and are not committed. ``make views`` build
    * - tile
      - GDS, netlist, DEF, SPEF
      - ``make tile``, ``build/sanya_tile/6_final.gds``, ``6_final.v``, ``6_final.def``, ``6_final.spef``
-     - run T7, commit f139ca1
+     - run R1, commit 5f700ae
    * - tile
      - LEF and Liberty, SS, TT and FF
      - ``make tile-views``, ``build/sanya_tile/views/``
-     - run T7
+     - run R1
    * - top
      - GDS, netlist, DEF, SPEF
      - ``make top``, ``build/sanya_rs/6_final.gds``, ``6_final.v``, ``6_final.def``, ``6_final.spef``
-     - run P16, commit abbae5e, on the tile views of T7
+     - run R1, commit c2f1606, on the tile views of R1
    * - top
      - LEF and Liberty, SS, TT and FF
      - ``make top-views``, ``build/sanya_rs/views/``
-     - run P16, with the flow of abbae5e
+     - run R1, with the flow of c2f1606
    * - top
      - bump pattern
      - ``make top-bumps``, ``build/sanya_rs/bumps.toml``
-     - floorplan of P6 to P14, equal to ``signoff/sanya_rs.bumps.toml``
+     - floorplan of P13b to R1, equal to ``signoff/sanya_rs.bumps.toml``
    * - both
      - SDC by mode
      - ``constraints/NAME.func.sdc``, ``constraints/NAME.shift.sdc``
@@ -343,6 +399,6 @@ The views are built under ``build/`` and are not committed. ``make views`` build
    * - both
      - SPEF per corner
      - ``build/signoff/NAME/parasitics/`` of the sign-off run
-     - T7 and P16 sign-off runs
+     - R1 sign-off runs
 
-The flow writes one SPEF per level from a single extraction with the PDK rules, and it serves both corners. The views of the top come from a database whose detailed route is unfinished (P16), and they hold its timing, not a signed-off one.
+The flow writes one SPEF per level from a single extraction with the PDK rules, and it serves both corners. The views of the top come from a database whose detailed route is unfinished (R1), and they hold its timing, not a signed-off one.

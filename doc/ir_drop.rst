@@ -20,14 +20,14 @@ Each row gives the worst static drop of one rail at 1.25 times the virus power, 
      - (92.41, 19.76)
      - 6.54 mV (0.93%)
      - 2.02 mV (0.29%)
-     - 10.70 mV
+     - 10.71 mV
      - 1.53%
      - (138.65, 112.05)
      - yes
    * - VDD
      - ``gen_tile[1].u_tile``
      - (67.35, 19.76)
-     - 5.13 mV (0.73%)
+     - 5.14 mV (0.73%)
      - 2.02 mV (0.29%)
      - 8.95 mV
      - 1.28%
@@ -36,16 +36,16 @@ Each row gives the worst static drop of one rail at 1.25 times the virus power, 
    * - VDD
      - ``gen_tile[2].u_tile``
      - (35.16, 19.76), (135.16, 19.76)
-     - 8.47 mV (1.21%)
+     - 8.48 mV (1.21%)
      - 2.02 mV (0.29%)
-     - 13.12 mV
-     - 1.87%
+     - 13.14 mV
+     - 1.88%
      - (295.89, 112.05)
      - yes
    * - VDD
      - ``gen_tile[3].u_tile``
      - (10.10, 19.76), (110.10, 19.76)
-     - 8.62 mV (1.23%)
+     - 8.63 mV (1.23%)
      - 2.02 mV (0.29%)
      - 13.31 mV
      - 1.90%
@@ -54,9 +54,9 @@ Each row gives the worst static drop of one rail at 1.25 times the virus power, 
    * - VDD
      - ``gen_tile[4].u_tile``
      - (77.91, 19.76)
-     - 4.75 mV (0.68%)
+     - 4.76 mV (0.68%)
      - 2.02 mV (0.29%)
-     - 8.47 mV
+     - 8.48 mV
      - 1.21%
      - (453.14, 112.05)
      - yes
@@ -90,27 +90,27 @@ Each row gives the worst static drop of one rail at 1.25 times the virus power, 
    * - VDD
      - top cells
      - all 24
-     - 8.75 mV (1.25%)
+     - 8.79 mV (1.26%)
      - none
-     - 10.94 mV
-     - 1.56%
-     - (411.83, 82.35)
+     - 10.99 mV
+     - 1.57%
+     - (583.90, 111.51)
      - yes
    * - VSS
      - ``gen_tile[0].u_tile``
      - (42.41, 19.76), (142.41, 19.76)
-     - 9.11 mV (1.30%)
+     - 9.12 mV (1.30%)
      - 1.69 mV (0.24%)
-     - 13.50 mV
+     - 13.52 mV
      - 1.93%
      - (141.45, 111.78)
      - yes
    * - VSS
      - ``gen_tile[1].u_tile``
      - (17.35, 19.76), (117.35, 19.76)
-     - 8.29 mV (1.18%)
+     - 8.30 mV (1.19%)
      - 1.69 mV (0.24%)
-     - 12.48 mV
+     - 12.49 mV
      - 1.78%
      - (166.51, 50.22)
      - yes
@@ -119,25 +119,25 @@ Each row gives the worst static drop of one rail at 1.25 times the virus power, 
      - (85.16, 19.76)
      - 5.77 mV (0.82%)
      - 1.69 mV (0.24%)
-     - 9.32 mV
+     - 9.33 mV
      - 1.33%
      - (298.70, 111.78)
      - yes
    * - VSS
      - ``gen_tile[3].u_tile``
      - (60.10, 19.76)
-     - 5.42 mV (0.77%)
+     - 5.42 mV (0.78%)
      - 1.69 mV (0.24%)
-     - 8.89 mV
+     - 8.90 mV
      - 1.27%
      - (323.76, 50.22)
      - yes
    * - VSS
      - ``gen_tile[4].u_tile``
      - (27.91, 19.76), (127.91, 19.76)
-     - 9.56 mV (1.37%)
+     - 9.57 mV (1.37%)
      - 1.69 mV (0.24%)
-     - 14.07 mV
+     - 14.09 mV
      - 2.01%
      - (455.95, 111.78)
      - yes
@@ -146,7 +146,7 @@ Each row gives the worst static drop of one rail at 1.25 times the virus power, 
      - (2.86, 19.76), (102.86, 19.76)
      - 7.49 mV (1.07%)
      - 1.69 mV (0.24%)
-     - 11.47 mV
+     - 11.48 mV
      - 1.64%
      - (481.00, 50.22)
      - yes
@@ -171,11 +171,11 @@ Each row gives the worst static drop of one rail at 1.25 times the virus power, 
    * - VSS
      - top cells
      - all 24
-     - 210.66 mV (30.09%)
+     - 188.10 mV (26.87%)
      - none
-     - 263.32 mV
-     - 37.62%
-     - (513.11, 110.16)
+     - 235.12 mV
+     - 33.59%
+     - (229.28, 51.84)
      - no
 
 Drop maps
@@ -185,18 +185,18 @@ Each map shows one rail at 1.25 times the virus power, at 0.27 um a pixel for th
 
 .. figure:: ../runs/ir_tile_VDD.png
 
-   VDD of ``gen_tile[3].u_tile`` (MX at (302.400, 0.540) um), the instance with the worst top drop on VDD at its pins. The map adds the 10.78 mV of the top at the pins to the tile drop. Lowest 10.78 mV, highest 13.31 mV. Runs ``sanya_tile_t7`` and ``sanya_rs_p16``.
+   VDD of ``gen_tile[3].u_tile`` (MX at (302.400, 0.540) um), the instance with the worst top drop on VDD at its pins. The map adds the 10.78 mV of the top at the pins to the tile drop. Lowest 10.78 mV, highest 13.31 mV. Runs ``sanya_tile`` and ``sanya_rs``.
 
 .. figure:: ../runs/ir_top_VDD.png
 
-   VDD of the top. Lowest 0.07 mV, highest 10.94 mV. Runs ``sanya_tile_t7`` and ``sanya_rs_p16``.
+   VDD of the top. Lowest 0.06 mV, highest 10.99 mV. Runs ``sanya_tile`` and ``sanya_rs``.
 
 .. figure:: ../runs/ir_tile_VSS.png
 
-   VSS of ``gen_tile[4].u_tile`` (R0 at (434.592, 111.240) um), the instance with the worst top drop on VSS at its pins. The map adds the 11.96 mV of the top at the pins to the tile drop. Lowest 11.96 mV, highest 14.07 mV. Runs ``sanya_tile_t7`` and ``sanya_rs_p16``.
+   VSS of ``gen_tile[4].u_tile`` (R0 at (434.592, 111.240) um), the instance with the worst top drop on VSS at its pins. The map adds the 11.97 mV of the top at the pins to the tile drop. Lowest 11.97 mV, highest 14.09 mV. Runs ``sanya_tile`` and ``sanya_rs``.
 
 .. figure:: ../runs/ir_top_VSS.png
 
-   VSS of the top. Lowest 0.02 mV, highest 263.32 mV. Runs ``sanya_tile_t7`` and ``sanya_rs_p16``.
+   VSS of the top. Lowest 0.02 mV, highest 235.12 mV. Runs ``sanya_tile`` and ``sanya_rs``.
 
-This page is generated by ``make ir-instances`` from the sign-off runs ``build/signoff/sanya_tile_t7`` (tile, SIGNOFF PASS) and ``build/signoff/sanya_rs_p16`` (top, SIGNOFF OPEN).
+This page is generated by ``make ir-instances`` from the sign-off runs ``build/signoff/sanya_tile`` (tile, SIGNOFF PASS) and ``build/signoff/sanya_rs`` (top, SIGNOFF OPEN).

@@ -237,9 +237,9 @@ The requirements estimate about 24,000 cells per tile and 17,000 at the top, or 
    * - 28
      - 25,299
 
-The tile has 27 entries and 24,044 cells, and 25,575 placed and routed (T6).
+The tile has 27 entries and 24,044 cells, and 25,575 placed and routed (T6, T7 and R1).
 
-Synthesis of the frozen RTL gives 40,881 cells with 3,778 flip-flops (P5), and the placed and routed top has 55,958 (P11). The planned size of the top is therefore about 41,000 cells from synthesis and 56,000 placed. This makes the block about 65,000 unique cells and 261,000 placed (260,558 in T6 and P11). The cells above the 28,000 of the first plan go to function that the specification needs at 0.9 GHz, and to repair:
+Synthesis of the frozen RTL gave 40,881 cells with 3,778 flip-flops (P5), and the RTL with the scoreboard's row slices gives 40,791 with 3,778 (P13b). The placed and routed top has 55,812 (R1 sign-off; P16 55,729, P11 55,958). The planned size of the top is therefore about 41,000 cells from synthesis and 56,000 placed. This makes the block about 65,000 unique cells and 260,000 placed (260,412 in R1). The cells above the 28,000 of the first plan go to function that the specification needs at 0.9 GHz, and to repair:
 
 - The scoreboard read starts from the pins in the dispatch cycle. Each of the 72 selections takes its column in all 16 rows of the table's next state, and the dispatch cycle registers the 16 results with the decoded row, leaving D1 only the row pick. The read registers grow from 144 to 1,440 (review row 16).
 - The dispatch cycle also makes from the pins the same-group check (45 compares of a source with an earlier lane's destination), the snoop of the ten spine buses for the 18 sources (180 compares) and the compares of the 18 sources with the six clears of the previous group (108 compares). D1 takes each of them from a register.
@@ -259,7 +259,7 @@ Verification
 RTL freeze
 ----------
 
-The RTL is frozen at commit e1f6bec, the RTL of runs P5 to P11, with the tile at 27 entries. The tile meets timing with it. The remaining misses of the top in run P11 lie in the layout. The worst dispatch-cycle path spends 346 ps in one AO32 cell behind a 663 ps input slew on a 97-load net, since nothing is repaired on the routed wires and the detailed route is unfinished.
+The RTL is frozen at commit e1f6bec, the RTL of runs P5 to P11, with the tile at 27 entries. The tile meets timing with it. The remaining misses of the top in run P11 lie in the layout. The worst dispatch-cycle path spends 346 ps in one AO32 cell behind a 663 ps input slew on a 97-load net, since nothing is repaired on the routed wires and the detailed route is unfinished. In run R1, on the row slices, the worst slew at SS is 481 ps.
 
 From here on an RTL change needs a reason from a report, a review row or a failing test, and the change gets the testbench, coverage and mutants again. Review row 18 (D1) is the candidate if it still misses once the top routes clean.
 

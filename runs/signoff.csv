@@ -3,19 +3,19 @@ sanya_rs,bench_cycles,1587
 sanya_rs,bench_steady_end_ns,1692.6
 sanya_rs,bench_steady_start_ns,73.9
 sanya_rs,bench_uops_per_cycle,6
-sanya_rs,cell_area_um2,7893.54
+sanya_rs,cell_area_um2,7883.89
 sanya_rs,core_area_um2,124540
 sanya_rs,die_area_um2,125551
 sanya_rs,excepted_endpoints,88
 sanya_rs,exceptions,15
-sanya_rs,hold_slack_ns,0.000733
+sanya_rs,hold_slack_ns,-0.032322
 sanya_rs,max_delays_ns,1.111
 sanya_rs,period_ns,1.111
-sanya_rs,power_mw,134.777
-sanya_rs,setup_slack_ns,-0.246883
+sanya_rs,power_mw,134.749
+sanya_rs,setup_slack_ns,-0.253436
 sanya_rs,synth_cells,40791
 sanya_rs,timed_endpoints,24015
-sanya_rs,wire_length_um,1.63604e+06
+sanya_rs,wire_length_um,1.64379e+06
 sanya_tile,bench_cycles,1587
 sanya_tile,bench_steady_end_ns,1692.6
 sanya_tile,bench_steady_start_ns,73.9
@@ -25,11 +25,11 @@ sanya_tile,core_area_um2,7196.45
 sanya_tile,die_area_um2,7408.86
 sanya_tile,excepted_endpoints,32
 sanya_tile,exceptions,10
-sanya_tile,hold_slack_ns,0.007553
+sanya_tile,hold_slack_ns,0.00723
 sanya_tile,max_delays_ns,1.111
 sanya_tile,period_ns,1.111
-sanya_tile,power_mw,10.6176
-sanya_tile,setup_slack_ns,0.0097
+sanya_tile,power_mw,10.6213
+sanya_tile,setup_slack_ns,0.00922
 sanya_tile,synth_cells,24044
 sanya_tile,timed_endpoints,9246
-sanya_tile,wire_length_um,207546
+sanya_tile,wire_length_um,207573

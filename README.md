@@ -2,38 +2,40 @@
 
 Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rename dispatches up to six micro-ops per cycle into it. The top steers each one to one of eight issue-queue tiles, one per execution port, where it waits for its two register sources and its flags source and then issues oldest-first. The block is built in ASAP7 for 0.9 GHz at the slow corner as two levels: the tile `sanya_tile`, hardened once and placed eight times, and the top `sanya_rs` with the steering, the 256-entry ready scoreboard, the tag spine and the ring controller.
 
-![Top level, M4, M6 and M7, run P16](runs/sanya_rs.png)
+![Top level, M4, M6 and M7, release run R1](runs/sanya_rs.png)
 
-**The block is not signed off.** The tile is: its sign-off run gives SIGNOFF PASS, also under the release bars (run T7, commit f139ca1). The top is not. Its best routed database, run P16, passes 22 checks of its sign-off run, hold among them, and every failure is on the pending list (SIGNOFF OPEN). But the west block, which holds the scoreboard and the steering, does not route, so the top's routing, LVS, IR, DRC, setup and slew stay open. No release has been made: release 1.0 is to come from P16's database on that basis, once one `make signoff` from a clean checkout has been run and compared with this table. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`.
+**The block is not signed off.** Release 1.0 (tag `v1.0`) ships the tile signed off and the top from its routed database, which is not signed off. Both come from the release run R1, one `make signoff` from a clean checkout (commit 5f700ae for the tile, c2f1606 for the top after a fix to its placement, `runs/runs.rst`, section R1). The tile gives SIGNOFF PASS, also under the release bars. The top's sign-off run passes 22 checks and every failure is on the pending list (SIGNOFF OPEN). But the west block, which holds the scoreboard and the steering, does not route, so the top's routing, LVS, IR, DRC, setup, hold, clocks and slew stay open, and so do the flat timing, the skew across the hierarchy and the IR of the top's own cells on VSS. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`.
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog and KLayout. Nothing else is installed by the flow.
 
 ## Targets and results
 
+Every figure below comes from run R1, by its tile sign-off, its top sign-off or the named check, except the mutants.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, virus | 6.0 micro-ops per cycle | 6.000 | bench `test=virus`, T7 sign-off, f139ca1 |
-| tile setup, SS | >= 0 ps | +9.7 ps | T7 sign-off, f139ca1 |
-| tile hold, FF | >= 0 ps | +7.6 ps | T7 sign-off, f139ca1 |
-| tile outline | <= 7,410 um2 | 7,408.9 um2 (147.528 x 50.220 um) | T7 sign-off, f139ca1 |
-| tile utilization, routed | 52% | 51.5% with taps | T7 sign-off |
-| skew within a tile | <= 80 ps | 26.5 ps | T7 sign-off |
-| tile static IR, 1.25 x virus power | <= 3% per rail | 0.36% VDD, 0.30% VSS (`doc/ir_drop.rst`) | T7, `make ir-instances` |
-| top outline | <= 130,000 um2 | 125,551 um2 (775.008 x 162.000 um) | P13b, P14 |
-| top setup, SS | >= 0 ps | -246.9 ps at sign-off (dispatch pins into the scoreboard's read registers, 1,830 endpoints) | P16 sign-off, abbae5e |
-| top hold, FF | >= 0 ps | met in both modes (+0.7 ps) at sign-off; flat timing across the levels -6.5 ps at FF (14 endpoints) | P16 sign-off and `make flat-timing`, abbae5e |
-| top detailed routing | no violations | 59,949 after the router's second iteration (84,304 after its first); the sign-off check lists 49,267 markers and LVS 620 shorts, nearly all in the west block | P16 sign-off, abbae5e |
-| top DRC | no class beyond a stock block's | 4,731 judged markers in 17 rules, 4,701 of them in the west block | P16 sign-off |
-| top slew | <= 320 ps | 1,390 pins over, worst 478 ps, nothing repaired on routed wires | P16 sign-off |
-| skew across the hierarchy | <= 100 ps | 69.5 ps at SS, 109.3 ps at FF (the trunk is balanced at SS; P11 with the stock tree: 142.9 ps at SS) | P16, `make clock-skew` |
-| port skew at `tag_out_*` | <= 55.6 ps | 60.0 ps at FF with the clock trunk (P11 stock tree: 103.4 ps); the ring synchronizer's clock slew passes | P16 sign-off |
-| static IR per tile instance and top | <= 3% per rail at 1.25 x virus power | tile instances 1.21% to 2.01% on both rails, top cells 1.56% on VDD; top cells 37.6% on VSS through the shorts of the unfinished route (`doc/ir_drop.rst`) | P16 and T7, `make ir-instances` |
-| SLVT share | <= 28% of cells | 15.9% (tile 14.6%, top 20.7%) | T7 and P16, `make slvt-share` |
-| tile cells | about 24,000 | 24,044 synthesized, 25,573 placed and routed | T7 |
-| top cells | about 17,000 in the requirements; planned size corrected to about 41,000 (`doc/plan.rst`) | 40,791 synthesized (3,778 flip-flops), 55,736 placed and routed | P13b |
-| virus power | | one tile 10.62 mW, the block 134.8 mW at TT | T7, P16 |
-| scan chains | every chain shifts | tile 2,213 and 37; top with its tiles 21,437 on `clk` and 337 on `ring_clk`, all pass | T7, P16, `make check-sim-top` |
-| reset, four-state | no control output unknown | tile and top pass | T7, P16 |
+| throughput, virus | 6.0 micro-ops per cycle | 6.000 | bench `test=virus`, R1 sign-off, 5f700ae |
+| tile setup, SS | >= 0 ps | +9.2 ps | R1 tile sign-off, 5f700ae |
+| tile hold, FF | >= 0 ps | +7.2 ps | R1 tile sign-off, 5f700ae |
+| tile outline | <= 7,410 um2 | 7,408.9 um2 (147.528 x 50.220 um) | R1 tile sign-off, 5f700ae |
+| tile utilization, routed | 52% | 51.5% with taps | R1, `make tile-utilization` |
+| skew within a tile | <= 80 ps | 26.8 ps | R1 tile sign-off |
+| tile static IR, 1.25 x virus power | <= 3% per rail | 0.36% VDD, 0.30% VSS (`doc/ir_drop.rst`) | R1, `make ir-instances` |
+| top outline | <= 130,000 um2 | 125,551 um2 (775.008 x 162.000 um) | R1 top sign-off, c2f1606 |
+| top setup, SS | >= 0 ps | -253.4 ps (dispatch pins into the scoreboard's read registers, 1,941 endpoints); output setup -152.1 ps (tile 0's `issue_dst_tag` to its port) | R1 top sign-off, c2f1606 |
+| top hold, FF | >= 0 ps | -32.3 ps in both modes (44 endpoints, a scan input in the spine); flat timing across the levels -38.8 ps (179 endpoints) | R1 top sign-off and `make flat-timing` |
+| top detailed routing | no violations | 57,743 after the router's second iteration (81,163 after its first); the sign-off check lists 48,207 markers and LVS 595 shorts, nearly all in the west block | R1 top sign-off, c2f1606 |
+| top DRC | no class beyond a stock block's | 4,611 judged markers in 17 rules, 4,570 of them in the west block | R1 top sign-off |
+| top slew | <= 320 ps | 1,115 pins over, worst 481 ps, nothing repaired on routed wires | R1 top sign-off |
+| skew across the hierarchy | <= 100 ps | 115.5 ps at SS, 146.6 ps at FF (P16: 69.5 and 109.3 ps; P11 with the stock tree: 142.9 ps at SS) | R1, `make clock-skew` |
+| port skew at `tag_out_*` | <= 55.6 ps | 68.8 ps at TT and 79.6 ps at FF (P16: 60.0 ps at FF; P11 with the stock tree: 103.4 ps); the ring synchronizer's clock slew passes | R1 top sign-off |
+| static IR per tile instance and top | <= 3% per rail at 1.25 x virus power | tile instances 1.21% to 2.01% on both rails, top cells 1.57% on VDD; top cells 33.6% on VSS through the shorts of the unfinished route (`doc/ir_drop.rst`) | R1, `make ir-instances` |
+| SLVT share | <= 28% of cells | 15.9% (tile 14.8%, top 20.0%) | R1, `make slvt-share` |
+| tile cells | about 24,000 | 24,044 synthesized, 25,575 placed and routed | R1 |
+| top cells | about 17,000 in the requirements; planned size corrected to about 41,000 (`doc/plan.rst`) | 40,791 synthesized (3,778 flip-flops), 55,812 placed and routed; 260,412 placed with the eight tiles | R1 |
+| virus power | | one tile 10.62 mW, the block 134.75 mW at TT | R1 sign-off |
+| scan chains | every chain shifts | tile 2,213 and 37; top with its tiles 21,437 on `clk` and 337 on `ring_clk`, all pass | R1, `make check-sim-tile check-sim-top` |
+| reset, four-state | no control output unknown | tile and top pass | R1 |
 | mutants at the top | every mutant caught | 30 of 30, no survivor | 97208dc |
 
 ## Layout of the repository
@@ -59,11 +61,12 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 |---|---|
 | `make tile` | tile from RTL to GDS and its timing views |
 | `make top-place`, `make top-grt`, `make top-route`, `make top` | top through placement, through global routing (`5_1_grt.odb`), through detailed routing (`5_route.odb`), or to its final database and GDS, on the tile's views (`TOP_TILE_VIEWS` names another folder of views); the detailed route stops after the router's second iteration (`TOP_DRT_END_ITER`) |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each (the tile's beside the top's flow), then the checks of our own; about 4 hours on 15 cores, from the stage times in `runs/runs.rst` |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each with `--record` (the tile's beside the top's flow), then the checks of our own, the views, the IR table and the pictures side by side, each run even when another misses; about 3.4 hours on 15 cores (R1, stage times in `runs/runs.rst`) |
 | `make views` | the hand-off of both levels in `build/sanya_tile/handoff` and `build/sanya_rs/handoff`: GDS, abstract, Liberty per corner, netlist, SPEF and the SDC of each mode |
 | `make TILE_ECO=1 tile`, `make TOP_ECO=1 top` | the flow with the ECO stage on the routed database (off by default) |
 | `make ir-instances` | the IR table `doc/ir_drop.rst` and the drop maps in `runs/` from the sign-off runs |
 | `make pictures`, `make top-pictures` | the layout pictures in `runs/` |
+| `make tile-grid-tracks`, `make tile-power-groups` | the tile's M3 and M4 tracks cut by its supply grid, and its virus power by kind of cell, from its final database and sign-off run |
 | `make ci` | the checks that run on every landing |
 | `make check-sim-tile`, `make check-sim-top` | scan shift through every chain and the four-state reset check on the final netlists, with their bad-input cases |
 | `make checks-levels`, `make checks-levels-fault` | flat timing, clock skew, SLVT share, tile utilization and IR per tile instance from the sign-off runs of both levels, and the same checks on bad inputs (`LEVELS_DESIGN=sanya_tile` for the tile alone) |
@@ -80,14 +83,15 @@ Done:
 
 - Specification, model and RTL of both levels at full size. The scoreboard was rebuilt as 16 row slices after RTL freeze (28c3050, review rows 23 to 26).
 - Testbench (12 runs), coverage and mutants, all in CI.
-- The tile from RTL to GDS with SIGNOFF PASS, also under the release bars (T7).
-- The top from RTL to GDS with signal wires (P16). Its sign-off run has every failure on the pending list, and its run under the release bars fails on those seven items.
+- The tile from RTL to GDS with SIGNOFF PASS, also under the release bars (T7 and R1).
+- The top from RTL to GDS with signal wires (R1). Its sign-off run has every failure on the pending list, and its run under the release bars fails on those seven items.
 - The clock trunk of the top (cc3421d) and the ECO stage on the routed database (de07608, off by default).
-- Views and hand-off of both levels (`make views`, the tile from T7 and the top from P16), and the IR hand-off table and maps for every tile instance and the top (`doc/ir_drop.rst`).
+- Views and hand-off of both levels from R1 (`make views`), and the IR hand-off table and maps for every tile instance and the top (`doc/ir_drop.rst`).
+- Release run R1: one `make signoff` from a clean checkout, in about 3.4 hours of stages, and release 1.0 from it.
 
 Open at the top:
 
-- The west block does not route, and with it LVS, IR on VSS, DRC and the routed setup and slew stay open. Four attempts have not made it route: a wider block (P12), the scoreboard as row slices (P13b, a tenth less wire), padding in a wider block (P13c) and a lower placement density (P15a to P15c). A second detailed-route iteration (P16) removes 29% of the router's violations, where the tile's removes 78%. The block carries about 43 um of placed wire per um2 where its cells stand, against 19.6 in the tile. The next step is an architecture change that lowers the fan-out of the scoreboard's table bits and column selects.
-- D1 (review row 18) and the long spine paths (take registers to the far tiles, the core reset to the east bank).
-- Port skew and skew across the hierarchy at FF, because the trunk is balanced at SS.
-- One `make signoff` from a clean checkout, which has not been run in one piece, and release 1.0.
+- The west block does not route, and with it LVS, IR on VSS, DRC and the routed setup, hold and slew stay open. Four attempts have not made it route: a wider block (P12), the scoreboard as row slices (P13b, a tenth less wire), padding in a wider block (P13c) and a lower placement density (P15a to P15c). A second detailed-route iteration (P16, R1) removes 29% of the router's violations, where the tile's removes 78%. The block carries about 43 um of placed wire per um2 where its cells stand, against 19.6 in the tile. The next step is an architecture change that lowers the fan-out of the scoreboard's table bits and column selects.
+- D1 (review row 18), the long spine paths (take registers to the far tiles, the core reset to the east bank) and the issue payload of tile 0 to the east pins.
+- Port skew and skew across the hierarchy. The trunk is balanced at SS, and on R1's unfinished route the top's own registers spread to 802 ps at SS.
+- Hold at FF, which no stage repairs on the routed wires.
