@@ -4,7 +4,7 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 ![Top level, M4, M6 and M7, release run R1](runs/sanya_rs.png)
 
-**The block is not signed off.** Release 1.0 (tag `v1.0`) ships the tile signed off and the top from its routed database, which is not signed off. Both come from the release run R1, one `make signoff` from a clean checkout (commit 5f700ae for the tile, c2f1606 for the top after a fix to its placement, `runs/runs.rst`, section R1). The tile gives SIGNOFF PASS, also under the release bars. The top's sign-off run passes 22 checks and every failure is on the pending list (SIGNOFF OPEN). But the west block, which holds the scoreboard and the steering, does not route, so the top's routing, LVS, IR, DRC, setup, hold, clocks and slew stay open, and so do the flat timing, the skew across the hierarchy and the IR of the top's own cells on VSS. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`.
+**The block is not signed off.** Release 1.0 ships the tile signed off and the top from its routed database, which is not signed off. Both come from the release run R1: `make signoff` from a clean checkout of 5f700ae, which stopped at the top's placement and was resumed on c2f1606 after a fix to it (`runs/runs.rst`, section R1). The release commit is c2f1606, whose flow built R1, and the tag `v1.0` marks the commit that records R1's results. The tile gives SIGNOFF PASS, also under the release bars. The top's sign-off run passes 22 checks and every failure is on the pending list (SIGNOFF OPEN). But the west block, which holds the scoreboard and the steering, does not route, so the top's routing, LVS, IR, DRC, setup, hold, clocks and slew stay open, and so do the flat timing, the skew across the hierarchy and the IR of the top's own cells on VSS. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`.
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog and KLayout. Nothing else is installed by the flow.
 
