@@ -67,8 +67,8 @@ proc read_constraints {parasitics} {
 
 # LEGALIZATION
 # DPL_MAX_DISPLACEMENT widens detailed placement's search from its default of 500 sites and
-# 100 rows. On the top the west block is full with its padding, and a repair buffer can find
-# no free site within the default window (DPL-0036 on one buffer in the release run R1).
+# 100 rows. On the top, repair can put a buffer over a tile, farther than that from any row
+# (DPL-0036 on one buffer over tile 1 in the release run R1).
 proc legalize {} {
   if {[info exists ::env(DPL_MAX_DISPLACEMENT)] && $::env(DPL_MAX_DISPLACEMENT) ne ""} {
     detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)

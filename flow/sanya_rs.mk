@@ -86,8 +86,8 @@ TOP_DENSITY = 0.60
 # placement diverge (trial P8b).
 TOP_PADDING ?= 2
 # Detailed placement searches 1,000 sites and 200 rows either way, twice its default, because
-# with the padding the west block holds no free site for a late repair buffer within the
-# default window (DPL-0036 at the first legalization of the release run R1).
+# electrical repair put a buffer over tile 1, 6 um above its south edge, and found no free
+# site for it within the default window (DPL-0036 at the first legalization of run R1).
 TOP_DPL_MAX_DISPLACEMENT = 1000 200
 # Routability-driven global placement (review row 19)
 TOP_ROUTABILITY = 1
