@@ -505,7 +505,7 @@ Registers
      - STATUS
      - 15:8
      - read
-     - 0
+     - 0 after a reset of both domains
      - copy of ``credit_tile``
 
 .. list-table:: Tile *t*, hop *t*\ +1
@@ -527,7 +527,7 @@ Registers
      - STATUS
      - 5:0
      - read
-     - 0
+     - 0 after a reset of both domains
      - occupancy, the number of valid entries in the tile
 
 Crossings
@@ -536,11 +536,11 @@ Crossings
 - The affinity bit and the tile enables reach ``clk`` through two-flop synchronizers, held at their reset values (affinity 1, enables 0) while the core is in reset.
 - ``core_in_reset`` is a ``clk`` register that follows the inverted synchronized core reset. It reaches ``ring_clk`` through a two-flop synchronizer that resets to 0 with the ring.
 - The credit copy (controller) and the occupancy (tiles) are copied into ``ring_clk`` shadow registers by a free-running handshake, described below.
-- While both clocks run, a STATUS read returns a copy at most eight ring cycles old. While the core is in reset it returns the copy taken last, which can be the reset value 0 of the hold register.
+- While both clocks run, a STATUS read returns a copy at most eight ring cycles old, counted in ring cycles up to the end of the one in which the node answers, so a stop of ``ring_clk`` adds nothing. While the core is in reset it returns the copy taken last, which is 0 once a copy has been taken during the reset.
 
-The ring side of the handshake has a request flip-flop *req* and a two-flop synchronizer of *ack*. The core side has a two-flop synchronizer of *req*, the flip-flop *ack* and a hold register. At every ``clk`` edge where the synchronized *req* differs from *ack*, the hold register takes the current value (the registered ``credit_tile``, or the count of valid entries at the start of the cycle) and *ack* takes the synchronized *req*. At every ``ring_clk`` edge where the synchronized *ack* equals *req*, the shadow takes the hold register and *req* is inverted.
+The core side of the handshake has a two-flop synchronizer of *req*, the flip-flop *ack*, a hold register and a flag that follows the inverted synchronized core reset one ``clk`` cycle later. The ring side has the flip-flops *req* and *primed*, and two-flop synchronizers of *ack* and of the flag. At every ``clk`` edge where the synchronized *req* differs from *ack*, *ack* takes the synchronized *req*, and the hold register takes the current value (the registered ``credit_tile``, or the count of valid entries at the start of the cycle), or 0 while the core is in reset. At every ``ring_clk`` edge where the synchronized *ack* equals *req*, *req* is inverted and *primed* is set, and the shadow takes the hold register if *primed* was already set.
 
-The core reset clears *ack*, its synchronizer and the hold register. The ring reset clears *req*, its synchronizer and the shadow. The handshake restarts by itself after either reset.
+A reset of one domain alone does not stop the handshake, and none of its synchronizers is reset. While the core is in reset, *ack* follows the synchronized *req* at every edge and the hold register takes 0 as above. While the ring is in reset, *req*, *primed* and the shadow update as above. Only at a ``ring_clk`` edge where the synchronized ring reset is low and the synchronized flag is set are *req*, *primed* and the shadow cleared. After both domains have been in reset together, a STATUS read therefore returns 0 until the second request has been answered, which is at most the first five ring cycles after the ring reset is released.
 
 Conflicts
 ---------

@@ -1,4 +1,7 @@
 // Copies a multi-bit core status value into a ring-domain shadow by request and acknowledge.
+// The handshake runs through a reset of either domain alone: a core reset makes the core side
+// acknowledge with the value 0, and a ring reset leaves the ring side running. Only while both
+// domains are in reset does the ring side restart it from a known state.
 module sanya_status_copy #(
   parameter int WIDTH = 8
 ) (
@@ -15,41 +18,65 @@ module sanya_status_copy #(
   logic             acknowledge;
   logic             acknowledge_synced;
   logic [WIDTH-1:0] hold;
+  logic             core_reset;
+  logic             core_reset_synced;
+  logic             primed;
+  logic             restart;
 
   // CORE SIDE
   sanya_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_synced)
   );
 
+  // The hold register changes only when the acknowledge does. In reset the core side still
+  // acknowledges every request, with the value 0.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge <= 1'b0;
-      hold <= '0;
-    end else if (request_synced != acknowledge) begin
+    if (!rst_n || request_synced != acknowledge) begin
       acknowledge <= request_synced;
-      hold <= value;
     end
+    if (request_synced != acknowledge) begin
+      hold <= rst_n ? value : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    core_reset <= !rst_n;
   end
 
   // RING SIDE
   sanya_sync u_acknowledge_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (1'b1),
     .d     (acknowledge),
     .q     (acknowledge_synced)
   );
 
-  // The hold register is stable whenever the synchronized acknowledge equals the request.
+  sanya_sync u_core_reset_sync (
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (core_reset),
+    .q     (core_reset_synced)
+  );
+
+  // With both domains in reset the ring side clears the shadow and the request. Its first
+  // request after that only primes the hold register, and the shadow takes the hold register
+  // from the second on.
+  assign restart = !ring_rst_n && core_reset_synced;
+
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (restart) begin
       request <= 1'b0;
+      primed <= 1'b0;
       shadow <= '0;
     end else if (acknowledge_synced == request) begin
       request <= ~request;
-      shadow <= hold;
+      primed <= 1'b1;
+      if (primed) begin
+        shadow <= hold;
+      end
     end
   end
 

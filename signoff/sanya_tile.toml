@@ -76,8 +76,8 @@ load_ff = 3.0
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.u_occupancy_copy.acknowledge", "u_ring_node.u_occupancy_copy.request"]
-reason = "handshake bits of the occupancy copy, each into a two-flop synchronizer"
+from = ["u_ring_node.u_occupancy_copy.acknowledge", "u_ring_node.u_occupancy_copy.request", "u_ring_node.u_occupancy_copy.core_reset"]
+reason = "handshake bits of the occupancy copy and its core-reset flag, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
