@@ -193,7 +193,7 @@ Clocks and resets
 
 ``rst_n`` and ``ring_rst_n`` each pass through a reset synchronizer of two flip-flops in their own domain. The synchronizer asserts its output as soon as the pin falls and releases it on the second rising edge of its clock after the pin rises. All other logic uses the synchronized reset as a synchronous reset, and a flip-flop takes its reset value at the end of every cycle in which the synchronized reset is low. The tiles receive the synchronized resets from the top.
 
-A reset of one domain leaves the other running.
+A reset of one domain leaves the other running. Either clock can stop outside its own reset while the other runs.
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +254,8 @@ Rename must keep to these rules. The design does not check them.
 - At most two valid lanes of one type in a cycle.
 - Type *k* may be dispatched in cycle *c* only if ``credit_tile[2k]`` or ``credit_tile[2k+1]`` was 1 in cycle *c*\ -1 or in cycle *c*\ -2. Rename registers the credit and may add one more stage, but not more.
 - Lanes of a group are in program order, with lane 0 the oldest.
-- A valid destination tag is not reused until every micro-op that reads it has issued and its producer has broadcast it (or the load tag has returned).
-- A tag is driven on ``tag_in_*`` once for each load (*L* = 0, destination valid), after the load has issued.
+- A valid destination tag is not reused until every micro-op that reads it has issued and its producer has broadcast it (or the load tag has returned), at the earliest in cycle *I*\ +\ *L*\ -1 for a producer on ``issue_*`` in cycle *I*, and in cycle *Y*\ +1 for a load whose tag was on ``tag_in_*`` in cycle *Y*.
+- A tag is driven on ``tag_in_*`` once for each load (*L* = 0, destination valid), after the load has issued. ``tag_in_*`` carries no tag of a load dispatched before the last core reset.
 
 With both tiles of a type disabled, both credits stay 0 and rename holds that type.
 
