@@ -9,10 +9,8 @@ LEVELS_STA = sta -no_init -no_splash -threads $(LEVELS_THREADS) -exit
 LEVELS_OPENROAD = openroad -no_init -no_splash -threads $(LEVELS_THREADS) -exit
 
 # TARGETS
-# A missed target fails the make target when enforced. Skew is only reported unless
-# SKEW_ENFORCE=1.
+# A missed target fails the make target when enforced.
 LEVELS_ENFORCE ?= 1
-SKEW_ENFORCE ?= 0
 SKEW_BLOCK_TARGET = 80
 SKEW_TARGET = 100
 SLVT_LIMIT = 28
@@ -124,7 +122,7 @@ $(LEVELS_OUT)/clock_skew/%/summary.txt: FORCE $(LEVELS_TIMER_LIBS) | kit
 
 clock-skew: $(foreach session,$(SKEW_SESSIONS),$(LEVELS_OUT)/clock_skew/$(session)/summary.txt)
 	@cat $^ > $(LEVELS_OUT)/clock_skew.txt
-	$(call levels_verdict,$(LEVELS_OUT)/clock_skew.txt,$(SKEW_ENFORCE))
+	$(call levels_verdict,$(LEVELS_OUT)/clock_skew.txt,$(LEVELS_ENFORCE))
 
 # SLVT SHARE
 slvt-share:
