@@ -185,6 +185,9 @@ module sanya_model
   logic [NODES-1:0]       request_q;
   logic [NODES-1:0]       acknowledge_stage1_q;
   logic [NODES-1:0]       acknowledge_synced_q;
+  logic                   core_flag_stage1_q;           // core_in_reset_q for the handshakes, not reset
+  logic                   core_flag_synced_q;
+  logic [NODES-1:0]       primed_q;
   logic [STATUS_W-1:0]    shadow_q [NODES];
 
   // Tile, entry and source indices are passed as int, so their upper bits go unused.
@@ -457,13 +460,6 @@ module sanya_model
         issued.valid = 1'b0;
         issue_q[t] <= issued;
       end
-
-      request_stage1_q <= '0;
-      request_synced_q <= '0;
-      acknowledge_q <= '0;
-      for (int n = 0; n < NODES; n++) begin
-        hold_q[n] <= '0;
-      end
     end else begin
 
       // D0 AND EAST EDGE
@@ -686,13 +682,18 @@ module sanya_model
       for (int l = 0; l < LOAD_BUSES; l++) begin
         spine_q[TILES+l] <= next_bus(spine_q[TILES+l], load_edge_q[l]);
       end
+    end
 
-      // STATUS COPY, CORE SIDE
-      request_stage1_q <= request_q;
-      request_synced_q <= request_stage1_q;
-      for (int n = 0; n < NODES; n++) begin
-        if (request_synced_q[n] != acknowledge_q[n]) begin
-          acknowledge_q[n] <= request_synced_q[n];
+    // STATUS COPY, CORE SIDE
+    // The handshake runs on through a core reset and then copies 0.
+    request_stage1_q <= request_q;
+    request_synced_q <= request_stage1_q;
+    for (int n = 0; n < NODES; n++) begin
+      if (request_synced_q[n] != acknowledge_q[n]) begin
+        acknowledge_q[n] <= request_synced_q[n];
+        if (!core_rst_n) begin
+          hold_q[n] <= '0;
+        end else begin
           hold_q[n] <= (n == 0) ? credit_q : occupancy(n - 1);
         end
       end
@@ -709,15 +710,11 @@ module sanya_model
         stage = stage_q[n];
         stage.valid = 1'b0;
         stage_q[n] <= stage;
-        shadow_q[n] <= '0;
       end
       affinity_ring_q <= 1'b1;
       enable_ring_q <= '1;
       core_in_reset_stage1_q <= 1'b0;
       core_in_reset_synced_q <= 1'b0;
-      request_q <= '0;
-      acknowledge_stage1_q <= '0;
-      acknowledge_synced_q <= '0;
     end else begin
 
       // RING NODES
@@ -745,14 +742,25 @@ module sanya_model
       // CORE IN RESET
       core_in_reset_stage1_q <= core_in_reset_q;
       core_in_reset_synced_q <= core_in_reset_stage1_q;
+    end
 
-      // STATUS COPY, RING SIDE
-      acknowledge_stage1_q <= acknowledge_q;
-      acknowledge_synced_q <= acknowledge_stage1_q;
-      for (int n = 0; n < NODES; n++) begin
-        if (acknowledge_synced_q[n] == request_q[n]) begin
+    // STATUS COPY, RING SIDE
+    // Only a reset of both domains restarts the handshake. The first request after the restart
+    // loads nothing, because the hold register may not have been written since power-up.
+    acknowledge_stage1_q <= acknowledge_q;
+    acknowledge_synced_q <= acknowledge_stage1_q;
+    core_flag_stage1_q <= core_in_reset_q;
+    core_flag_synced_q <= core_flag_stage1_q;
+    for (int n = 0; n < NODES; n++) begin
+      if (!ring_sync_rst_n && core_flag_synced_q) begin
+        request_q[n] <= 1'b0;
+        primed_q[n] <= 1'b0;
+        shadow_q[n] <= '0;
+      end else if (acknowledge_synced_q[n] == request_q[n]) begin
+        request_q[n] <= ~request_q[n];
+        primed_q[n] <= 1'b1;
+        if (primed_q[n]) begin
           shadow_q[n] <= hold_q[n];
-          request_q[n] <= ~request_q[n];
         end
       end
     end

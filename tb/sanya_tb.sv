@@ -9,6 +9,7 @@ module sanya_tb;
   localparam real RING_PERIOD_NS = 5.0;
   localparam real RING_OFFSET_NS = 1.3;
   localparam real STATUS_AGE_NS = 8 * RING_PERIOD_NS;   // a STATUS copy is at most this old
+  localparam int RESTART_WINDOW = 5;                 // ring cycles of STATUS 0 after a reset of both domains
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
   localparam int RESET_OPCODE = 12'hfff;            // only driven while the core is in reset
   localparam int RING_NODES = TILES + 1;
@@ -352,6 +353,7 @@ module sanya_tb;
     int     load_bus;
     longint return_due;
     longint return_cycle;
+    int     tile;                   // tile the scenario places it in, or -1
   } uop_t;
 
   typedef struct {
@@ -368,6 +370,7 @@ module sanya_tb;
     longint load_value;
     int     load_bus;
     int     dst_tag;                // -1 takes a tag from the free list
+    int     tile;
   } request_t;
 
   uop_t   uops [MAX_UOPS];
@@ -448,6 +451,7 @@ module sanya_tb;
     int     data;
     longint not_before;
     bit     in_reset;               // sent even while the ring is in reset
+    int     expected;               // exact STATUS data, or -1 for the copy-age rule
   } ring_packet_t;
 
   typedef struct {
@@ -478,6 +482,7 @@ module sanya_tb;
   ring_answer_t    ring_expected [$];
   control_change_t control_changes [$];
   status_read_t    tile_status_reads [$];
+  status_read_t    controller_status_reads [$];
   bit     control_value [RING_NODES];
   bit     ring_assert_request;
   bit     ring_release_request;
@@ -489,6 +494,7 @@ module sanya_tb;
   longint ring_answers;
   int     reset_flag_checks;
   int     credit_copy_checks;
+  int     restart_reads;
 
   // Times are kept in nanoseconds whatever time unit the simulator was given.
   function automatic real now_ns();
@@ -528,6 +534,33 @@ module sanya_tb;
     bit value = 1'b0;
     foreach (ring_pin_at[i]) if (ring_pin_at[i] <= at) value = ring_pin_value[i];
     return value;
+  endfunction
+
+  function automatic bit core_pin_low_between(real from, real to);
+    if (!core_pin_at_time(from)) return 1'b1;
+    foreach (core_pin_at[i]) if (core_pin_at[i] > from && core_pin_at[i] <= to && !core_pin_value[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A reset of both domains restarts the status copies, and a STATUS read then returns 0 for the first
+  // RESTART_WINDOW ring cycles after the synchronized ring reset rises, two ring edges after its pin.
+  function automatic bit in_restart_window(real node_at);
+    real fall = -1.0;
+    real rise = -1.0;
+    real released_at;
+    foreach (ring_pin_at[i]) begin
+      if (ring_pin_at[i] > node_at) break;
+      if (!ring_pin_value[i]) begin
+        fall = ring_pin_at[i];
+        rise = -1.0;
+      end else if (fall >= 0.0 && rise < 0.0) begin
+        rise = ring_pin_at[i];
+      end
+    end
+    if (rise < 0.0) return 1'b0;
+    released_at = rise + 1.5 * RING_PERIOD_NS;
+    if (node_at > released_at + RESTART_WINDOW * RING_PERIOD_NS + 0.01) return 1'b0;
+    return core_pin_low_between(fall - 2.0 * period_ns, released_at);
   endfunction
 
   function automatic bit control_at(int node, real at);
@@ -650,6 +683,7 @@ module sanya_tb;
     request.load_value = 1;
     request.load_bus = -1;
     request.dst_tag = -1;
+    request.tile = -1;
     return request;
   endfunction
 
@@ -690,6 +724,7 @@ module sanya_tb;
     uops[id].load_bus = request.load_bus;
     uops[id].return_due = NEVER;
     uops[id].return_cycle = -1;
+    uops[id].tile = request.tile;
 
     // SOURCES
     for (int s = 0; s < 3; s++) begin
@@ -818,6 +853,8 @@ module sanya_tb;
                      describe(id), at));
     for (int s = 0; s < 3; s++) if (uops[id].source_valid[s]) check_source(id, s, port, at);
     check_steering(id, port, at);
+    if (uops[id].tile >= 0 && port != uops[id].tile)
+      fail($sformatf("port %0d issued %s, which the bench placed in tile %0d", port, describe(id), uops[id].tile));
 
     uops[id].state = ISSUED;
     uops[id].issue_cycle = at;
@@ -1232,6 +1269,11 @@ module sanya_tb;
   function automatic void check_controller_status(int data, real node_at);
     real window_start = node_at - STATUS_AGE_NS - 8.0 * period_ns;
     bit found = 1'b0;
+    status_read_t read;
+    read.tile = -1;
+    read.value = data;
+    read.node_at = node_at;
+    controller_status_reads.push_back(read);
     if ((data & 16'h00fe) != 0) fail($sformatf("controller STATUS reserved bits set: %04h", data));
 
     // core_in_reset, once both resets have been steady long enough to cross
@@ -1243,9 +1285,10 @@ module sanya_tb;
         fail($sformatf("controller STATUS core_in_reset reads %0d, expected %0d", data & 1, expected));
     end
 
-    // credit copy, when no reset disturbed the handshake
-    if (core_pin_steady(window_start - 20.0, node_at) && core_pin_at_time(node_at)
-        && ring_pin_steady_high(window_start - 20.0, node_at)) begin
+    // credit copy
+    if ((data & 16'hff00) == 0 && in_restart_window(node_at)) begin
+      restart_reads++;
+    end else begin
       credit_copy_checks++;
       for (longint x = credit_history.size() - 1; x >= 0; x--) begin
         if (start_of(x) > node_at) continue;
@@ -1282,8 +1325,8 @@ module sanya_tb;
         case (answer.kind)
           ANSWER_EXACT: begin
             if (data != answer.data)
-              fail($sformatf("ring answer from node %0d addr %0d data %04h, expected %04h", answer.node,
-                             answer.addr, data, answer.data));
+              fail($sformatf("ring answer from node %0d addr %0d data %04h in ring cycle %0d, expected %04h",
+                             answer.node, answer.addr, data, at, answer.data));
           end
           ANSWER_CONTROLLER_STATUS: check_controller_status(data, answer.node_at);
           default: begin
@@ -1346,6 +1389,7 @@ module sanya_tb;
       packet.data = random_below(1 << 16);
       packet.not_before = 0;
       packet.in_reset = 1'b0;
+      packet.expected = -1;
       ring_requests.push_back(packet);
     end
     ring_in_valid = 1'b0;
@@ -1388,6 +1432,8 @@ module sanya_tb;
         end
       end else if (packet.addr == 0) begin
         answer.data = int'(control_value[packet.hop]);
+      end else if (packet.addr == 1 && packet.expected >= 0) begin
+        answer.data = packet.expected;
       end else if (packet.addr == 1) begin
         answer.kind = (packet.hop == 0) ? ANSWER_CONTROLLER_STATUS : ANSWER_TILE_STATUS;
       end else begin
@@ -1414,7 +1460,7 @@ module sanya_tb;
   end
 
   function automatic void ring_send(bit write, int hop, int addr, int data, bit done = 1'b0,
-                                    longint not_before = 0, bit in_reset = 1'b0);
+                                    longint not_before = 0, bit in_reset = 1'b0, int expected = -1);
     ring_packet_t packet;
     packet.valid = 1'b1;
     packet.done = done;
@@ -1424,6 +1470,7 @@ module sanya_tb;
     packet.data = data;
     packet.not_before = not_before;
     packet.in_reset = in_reset;
+    packet.expected = expected;
     ring_requests.push_back(packet);
   endfunction
 
@@ -1436,7 +1483,9 @@ module sanya_tb;
   endfunction
 
   // TILE OCCUPANCY FROM THE ISSUE RECORD
-  // An entry is valid from three cycles after dispatch to the cycle before its issue.
+  // An entry is valid from three cycles after dispatch to the cycle before its issue. A micro-op that a
+  // core reset flushes is counted in its tile if the bench placed it, and otherwise as unknown, which
+  // widens the count that every tile may show.
   int occupancy [TILES][];
   int unknown_occupancy [];
 
@@ -1453,8 +1502,13 @@ module sanya_tb;
           occupancy[uops[id].port][uops[id].issue_cycle]--;
         end
       end else if (uops[id].state == FLUSHED && uops[id].flush_cycle + 1 > first) begin
-        unknown_occupancy[first]++;
-        unknown_occupancy[uops[id].flush_cycle + 1]--;
+        if (uops[id].tile >= 0) begin
+          occupancy[uops[id].tile][first]++;
+          occupancy[uops[id].tile][uops[id].flush_cycle + 1]--;
+        end else begin
+          unknown_occupancy[first]++;
+          unknown_occupancy[uops[id].flush_cycle + 1]--;
+        end
       end
     end
     for (longint x = 1; x < last + 2; x++) begin
@@ -1472,23 +1526,24 @@ module sanya_tb;
       status_read_t read = tile_status_reads[i];
       real window_start = read.node_at - STATUS_AGE_NS - 8.0 * period_ns;
       bit found = 1'b0;
-      bit skip = 1'b0;
-      if (!core_pin_steady(window_start - 20.0, read.node_at) || !core_pin_at_time(read.node_at)
-          || !ring_pin_steady_high(window_start - 20.0, read.node_at)) continue;
+      if (read.value == 0 && in_restart_window(read.node_at)) begin
+        restart_reads++;
+        continue;
+      end
       for (longint x = cycle_start.size() - 1; x >= 0; x--) begin
+        int known;
         if (cycle_start[x] > read.node_at) continue;
         if (cycle_start[x] < window_start) break;
-        if (unknown_occupancy[x] != 0) skip = 1'b1;
-        if (occupancy[read.tile][x] == read.value) found = 1'b1;
+        known = occupancy[read.tile][x];
+        if (read.value >= known && read.value <= known + unknown_occupancy[x]) found = 1'b1;
       end
-      if (skip) continue;
       checked++;
       if (!found)
         fail($sformatf("tile %0d STATUS read %0d entries at %0.1f ns, which the tile did not hold in the last %0.0f ns",
                        read.tile, read.value, read.node_at, STATUS_AGE_NS));
     end
-    $display("INFO STATUS reads checked: %0d occupancy, %0d credit copy, %0d core_in_reset", checked,
-             credit_copy_checks, reset_flag_checks);
+    $display("INFO STATUS reads checked: %0d occupancy, %0d credit copy, %0d core_in_reset, %0d zero after both resets",
+             checked, credit_copy_checks, reset_flag_checks, restart_reads);
     foreach (occupancy[t]) begin
       deepest[t] = 0;
       foreach (occupancy[t][x]) begin
@@ -1779,6 +1834,257 @@ module sanya_tb;
     ring_send(1'b0, probe_node, 0, 0, 1'b0, ring_release_cycle + 2, 1'b1);
     ring_send(1'b0, 0, 0, 0, 1'b0, ring_release_cycle + 3);
     wait_ring_idle();
+  endtask
+
+  // STATUS COPY ACROSS RESETS
+  localparam int RESET_RING_CYCLES = 40;
+  localparam int FIRST_READS = 8;                   // STATUS reads checked after each reset
+
+  // Type 0 goes to tile 0 while both tiles of the type are empty, and the consumers of its load follow
+  // the load there. The tile's STATUS must show them before the task returns.
+  task automatic hold_in_tile_zero(int count, output int load);
+    int last = -1;
+    request_t request = new_request(0, 0);
+    request.group_start = 1'b1;
+    request.load_mode = LOAD_HOLD;
+    request.tile = 0;
+    load = push(request);
+    wait_for_issue(load);
+
+    for (int i = 0; i < count; i++) begin
+      request = new_request(0, 1);
+      request.group_start = (i % 2 == 0);
+      request.source_kind[0] = SOURCE_UOP;
+      request.source_value[0] = load;
+      request.tile = 0;
+      last = push(request);
+    end
+    wait_for_dispatch(last);
+
+    wait_cycles(int'(STATUS_AGE_NS / period_ns) + 8);
+    ring_send(1'b0, 1, 1, 0, 1'b0, 0, 1'b0, count);
+    wait_ring_idle();
+  endtask
+
+  // The first count reads of a node answered in ring cycles that start at or after from.
+  function automatic void expect_first_reads(status_read_t reads [$], int tile, real from, int count,
+                                             int expected, string what);
+    int seen = 0;
+    string node = (tile < 0) ? "controller" : $sformatf("tile %0d", tile);
+    foreach (reads[i]) begin
+      if (reads[i].tile != tile || reads[i].node_at - RING_PERIOD_NS < from - 0.01) continue;
+      if (seen == count) break;
+      seen++;
+      if (reads[i].value != expected)
+        fail($sformatf("%s: %s STATUS read %0h in ring cycle %0d after it, expected %0h", what, node,
+                       reads[i].value, int'($floor((reads[i].node_at - from) / RING_PERIOD_NS + 0.01)), expected));
+    end
+    if (seen < count) fail($sformatf("%s: only %0d %s STATUS reads were answered after it", what, seen, node));
+  endfunction
+
+  // Two held loads of a type in one group go to tiles 2k and 2k+1, and a consumer of each follows its
+  // load, so both tiles of the type hold a micro-op until the loads return.
+  function automatic void fill_type(int utype, output int loads [2]);
+    request_t request;
+    for (int lane = 0; lane < 2; lane++) begin
+      request = new_request(utype, 0);
+      request.group_start = (lane == 0);
+      request.load_mode = LOAD_HOLD;
+      request.tile = 2 * utype + lane;
+      loads[lane] = push(request);
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      request = new_request(utype, 1);
+      request.group_start = (lane == 0);
+      request.source_kind[0] = SOURCE_UOP;
+      request.source_value[0] = loads[lane];
+      request.tile = 2 * utype + lane;
+      void'(push(request));
+    end
+  endfunction
+
+  // Tile 0 holds six micro-ops behind a held load whose tag returns two ring cycles into a ring reset.
+  // The status copies run on through a ring reset alone, so the first reads after it show tile 0 empty
+  // and the credits that stayed high. The reset starts in the given phase of the copy's round, in
+  // which req rises and falls once in six ring cycles, and the first packet after it reads the
+  // controller or tile 0.
+  task automatic ring_reset_emptying_tile(int phase, bit controller_first);
+    int load;
+    longint asserted;
+    longint released;
+    longint first;
+    string what;
+    hold_in_tile_zero(6, load);
+
+    // RESET WHILE THE TILE EMPTIES
+    while (ring_cycle % 6 != phase) wait_ring_cycles(1);
+    ring_assert_request = 1'b1;
+    wait_ring_cycles(1);
+    asserted = cycle;
+    wait_ring_cycles(2);
+    release_load(load);
+    wait_ring_cycles(RESET_RING_CYCLES - 3);
+    ring_release_request = 1'b1;
+    wait_ring_cycles(1);
+    released = cycle;
+
+    // FIRST READS
+    first = ring_release_cycle + release_delay();
+    if (controller_first) ring_send(1'b0, 0, 1, 0, 1'b0, first);
+    for (int i = 0; i < FIRST_READS; i++) ring_send(1'b0, 1, 1, 0, 1'b0, first + int'(controller_first) + i);
+    wait_ring_idle();
+    for (longint x = asserted; x <= released; x++) begin
+      if (credit_history[x] != '1)
+        fail($sformatf("bench: credit_tile %b in cycle %0d of the ring reset", credit_history[x], x));
+    end
+
+    what = $sformatf("ring reset alone from ring cycle %0d", ring_assert_cycle);
+    if (controller_first) expect_first_reads(controller_status_reads, -1, ring_cycle_start[first], 1, 16'hff00, what);
+    expect_first_reads(tile_status_reads, 0, ring_cycle_start[first], FIRST_READS, 0, what);
+    retire_and_wait();
+  endtask
+
+  // Tile 0 holds three micro-ops when the core reset pin falls, offset clk cycles after a ring cycle
+  // of fixed phase, so that over 28 offsets the reset meets every phase of the copy's round of six
+  // ring cycles. Only the few clk cycles after req rises, before the core side acknowledges, catch a
+  // copy that stalls through the reset. Tile 0 STATUS is read in every ring cycle around the release.
+  // The pin rises in a fixed ring cycle after the anchor, not a fixed time after it fell, because a
+  // copy that restarts on the release would otherwise shift its phase with the offset and meet the
+  // next pulse in the same place.
+  task automatic core_reset_holding_tile(int offset);
+    int load;
+    longint anchor;
+    real released_at;
+    hold_in_tile_zero(3, load);
+
+    // RESET AT THE OFFSET
+    while (ring_cycle % 6 != 0) wait_ring_cycles(1);
+    anchor = ring_cycle;
+    wait_cycles(offset);
+    garbage_in_reset = 1'b1;
+    core_assert_request = 1'b1;
+    wait_cycles(1);
+    while (ring_cycle < anchor + RESET_RING_CYCLES + 2) wait_ring_cycles(1);
+    for (int i = 0; i < FIRST_READS + 8; i++) ring_read(1, 1);
+    wait_ring_cycles(4);
+    core_release_request = 1'b1;
+    wait_cycles(1);
+    released_at = start_of(core_release_cycle + release_delay());
+    garbage_in_reset = 1'b0;
+    wait_ring_idle();
+
+    expect_first_reads(tile_status_reads, 0, released_at, FIRST_READS, 0,
+                       $sformatf("core reset alone from cycle %0d", core_assert_cycle));
+    retire_and_wait();
+  endtask
+
+  // Both tiles of a type take a micro-op as soon as a core reset ends, and one of them is read in every
+  // ring cycle around the release, so that a copy that resumes early or late shows against the model.
+  task automatic refill_after_core_reset(int tile);
+    int loads [2];
+    core_assert_request = 1'b1;
+    wait_cycles(1);
+    wait_ring_cycles(RESET_RING_CYCLES / 4);
+    for (int i = 0; i < 16; i++) ring_read(tile + 1, 1);
+    wait_ring_cycles(2);
+    core_release_request = 1'b1;
+    fill_type(tile / 2, loads);
+    wait_cycles(1);
+    wait_ring_idle();
+
+    foreach (loads[lane]) release_load(loads[lane]);
+    retire_and_wait();
+  endtask
+
+  // Both reset pins fall, the core pin with the ring pin (core_fall -1) or core_fall clk cycles after
+  // the start, and the core pin rises core_rise clk cycles after the start, which is two ring cycles
+  // before the ring pin rises. With tile -1 the controller STATUS is read in every ring cycle after the
+  // ring reset, and the task returns the number of leading reads whose credit copy is 0, or -1 when
+  // credit_tile was not 1s throughout from the ring release on. Otherwise both tiles of the tile's
+  // type take a micro-op once the core reset ends, and the tile's STATUS is read instead.
+  task automatic both_resets(int core_fall, int core_rise, int tile, output int zeros);
+    int loads [2];
+    longint first = 0;
+    real ring_rise_at = 0.0;
+    real answered_from;
+    string values = "";
+    bit counting = 1'b1;
+    bit credits_high = 1'b1;
+    zeros = 0;
+
+    if (core_fall < 0) core_assert_request = 1'b1;
+    ring_assert_request = 1'b1;
+    wait_ring_cycles(RESET_RING_CYCLES / 4);
+    fork
+      begin
+        wait_ring_cycles(1);
+        ring_release_request = 1'b1;
+        wait_ring_cycles(1);
+        ring_rise_at = now_ns();
+        first = ring_release_cycle + release_delay();
+        for (int i = 0; i < 12; i++) ring_send(1'b0, tile + 1, 1, 0, 1'b0, first + i);
+      end
+      begin
+        if (core_fall >= 0) begin
+          wait_cycles(core_fall);
+          core_assert_request = 1'b1;
+          wait_cycles(1);
+        end
+        wait_cycles(core_rise - core_fall - 1);
+        core_release_request = 1'b1;
+        if (tile >= 0) fill_type(tile / 2, loads);
+        wait_cycles(1);
+      end
+    join
+    wait_ring_idle();
+
+    if (tile >= 0) begin
+      foreach (loads[lane]) release_load(loads[lane]);
+      retire_and_wait();
+      zeros = -1;
+      return;
+    end
+
+    // ZERO READS
+    answered_from = ring_cycle_start[first];
+    foreach (controller_status_reads[i]) begin
+      status_read_t read = controller_status_reads[i];
+      if (read.node_at - RING_PERIOD_NS < answered_from - 0.01) continue;
+      values = {values, $sformatf(" %02h", (read.value >> 8) & 8'hff)};
+      if (((read.value >> 8) & 8'hff) != 0) counting = 1'b0;
+      if (counting) zeros++;
+    end
+    for (longint x = credit_history.size() - 1; x >= 0 && start_of(x) >= answered_from; x--)
+      if (credit_history[x] != '1) credits_high = 1'b0;
+    $display("INFO both resets: core pin low from %0.1f to %0.1f ns of the ring pin rise, credit copy after it%s%s",
+             core_pin_at[core_pin_at.size() - 2] - ring_rise_at, core_pin_at[core_pin_at.size() - 1] - ring_rise_at,
+             values, credits_high ? "" : ", credits low after the release");
+    if (!credits_high) zeros = -1;
+    wait_for_credits();
+  endtask
+
+  // The core pin rises from two ring cycles before to two after the ring pin, or falls for two clk
+  // cycles at the same points, so that the restart of the copies meets the ring release in every
+  // phase. The longest run of zero reads is reported.
+  task automatic restart_sweep();
+    int zeros;
+    int longest = 0;
+    for (int rise = 0; rise <= 20; rise++) begin
+      both_resets(-1, rise, -1, zeros);
+      if (zeros > longest) longest = zeros;
+    end
+    for (int fall = 0; fall <= 18; fall++) begin
+      both_resets(fall, fall + 2, -1, zeros);
+      if (zeros > longest) longest = zeros;
+    end
+    $display("INFO both resets: with the credits high, the credit copy read 0 for at most %0d ring cycles after it",
+             longest);
+
+    // Tiles refilled at once, around the same points
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int fall = 0; fall < 6; fall++) both_resets(fall, fall + 2, tile, zeros);
+      for (int rise = 0; rise <= 12; rise += 4) both_resets(-1, rise, tile, zeros);
+    end
   endtask
 
   // VIRUS RUN
@@ -2823,6 +3129,14 @@ module sanya_tb;
     wait_cycles(4);
     test_mode = 1'b0;
     wait_cycles(200);
+
+    // STATUS COPY THROUGH A CORE RESET
+    traffic_on = 1'b0;
+    ring_background = 1'b0;
+    retire_and_wait();
+    wait_ring_idle();
+    for (int offset = 0; offset < 28; offset++) core_reset_holding_tile(offset);
+    for (int tile = 0; tile < TILES; tile++) refill_after_core_reset(tile);
   endtask
 
   // RING RESET RUN
@@ -2849,6 +3163,14 @@ module sanya_tb;
     ring_reset_pulse(2, 2);
     ring_background = 1'b1;
     wait_cycles(400);
+
+    // STATUS COPIES THROUGH RESETS
+    traffic_on = 1'b0;
+    ring_background = 1'b0;
+    retire_and_wait();
+    wait_ring_idle();
+    for (int phase = 0; phase < 6; phase++) ring_reset_emptying_tile(phase, phase >= 3);
+    restart_sweep();
   endtask
 
   // OPTIONS AND START-UP
@@ -2934,6 +3256,7 @@ module sanya_tb;
     ring_answers = 0;
     reset_flag_checks = 0;
     credit_copy_checks = 0;
+    restart_reads = 0;
 
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
