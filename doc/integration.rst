@@ -177,7 +177,7 @@ Resets and bring-up
 Both resets assert asynchronously, and all other registers reset synchronously (Sanya-RS interface, Clocks and resets). The clock of a domain must therefore run while its reset is low. The testbench brings the block up as follows:
 
 #. Run ``clk`` and ``ring_clk``, with ``scan_en`` and ``test_mode`` at 0.
-#. Hold ``rst_n`` and ``ring_rst_n`` low together for at least four ring cycles, so that the status copies start from a known state (Sanya-RS interface, Crossings).
+#. Hold ``rst_n`` and ``ring_rst_n`` low together for at least three ring cycles, so that the status copies start from a known state (Sanya-RS interface, Crossings).
 #. Release ``ring_rst_n``. The tile enables and the affinity control come up at 1, and the ring accepts packets.
 #. Release ``rst_n``, one ring cycle later in the testbench. The block then accepts ``dispatch_*`` and ``tag_in_*``.
 #. Wait for ``credit_tile``. Rename may dispatch a type only on the credit of its tiles.

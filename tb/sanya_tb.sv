@@ -9,7 +9,7 @@ module sanya_tb;
   localparam real RING_PERIOD_NS = 5.0;
   localparam real RING_OFFSET_NS = 1.3;
   localparam real STATUS_AGE_NS = 8 * RING_PERIOD_NS;   // a STATUS copy is at most this old
-  localparam int RESTART_WINDOW = 5;                 // ring cycles of STATUS 0 after a reset of both domains
+  localparam int RESTART_WINDOW = 6;                 // ring cycles of STATUS 0 after a reset of both domains
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
   localparam int RESET_OPCODE = 12'hfff;            // only driven while the core is in reset
   localparam int RING_NODES = TILES + 1;
