@@ -24,8 +24,8 @@ lib = { slow = "build/sanya_tile/views/sanya_tile_SS.lib", typical = "build/sany
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["gen_tile[*].u_tile.ring_enable", "u_controller.affinity_control", "u_controller.u_credit_copy.acknowledge", "u_controller.u_credit_copy.request", "u_controller.u_credit_copy.core_reset", "u_controller.core_in_reset"]
-reason = "single control bits, each into a two-flop synchronizer of the other clock: each tile's ring-domain enable into u_credit's enable synchronizer, the ring-written affinity control bit into clk, the credit copy's handshake bits and its core-reset flag, and the core-reset flag that the ring's status register reads"
+from = ["gen_tile[*].u_tile.ring_enable", "u_controller.affinity_control", "u_controller.u_credit_copy.acknowledge", "u_controller.u_credit_copy.request", "u_controller.core_in_reset"]
+reason = "single control bits, each into a two-flop synchronizer of the other clock: each tile's ring-domain enable into u_credit's enable synchronizer, the ring-written affinity control bit into clk, the credit copy's handshake bits, and the core-reset flag that the ring's status register and the credit copy's restart read (synthesis merges the copy's own flag into it)"
 
 [[crossing]]
 scheme = "qualified"
