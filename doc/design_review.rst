@@ -55,9 +55,9 @@ Review of the plan
    * - 7
      - A ring access to a core-domain register cannot finish within one ring stage, and does not finish at all while the core is in reset.
      - serious
-     - Every node answers from ring-domain state. Controls cross as single bits through synchronizers, status is copied by a free-running handshake, and a core-in-reset flag can be read.
-     - ``ring`` (back-to-back accesses and accesses during a core reset), ``core_reset`` and ``ring_reset`` (an access in the first cycle after each reset), and the sign-off crossings check
-     - Fixed. The sign-off crossings check passes at both levels (T7, P16 and R1 sign-off runs).
+     - Every node answers from ring-domain state. Controls cross as single bits through synchronizers, status is copied by a handshake that keeps running through a reset of either domain alone, and a core-in-reset flag can be read.
+     - ``ring`` (back-to-back accesses and accesses during a core reset), ``core_reset`` and ``ring_reset`` (STATUS reads in each of the first eight ring cycles after each reset, with the reset swept over the phases of the copy's handshake, and every STATUS read held to the eight-cycle age), and the sign-off crossings check
+     - Fixed. The sign-off crossings check passes at both levels (T7, P16 and R1 sign-off runs), and at the tile on the mended copy (R2). It has not run at the top on the mended copy. Until 52ccc72 the bench skipped every STATUS read near a reset edge, which hid copies from before a reset. The copy was mended in b3ed6de.
    * - 8
      - Spine tag register to tile ready flip-flop used 350 + 730 = 1,080 ps of a 1,078 ps cycle before skew, derate and scan mux.
      - serious

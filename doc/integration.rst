@@ -200,25 +200,25 @@ The chains are stitched by the scan stage (``flow/sanya_rs/scan.tcl``) in the or
    * - tile
      - 0
      - ``clk``
-     - 2,213
-     - R1 netlist
+     - 2,214
+     - R2 netlist
    * - tile
      - 1
      - ``ring_clk``
-     - 37
-     - R1 netlist
+     - 40
+     - R2 netlist
    * - top with its tiles
      - 0
      - ``clk``
-     - 21,437 (8 x 2,213 in the tiles and 3,733 in the top)
-     - R1 netlist
+     - 21,445 (8 x 2,214 in the tiles and 3,733 in the top)
+     - R2 scan stage
    * - top with its tiles
      - 1
      - ``ring_clk``
-     - 337 (8 x 37 in the tiles and 41 in the top)
-     - R1 netlist
+     - 364 (8 x 40 in the tiles and 44 in the top)
+     - R2 scan stage
 
-Every chain shifts end to end on the final netlists (``make check-sim-tile``, ``make check-sim-top``). Flat timing across the levels in shift mode meets setup and misses hold by 38.8 ps at FF (179 endpoints), worst from the lane register ``lane_dst_tag[1]`` into tile 0 (R1, ``make flat-timing``).
+The tile's chains shift end to end on R2's final netlist (``make check-sim-tile``). The top's chains shifted end to end on R1's final netlists (``make check-sim-top``, 21,437 and 337 flip-flops), and R2 has no final netlist of the top yet. Flat timing across the levels in shift mode meets setup and misses hold by 38.8 ps at FF (179 endpoints), worst from the lane register ``lane_dst_tag[1]`` into tile 0 (R1, ``make flat-timing``).
 
 Power virus
 -----------

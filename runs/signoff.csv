@@ -20,16 +20,16 @@ sanya_tile,bench_cycles,1587
 sanya_tile,bench_steady_end_ns,1692.6
 sanya_tile,bench_steady_start_ns,73.9
 sanya_tile,bench_uops_per_cycle,6
-sanya_tile,cell_area_um2,3681.89
-sanya_tile,core_area_um2,7196.45
-sanya_tile,die_area_um2,7408.86
-sanya_tile,excepted_endpoints,32
+sanya_tile,cell_area_um2,3688.13
+sanya_tile,core_area_um2,7175.23
+sanya_tile,die_area_um2,7387.16
+sanya_tile,excepted_endpoints,36
 sanya_tile,exceptions,10
-sanya_tile,hold_slack_ns,0.00723
+sanya_tile,hold_slack_ns,0.008095
 sanya_tile,max_delays_ns,1.111
 sanya_tile,period_ns,1.111
-sanya_tile,power_mw,10.6213
-sanya_tile,setup_slack_ns,0.00922
-sanya_tile,synth_cells,24044
-sanya_tile,timed_endpoints,9246
-sanya_tile,wire_length_um,207573
+sanya_tile,power_mw,10.6651
+sanya_tile,setup_slack_ns,0.015137
+sanya_tile,synth_cells,24041
+sanya_tile,timed_endpoints,9262
+sanya_tile,wire_length_um,209940

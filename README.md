@@ -4,23 +4,23 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 ![Top level, M4, M6 and M7, release run R1](runs/sanya_rs.png)
 
-**The block is not signed off.** Release 1.0 ships the tile signed off and the top from its routed database, which is not signed off. Both come from the release run R1: `make signoff` from a clean checkout of 5f700ae, which stopped at the top's placement and was resumed on c2f1606 after a fix to it (`runs/runs.rst`, section R1). The release commit is c2f1606, whose flow built R1, and the tag `v1.0` marks the commit that records R1's results. The tile gives SIGNOFF PASS, also under the release bars. The top's sign-off run passes 22 checks and every failure is on the pending list (SIGNOFF OPEN). But the west block, which holds the scoreboard and the steering, does not route, so the top's routing, LVS, IR, DRC, setup, hold, clocks and slew stay open, and so do the flat timing, the skew across the hierarchy and the IR of the top's own cells on VSS. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`.
+**The block is not signed off.** Release 1.0 ships the tile signed off and the top from its routed database, which is not signed off. Both come from the release run R1: `make signoff` from a clean checkout of 5f700ae, which stopped at the top's placement and was resumed on c2f1606 after a fix to it (`runs/runs.rst`, section R1). The release commit is c2f1606, whose flow built R1, and the tag `v1.0` marks the commit that records R1's results. The tile gives SIGNOFF PASS, also under the release bars. The top's sign-off run passes 22 checks and every failure is on the pending list (SIGNOFF OPEN). But the west block, which holds the scoreboard and the steering, does not route, so the top's routing, LVS, IR, DRC, setup, hold, clocks and slew stay open, and so do the flat timing, the skew across the hierarchy and the IR of the top's own cells on VSS. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`. After the release the status copy of the ring was mended (b3ed6de), which changes the RTL of both levels. Run R2 has hardened the tile again, and the top has not yet been laid out again: R2 stopped the top after the first detailed-route iteration. The top's figures below therefore come from R1, on the RTL before the mend.
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog and KLayout. Nothing else is installed by the flow.
 
 ## Targets and results
 
-Every figure below comes from run R1, by its tile sign-off, its top sign-off or the named check, except the mutants.
+The tile's figures come from run R2, on the mended RTL, where the row names R2. Every other figure comes from run R1, by its tile sign-off, its top sign-off or the named check, on the RTL before the mend, except the mutants.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | throughput, virus | 6.0 micro-ops per cycle | 6.000 | bench `test=virus`, R1 sign-off, 5f700ae |
-| tile setup, SS | >= 0 ps | +9.2 ps | R1 tile sign-off, 5f700ae |
-| tile hold, FF | >= 0 ps | +7.2 ps | R1 tile sign-off, 5f700ae |
-| tile outline | <= 7,410 um2 | 7,408.9 um2 (147.528 x 50.220 um) | R1 tile sign-off, 5f700ae |
-| tile utilization, routed | 52% | 51.5% with taps | R1, `make tile-utilization` |
-| skew within a tile | <= 80 ps | 26.8 ps | R1 tile sign-off |
-| tile static IR, 1.25 x virus power | <= 3% per rail | 0.36% VDD, 0.30% VSS (`doc/ir_drop.rst`) | R1, `make ir-instances` |
+| tile setup, SS | >= 0 ps | +15.1 ps | R2 tile sign-off, b3ed6de |
+| tile hold, FF | >= 0 ps | +8.1 ps | R2 tile sign-off, b3ed6de |
+| tile outline | <= 7,410 um2 | 7,387.2 um2 (147.096 x 50.220 um) | R2 tile sign-off, b3ed6de |
+| tile utilization, routed | 52% | 51.4% in the flow's final report (R2); 51.5% with taps by `make tile-utilization` (R1) | R2 flow, R1 check |
+| skew within a tile | <= 80 ps | 40.0 ps across the tile's flip-flops, 26.7 ps at its port registers | R2 tile sign-off |
+| tile static IR, 1.25 x virus power | <= 3% per rail | 0.36% VDD, 0.30% VSS (`doc/ir_drop.rst`); at the virus power 0.27% VDD and 0.25% VSS in R2's tile sign-off | R1, `make ir-instances`; R2 tile sign-off |
 | top outline | <= 130,000 um2 | 125,551 um2 (775.008 x 162.000 um) | R1 top sign-off, c2f1606 |
 | top setup, SS | >= 0 ps | -253.4 ps (dispatch pins into the scoreboard's read registers, 1,941 endpoints); output setup -152.1 ps (tile 0's `issue_dst_tag` to its port) | R1 top sign-off, c2f1606 |
 | top hold, FF | >= 0 ps | -32.3 ps in both modes (44 endpoints, a scan input in the spine); flat timing across the levels -38.8 ps (179 endpoints) | R1 top sign-off and `make flat-timing` |
@@ -31,12 +31,12 @@ Every figure below comes from run R1, by its tile sign-off, its top sign-off or 
 | port skew at `tag_out_*` | <= 55.6 ps | 68.8 ps at TT and 79.6 ps at FF (P16: 60.0 ps at FF; P11 with the stock tree: 103.4 ps); the ring synchronizer's clock slew passes | R1 top sign-off |
 | static IR per tile instance and top | <= 3% per rail at 1.25 x virus power | tile instances 1.21% to 2.01% on both rails, top cells 1.57% on VDD; top cells 33.6% on VSS through the shorts of the unfinished route (`doc/ir_drop.rst`) | R1, `make ir-instances` |
 | SLVT share | <= 28% of cells | 15.9% (tile 14.8%, top 20.0%) | R1, `make slvt-share` |
-| tile cells | about 24,000 | 24,044 synthesized, 25,575 placed and routed | R1 |
+| tile cells | about 24,000 | 24,041 synthesized, 25,690 placed and routed | R2 |
 | top cells | about 17,000 in the requirements; planned size corrected to about 41,000 (`doc/plan.rst`) | 40,791 synthesized (3,778 flip-flops), 55,812 placed and routed; 260,412 placed with the eight tiles | R1 |
 | virus power | | one tile 10.62 mW, the block 134.75 mW at TT | R1 sign-off |
-| scan chains | every chain shifts | tile 2,213 and 37; top with its tiles 21,437 on `clk` and 337 on `ring_clk`, all pass | R1, `make check-sim-tile check-sim-top` |
-| reset, four-state | no control output unknown | tile and top pass | R1 |
-| mutants at the top | every mutant caught | 30 of 30, no survivor | 97208dc |
+| scan chains | every chain shifts | tile 2,214 and 40 (R2); top with its tiles 21,437 on `clk` and 337 on `ring_clk` (R1), all pass | R2 and R1, `make check-sim-tile check-sim-top` |
+| reset, four-state | no control output unknown | tile pass (R2), top pass (R1) | R2 and R1 |
+| mutants at the top | the command's bars: 26 of 30 drawn, 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic. The two survivors set *req* to 1 instead of 0 at the status copy's restart. The copy then runs as the exact complement of the correct one, with the same shadows, whenever both resets overlap as long as the interface asks, so no test within the interface catches them | 52ccc72, and CI at 5f33ef9 |
 
 ## Layout of the repository
 
@@ -83,7 +83,8 @@ Done:
 
 - Specification, model and RTL of both levels at full size. The scoreboard was rebuilt as 16 row slices after RTL freeze (28c3050, review rows 23 to 26).
 - Testbench (12 runs), coverage and mutants, all in CI.
-- The tile from RTL to GDS with SIGNOFF PASS, also under the release bars (T7 and R1).
+- The tile from RTL to GDS with SIGNOFF PASS, also under the release bars (T7 and R1), and again with SIGNOFF PASS on the mended status copy (R2, 27 checks).
+- The status copy mended so that no STATUS read after a reset of either domain alone returns a copy from before that reset (b3ed6de), with bench runs that fail on the earlier copy (52ccc72).
 - The top from RTL to GDS with signal wires (R1). Its sign-off run has every failure on the pending list, and its run under the release bars fails on those seven items.
 - The clock trunk of the top (cc3421d) and the ECO stage on the routed database (de07608, off by default).
 - Views and hand-off of both levels from R1 (`make views`), and the IR hand-off table and maps for every tile instance and the top (`doc/ir_drop.rst`).
@@ -91,6 +92,7 @@ Done:
 
 Open at the top:
 
+- The top has not been laid out on the mended status copy. R2 stopped it after the first detailed-route iteration (82,915 violations), so the top's sign-off, the checks across the levels, the views and the IR table still come from R1 on the RTL before the mend. `make signoff` from a clean checkout takes longer than 3.4 hours on a slower machine: R2's stages ran about 1.6 to 2.8 times as long as R1's (`runs/runs.rst`, section R2).
 - The west block does not route, and with it LVS, IR on VSS, DRC and the routed setup, hold and slew stay open. Four attempts have not made it route: a wider block (P12), the scoreboard as row slices (P13b, a tenth less wire), padding in a wider block (P13c) and a lower placement density (P15a to P15c). A second detailed-route iteration (P16, R1) removes 29% of the router's violations, where the tile's removes 78%. The block carries about 43 um of placed wire per um2 where its cells stand, against 19.6 in the tile. The next step is an architecture change that lowers the fan-out of the scoreboard's table bits and column selects.
 - D1 (review row 18), the long spine paths (take registers to the far tiles, the core reset to the east bank) and the issue payload of tile 0 to the east pins.
 - Port skew and skew across the hierarchy. The trunk is balanced at SS, and on R1's unfinished route the top's own registers spread to 802 ps at SS.
