@@ -83,7 +83,7 @@ Done:
 
 - Specification, model and RTL of both levels at full size. The scoreboard was rebuilt as 16 row slices after RTL freeze (28c3050, review rows 23 to 26).
 - Testbench (12 runs), coverage and mutants, all in CI.
-- The tile from RTL to GDS with SIGNOFF PASS, also under the release bars (T7 and R1), and again with SIGNOFF PASS on the mended status copy (R2, 27 checks).
+- The tile from RTL to GDS with SIGNOFF PASS, also under the release bars (T7 and R1), and again on the mended status copy (R2: SIGNOFF PASS with 27 checks, and with 28 under the release bars).
 - The status copy mended so that no STATUS read after a reset of either domain alone returns a copy from before that reset (b3ed6de), with bench runs that fail on the earlier copy (52ccc72).
 - The top from RTL to GDS with signal wires (R1). Its sign-off run has every failure on the pending list, and its run under the release bars fails on those seven items.
 - The clock trunk of the top (cc3421d) and the ECO stage on the routed database (de07608, off by default).
