@@ -540,7 +540,7 @@ Crossings
 
 The core side of the handshake has a two-flop synchronizer of *req*, the flip-flop *ack*, a hold register and a flag that follows the inverted synchronized core reset one ``clk`` cycle later. The ring side has the flip-flops *req* and *primed*, and two-flop synchronizers of *ack* and of the flag. At every ``clk`` edge where the synchronized *req* differs from *ack*, *ack* takes the synchronized *req*, and the hold register takes the current value (the registered ``credit_tile``, or the count of valid entries at the start of the cycle), or 0 while the core is in reset. At every ``ring_clk`` edge where the synchronized *ack* equals *req*, *req* is inverted and *primed* is set, and the shadow takes the hold register if *primed* was already set.
 
-A reset of one domain alone does not stop the handshake, and none of its synchronizers is reset. While the core is in reset, *ack* follows the synchronized *req* at every edge and the hold register takes 0 as above. While the ring is in reset, *req*, *primed* and the shadow update as above. Only at a ``ring_clk`` edge where the synchronized ring reset is low and the synchronized flag is set are *req*, *primed* and the shadow cleared, which happens by the fourth ring edge after both resets are low together, since the ring reset stays low for two ring edges after its pin rises. Both pins must therefore be held low together for at least three ring cycles after power-up. After both domains have been in reset together, a STATUS read therefore returns 0 until the second request has been answered, which is at most the first six ring cycles after the ring reset is released.
+A reset of one domain alone does not stop the handshake, and none of its synchronizers is reset. While the core is in reset, *ack* follows the synchronized *req* at every edge and the hold register takes 0 as above. While the ring is in reset, *req*, *primed* and the shadow update as above. Only at a ``ring_clk`` edge where the synchronized ring reset is low and the synchronized flag is set are *req*, *primed* and the shadow cleared. With both pins low this happens by the fourth ring edge, and the synchronized ring reset stays low for two ring edges after its pin rises. Both pins must therefore be held low together for at least three ring cycles after power-up. After both domains have been in reset together, a STATUS read therefore returns 0 until the second request has been answered, which is at most the first six ring cycles after the ring reset is released.
 
 Conflicts
 ---------
