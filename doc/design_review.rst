@@ -57,7 +57,7 @@ Review of the plan
      - serious
      - Every node answers from ring-domain state. Controls cross as single bits through synchronizers, status is copied by a handshake that keeps running through a reset of either domain alone, and a core-in-reset flag can be read.
      - ``ring`` (back-to-back accesses and accesses during a core reset), ``core_reset`` and ``ring_reset`` (STATUS reads in each of the first eight ring cycles after each reset, with the reset swept over the phases of the copy's handshake, and every STATUS read held to the eight-cycle age), and the sign-off crossings check
-     - Fixed. The sign-off crossings check passes at both levels (T7, P16 and R1 sign-off runs), and at the tile on the mended copy (R2). It has not run at the top on the mended copy. Until 52ccc72 the bench skipped every STATUS read near a reset edge, which hid copies from before a reset. The copy was mended in b3ed6de.
+     - Fixed. The sign-off crossings check passes at both levels (T7, P16 and R1 sign-off runs), and at both levels on the mended copy (R2: 4 of 4 items at the tile, 5 of 5 at the top). Until 52ccc72 the bench skipped every STATUS read near a reset edge, which hid copies from before a reset. The copy was mended in b3ed6de.
    * - 8
      - Spine tag register to tile ready flip-flop used 350 + 730 = 1,080 ps of a 1,078 ps cycle before skew, derate and scan mux.
      - serious
@@ -69,7 +69,7 @@ Review of the plan
      - serious
      - 150 ps from the tile clock pin to its output and 330 ps of spine, which leaves about 150 ps.
      - Top-level timing of ``issue_*`` at the slow corner, and flat timing
-     - Open. The sign-off run of R1, on an unfinished route, reads -152.1 ps of output setup at SS on tile 0's ``issue_dst_tag`` (97 endpoints). P16 read -54.4 ps on tile 1's ``issue_src2_tag`` (23 endpoints).
+     - Open. The sign-off run of R2, on an unfinished route, reads -67.4 ps of output setup at SS on tile 0's ``issue_flags_tag`` (14 endpoints). R1 read -152.1 ps on tile 0's ``issue_dst_tag`` (97 endpoints), P16 -54.4 ps on tile 1's ``issue_src2_tag`` (23 endpoints).
    * - 10
      - The outline was sized before cell-area growth, and the routed tile would sit at 56 to 65%.
      - serious
@@ -81,7 +81,7 @@ Review of the plan
      - serious
      - Top 2.0% and tile 0.4% at the virus power, 2.4% together, which is 3% at 1.25 times. The bump feed and the M8 and M9 straps are sized from the first power run.
      - Sign-off IR check at both levels, and our own per-instance IR script at 1.25 times
-     - Met on VDD and at the tile instances on both rails. In R1 the eight instances read 1.21% to 2.01% at 1.25 times. The worst is tile 4 on VSS, where the top takes 1.37% at its pins and the tile 0.24% at the virus power. The top's own cells read 33.59% on VSS through the shorts of the unfinished route, so the row stays open until the top routes clean.
+     - Met at the tile instances on both rails and at the top's cells on VDD at 1.25 times. In R2 the eight instances read 1.26% to 1.97% at 1.25 times, the worst tile 2 on VSS, where the top takes 1.33% at its pins and the tile 0.25% at the virus power; the top's cells read 2.56% on VDD, and 35.34% on VSS through the shorts of the unfinished route. The top's sign-off reads 2.05% on VDD at the virus power against its own 2%, since R2's narrower die holds one bump column fewer. The row stays open until the top routes clean.
    * - 12
      - The scoreboard alone, with 72 selections of 256 to 1, exceeds the estimate of 17,000 cells for the top.
      - minor
@@ -171,7 +171,7 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
      - serious
      - The floorplan fixes the load-tag registers midway between their pins and the west end of the tile columns (x = 447 um). The wire from pin to register, inside the 391 ps that the inputs leave, and the wire from register to snoop then each span about half the die (commit 7db5026).
      - The routed top at the slow and fast corners, and run P9 after the tree
-     - Fixed in the floorplan. On the routed top of run P16 hold is met in both modes at FF (+0.7 ps at sign-off). In run R1 hold misses by 32.3 ps at FF on 44 endpoints, the worst of them a scan input in the spine (``take_valid[3]`` into ``bus_valid[8]``).
+     - Fixed in the floorplan. On the routed top of run P16 hold is met in both modes at FF (+0.7 ps at sign-off). In run R1 hold misses by 32.3 ps at FF on 44 endpoints, the worst of them a scan input in the spine (``take_valid[3]`` into ``bus_valid[8]``), and in run R2 by 17.1 ps on 29 endpoints, the worst from the top's ``ring_data[5]`` into tile 0.
    * - 21
      - The top's grid joins its M7 and M8 straps with arrays of V7 cuts under 2.0 um M8 straps. The DRC deck of the PDK requires each V7 to be as wide as the M8 it meets (V7.M8.AUX.2), and a partial DRC of the top's GDS finds 28,983 such items in 30 of 266 windows, with the same kind at V6, V5, V4 and V2.
      - serious

@@ -3,7 +3,7 @@ Sanya-RS integration notes
 
 ``sanya_rs`` is placed once per core, with rename on its west edge and the execution units on its east edge. It contains eight hardened instances of ``sanya_tile`` in two rows of four, either side of a horizontal spine, and the top's logic in a west block and along the spine. The ports, their timing and the ring registers are specified in the Sanya-RS interface, and the sizes used below are derived in the Sanya-RS plan. Each figure names the run that made it, as listed in Runs.
 
-The block is not signed off. The tile is signed off (runs T5 to T7 and R1). The figures below come from the release run R1. Those of the top's timing, clocks and IR come from a detailed route that is unfinished, and they will change.
+The block is not signed off. The tile is signed off (runs T5 to T7, R1 and R2). The figures below come from run R2, on the mended status copy, except where a row names another run. Those of the top's timing, clocks and IR come from a detailed route that is unfinished, and they will change.
 
 Hookup
 ------
@@ -24,8 +24,8 @@ Outline and pins
      - tile ``sanya_tile``
      - top ``sanya_rs``
    * - die
-     - 147.528 um x 50.220 um, 7,408.86 um\ :sup:`2` (runs T5 to R1)
-     - 775.008 um x 162.000 um, 125,551 um\ :sup:`2` (runs P13b to R1)
+     - 147.096 um x 50.220 um, 7,387.16 um\ :sup:`2` (run R2; 147.528 um wide in runs T5 to R1)
+     - 773.280 um x 162.000 um, 125,271 um\ :sup:`2` (run R2; 775.008 um wide in runs P13b to R1)
    * - core
      - 146.448 um x 49.140 um, 0.54 um margin
      - 0.54 um margin
@@ -50,7 +50,7 @@ Every signal pin of the tile is on its south edge, on M5 tracks (0.048 um pitch)
 
 The pins of the top sit on the west and east edges, on M4 and M6 in turn, clear of the M6 straps. They are 0.192 um long and 0.024 um (M4) or 0.032 um (M6) wide.
 
-.. list-table:: Top pin edges in the floorplan of R1, north to south (``flow/sanya_rs/pins.tcl``)
+.. list-table:: Top pin edges in the floorplans of R1 and R2, north to south (``flow/sanya_rs/pins.tcl``)
    :header-rows: 1
 
    * - edge
@@ -71,14 +71,14 @@ The floorplan script places tile *t* in column *t*/2, with the even port in the 
 Supply and bumps
 ----------------
 
-VDD and VSS bumps sit in a checkerboard on a 50 um pitch over the whole die, in 16 columns and 3 rows with 24 bumps per rail. Each bump is a 25 um square. The pattern is centred on the die, and the first bump (VDD) is at (12.504, 31.000) um. The rows at y = 31 um and 131 um lie over the south and north tile rows, and the row at y = 81 um over the spine. Each bump feeds the three or four M9 straps of its net under it (2.0 um wide, in pairs every 6.4 um). ``make top-bumps`` derives the pattern from the floorplan and fails if it differs from ``signoff/sanya_rs.bumps.toml``, which holds the supply sources for the sign-off of the top.
+VDD and VSS bumps sit in a checkerboard on a 50 um pitch over the whole die, in 15 columns and 3 rows, 23 VDD and 22 VSS bumps on R2's die of 773.280 um (R1's 775.008 um die held 16 columns). Each bump is a 25 um square. The pattern is centred on the die, and the first bump (VDD) is at (36.640, 31.000) um. The rows at y = 31 um and 131 um lie over the south and north tile rows, and the row at y = 81 um over the spine. Each bump feeds the three or four M9 straps of its net under it (2.0 um wide, in pairs every 6.4 um). ``make top-bumps`` derives the pattern from the floorplan and fails if it differs from ``signoff/sanya_rs.bumps.toml``, which holds the supply sources for the sign-off of the top.
 
 Below M9 the grid is built as follows:
 
 - Top: M8 like M9, M7 pairs of 0.288 um every 10.8 um and every 5.4 um over a tile, laid out from the middle of each tile so that every instance gets the same M7 straps, M6 pairs every 10.432 um in the spine, and M5 pairs of 0.216 um every 10.8 um.
 - Tile: the grid of Sanya-RS plan, Power grid. Its M6 straps are the supply pins, and the top lands its M7 straps on them.
 
-Each tile instance meets the bump grid at a different offset. The table gives the lower-left corner of each instance and the bump centres over it in the tile frame (x from its west edge, y from its pin edge). The bump rows are symmetric about the spine, and every instance therefore has one row of three bumps 19.76 um from its pin edge. The instances differ only along x and in the rail that gets two of the three bumps. The positions are derived from ``flow/sanya_rs/floorplan.tcl`` with the settings of ``flow/sanya_rs.mk`` and the tile outline of run T5. The floorplan stage prints the same placements, and no 2 um square holds the offsets of two instances.
+Each tile instance meets the bump grid at a different offset. The table gives the lower-left corner of each instance and the bump centres over it in the tile frame (x from its west edge, y from its pin edge). The bump rows are symmetric about the spine, and every instance therefore has one row of three bumps 19.76 um from its pin edge. The instances differ only along x and in the rail that gets two of the three bumps. The positions are derived from ``flow/sanya_rs/floorplan.tcl`` with the settings of ``flow/sanya_rs.mk`` and the tile outline of run R2. The floorplan stage of R2 printed the same placements, and no 2 um square holds the offsets of two instances.
 
 .. list-table:: Tile instances against the bump grid
    :header-rows: 1
@@ -90,35 +90,35 @@ Each tile instance meets the bump grid at a different offset. The table gives th
    * - 0
      - R0
      - (120.096, 111.240)
-     - VSS 42.408, VDD 92.408, VSS 142.408
+     - VDD 16.544, VSS 66.544, VDD 116.544
    * - 1
      - MX
      - (145.152, 0.540)
-     - VSS 17.352, VDD 67.352, VSS 117.352
+     - VSS 41.488, VDD 91.488, VSS 141.488
    * - 2
      - R0
-     - (277.344, 111.240)
-     - VDD 35.160, VSS 85.160, VDD 135.160
+     - (276.912, 111.240)
+     - VSS 9.728, VDD 59.728, VSS 109.728
    * - 3
      - MX
-     - (302.400, 0.540)
-     - VDD 10.104, VSS 60.104, VDD 110.104
+     - (301.968, 0.540)
+     - VDD 34.672, VSS 84.672, VDD 134.672
    * - 4
      - R0
-     - (434.592, 111.240)
-     - VSS 27.912, VDD 77.912, VSS 127.912
+     - (433.728, 111.240)
+     - VDD 2.912, VSS 52.912, VDD 102.912
    * - 5
      - MX
-     - (459.648, 0.540)
-     - VSS 2.856, VDD 52.856, VSS 102.856
+     - (458.784, 0.540)
+     - VSS 27.856, VDD 77.856, VSS 127.856
    * - 6
      - R0
-     - (591.840, 111.240)
-     - VDD 20.664, VSS 70.664, VDD 120.664
+     - (590.544, 111.240)
+     - VDD 46.096, VSS 96.096, VDD 146.096
    * - 7
      - MX
-     - (616.896, 0.540)
-     - VSS 45.608, VDD 95.608, VSS 145.608
+     - (615.600, 0.540)
+     - VDD 21.040, VSS 71.040, VDD 121.040
 
 Clocks at the ports
 -------------------
@@ -133,43 +133,43 @@ The port budgets (Sanya-RS interface, Port timing) count from the mean clock arr
      - value
      - run
    * - tile
-     - ``clk`` latency, clock pin to registers
-     - 235.4 ps
-     - R1, sign-off
+     - ``clk`` mean arrival at the port registers, clock pin to registers
+     - 229.8 ps at SS, 131.6 ps at FF
+     - R2, sign-off
    * - tile
      - clock tree path in the timing views
-     - 190.3 to 225.9 ps at SS, 112.6 to 137.8 ps at FF
-     - R1 views
+     - 168.5 to 235.3 ps at SS, 103.9 to 133.0 ps at FF (minimum and maximum path, rise and fall)
+     - R2 views
    * - tile
      - ``clk`` skew
-     - 26.8 ps (limit 80 ps)
-     - R1, sign-off
+     - 26.7 ps at the port registers, 40.0 ps across all flip-flops (limit 80 ps)
+     - R2, sign-off
    * - top
      - ``clk`` mean arrival at the port registers
-     - 724.1 ps at SS, 444.1 ps at FF
-     - R1, sign-off
+     - 698.6 ps at SS, 422.8 ps at FF
+     - R2, sign-off
    * - top
-     - latest port register
-     - ``tag_out_valid[1]`` at 772.1 ps at SS (48.0 ps after the mean) and 523.7 ps at FF (79.6 ps after the mean, where sign-off allows 55.6 ps)
-     - R1, sign-off
+     - port skew at the ``clk`` port registers
+     - 21.2 ps at SS (``u_scoreboard.g_row[6].u_row.early_row[8]``, after the mean) and 25.3 ps at FF (``tag_out_value[9]``), where sign-off allows 55.6 ps
+     - R2, sign-off
    * - top
      - ``clk`` arrival at the registers of the top and of the tiles
-     - 703.9 to 802.1 ps and 763.9 to 819.4 ps at SS, 420.4 to 548.7 ps and 520.5 to 566.9 ps at FF
-     - R1, ``make clock-skew``
+     - 679.0 to 719.8 ps and 674.7 to 726.1 ps at SS, 406.1 to 462.0 ps and 452.7 to 482.4 ps at FF
+     - R2, ``make clock-skew``
    * - top
      - ``clk`` skew across the hierarchy
-     - 115.5 ps at SS, 146.6 ps at FF (limit 100 ps)
-     - R1, ``make clock-skew``
+     - 51.5 ps at SS, 76.3 ps at FF (limit 100 ps)
+     - R2, ``make clock-skew``
    * - top
      - ``ring_clk`` mean arrival at the port registers
-     - 572.8 ps at SS, 345.9 ps at FF
-     - R1, sign-off
+     - 588.2 ps at SS, 361.6 ps at FF
+     - R2, sign-off
    * - top
      - ``ring_clk`` skew across the hierarchy
-     - 30.6 ps at SS, 81.1 ps at FF
-     - R1, ``make clock-skew``
+     - 55.4 ps at SS, 116.4 ps at FF (limit 100 ps)
+     - R2, ``make clock-skew``
 
-The clock trunk of the top (``flow/sanya_rs/clock.tcl``) is balanced at the slow corner, so at FF the earliest of the top's registers run 100 ps ahead of the tiles' earliest flip-flops. On R1's unfinished route some of the top's registers also arrive late, up to 802.1 ps at SS, which the trunk's balance on P16 (702.5 to 740.5 ps) did not show.
+The clock trunk of the top (``flow/sanya_rs/clock.tcl``) is balanced at the slow corner. At FF the top's ``clk`` registers run up to 46.6 ps ahead of the tiles' earliest flip-flops, and the top's 46 ``ring_clk`` registers (334.1 to 363.8 ps) run 60 to 90 ps ahead of the tiles' ring registers (423.7 to 450.5 ps), which misses the limit across the hierarchy. R1's late top registers (up to 802.1 ps at SS) do not occur in R2.
 
 Resets and bring-up
 -------------------
@@ -218,7 +218,7 @@ The chains are stitched by the scan stage (``flow/sanya_rs/scan.tcl``) in the or
      - 364 (8 x 40 in the tiles and 44 in the top)
      - R2 scan stage
 
-The tile's chains shift end to end on R2's final netlist (``make check-sim-tile``). The top's chains shifted end to end on R1's final netlists (``make check-sim-top``, 21,437 and 337 flip-flops), and R2 has no final netlist of the top yet. Flat timing across the levels in shift mode meets setup and misses hold by 38.8 ps at FF (179 endpoints), worst from the lane register ``lane_dst_tag[1]`` into tile 0 (R1, ``make flat-timing``).
+The chains shift end to end on R2's final netlists (``make check-sim-tile`` and ``make check-sim-top``, 21,445 and 364 flip-flops at the top). Flat timing across the levels in shift mode meets setup and misses hold by 26.6 ps at FF (28 endpoints), worst from the top's ring register ``ring_data[5]`` into tile 0's ``ring_out_data[5]`` (R2, ``make flat-timing``).
 
 Power virus
 -----------
@@ -237,16 +237,16 @@ The virus is the testbench run ``+test=virus +seed=1`` of ``tb/sanya_tb.sv``, at
      - run
    * - micro-ops issued per cycle, steady state
      - 6.000
-     - R1, tile sign-off ``bench`` and top sign-off ``goals``
+     - R2, tile sign-off ``bench`` and top sign-off ``goals``
    * - steady window
      - 73.9 to 1,692.6 ns
-     - R1, tile sign-off
+     - R2, top sign-off
    * - one tile, TT
-     - 10.62 mW, 1.43 W/mm\ :sup:`2` of its die
-     - R1, tile sign-off ``power``
+     - 10.665 mW, 1.44 W/mm\ :sup:`2` of its die
+     - R2, tile sign-off ``power``
    * - whole block, TT
-     - 134.75 mW, of which the eight tiles take 84.97 mW, and 1.07 W/mm\ :sup:`2` of the die
-     - R1, top sign-off ``power``
+     - 135.21 mW, of which the eight tiles take 85.3 mW, and 1.08 W/mm\ :sup:`2` of the die
+     - R2, top sign-off ``power``
 
 The run also prints the average tile occupancy and the ``tag_out_*`` toggles per port and cycle. No run has recorded them yet, and neither figure is measured.
 
@@ -266,19 +266,22 @@ The same target writes the hand-off table ``doc/ir_drop.rst`` (Static IR drop by
      - value
      - run
    * - tile alone, worst rail, virus power
-     - 0.29% of 0.7 V (2.0 mV)
-     - R1, tile sign-off ``ir``
+     - 0.27% of 0.7 V (1.90 mV)
+     - R2, tile sign-off ``ir``
    * - eight tile instances, VDD and VSS, 1.25 x virus power
-     - 1.21% to 1.90% on VDD, 1.21% to 2.01% on VSS
-     - R1, ``make ir-instances``
+     - 1.26% to 1.94% on VDD, 1.17% to 1.97% on VSS
+     - R2, ``make ir-instances``
    * - cells of the top, VDD, 1.25 x virus power
-     - 1.57%
-     - R1, ``make ir-instances``
+     - 2.56%
+     - R2, ``make ir-instances``
+   * - cells of the top, VDD, virus power
+     - 2.05% (14.4 mV) at (118.4, 112.1) um in the west block, against the 2% of the top's sign-off. The die of R2 is 773.280 um wide, so the centred bump grid holds 15 columns (45 bumps; 48 in R1), and the VDD bumps over the west block stand 24 um further east.
+     - R2, top sign-off ``ir``
    * - cells of the top, VSS
-     - Not measured on a clean route. The unfinished route shorts VSS to signal nets, which reads 26.9% (188 mV) at the virus power at (229.3, 51.8) um.
-     - R1, top sign-off ``ir``
+     - Not measured on a clean route. The unfinished route shorts VSS to signal nets, which reads 28.3% (198 mV) at the virus power at (517.2, 110.2) um.
+     - R2, top sign-off ``ir``
 
-These figures come from a database whose route is unfinished, and they stand until the top routes clean. The committed table and maps were made from the sign-off runs of R1.
+These figures come from a database whose route is unfinished, and they stand until the top routes clean. The committed table and maps were made from the sign-off runs of R2.
 
 Hot spots under the virus
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,23 +378,23 @@ The views are built under ``build/`` and are not committed. ``make views`` build
    * - tile
      - GDS, netlist, DEF, SPEF
      - ``make tile``, ``build/sanya_tile/6_final.gds``, ``6_final.v``, ``6_final.def``, ``6_final.spef``
-     - run R1, commit 5f700ae
+     - run R2, commit b3ed6de
    * - tile
      - LEF and Liberty, SS, TT and FF
      - ``make tile-views``, ``build/sanya_tile/views/``
-     - run R1
+     - run R2
    * - top
      - GDS, netlist, DEF, SPEF
      - ``make top``, ``build/sanya_rs/6_final.gds``, ``6_final.v``, ``6_final.def``, ``6_final.spef``
-     - run R1, commit c2f1606, on the tile views of R1
+     - run R2, commit b3ed6de (final stage on d144eec), on the tile views of R2
    * - top
      - LEF and Liberty, SS, TT and FF
      - ``make top-views``, ``build/sanya_rs/views/``
-     - run R1, with the flow of c2f1606
+     - run R2, commit 1cdaad7
    * - top
      - bump pattern
      - ``make top-bumps``, ``build/sanya_rs/bumps.toml``
-     - floorplan of P13b to R1, equal to ``signoff/sanya_rs.bumps.toml``
+     - floorplan of R2, equal to ``signoff/sanya_rs.bumps.toml`` from 1cdaad7 (P13b to R1 had the 775.008 um die and 48 bumps)
    * - both
      - SDC by mode
      - ``constraints/NAME.func.sdc``, ``constraints/NAME.shift.sdc``
@@ -399,6 +402,6 @@ The views are built under ``build/`` and are not committed. ``make views`` build
    * - both
      - SPEF per corner
      - ``build/signoff/NAME/parasitics/`` of the sign-off run
-     - R1 sign-off runs
+     - R2 sign-off runs
 
-The flow writes one SPEF per level from a single extraction with the PDK rules, and it serves both corners. The views of the top come from a database whose detailed route is unfinished (R1), and they hold its timing, not a signed-off one.
+The flow writes one SPEF per level from a single extraction with the PDK rules, and it serves both corners. The views of the top come from a database whose detailed route is unfinished (R2), and they hold its timing, not a signed-off one.

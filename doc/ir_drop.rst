@@ -17,165 +17,165 @@ Each row gives the worst static drop of one rail at 1.25 times the virus power, 
      - within 3%
    * - VDD
      - ``gen_tile[0].u_tile``
-     - (92.41, 19.76)
-     - 6.54 mV (0.93%)
-     - 2.02 mV (0.29%)
-     - 10.71 mV
-     - 1.53%
-     - (138.65, 112.05)
+     - (16.54, 19.76), (116.54, 19.76)
+     - 8.61 mV (1.23%)
+     - 1.90 mV (0.27%)
+     - 13.14 mV
+     - 1.88%
+     - (141.62, 112.05)
      - yes
    * - VDD
      - ``gen_tile[1].u_tile``
-     - (67.35, 19.76)
-     - 5.14 mV (0.73%)
-     - 2.02 mV (0.29%)
-     - 8.95 mV
-     - 1.28%
-     - (163.70, 49.95)
+     - (91.49, 19.76)
+     - 7.07 mV (1.01%)
+     - 1.90 mV (0.27%)
+     - 11.21 mV
+     - 1.60%
+     - (166.67, 49.95)
      - yes
    * - VDD
      - ``gen_tile[2].u_tile``
-     - (35.16, 19.76), (135.16, 19.76)
-     - 8.48 mV (1.21%)
-     - 2.02 mV (0.29%)
-     - 13.14 mV
-     - 1.88%
-     - (295.89, 112.05)
+     - (59.73, 19.76)
+     - 5.88 mV (0.84%)
+     - 1.90 mV (0.27%)
+     - 9.72 mV
+     - 1.39%
+     - (298.43, 112.05)
      - yes
    * - VDD
      - ``gen_tile[3].u_tile``
-     - (10.10, 19.76), (110.10, 19.76)
-     - 8.63 mV (1.23%)
-     - 2.02 mV (0.29%)
-     - 13.31 mV
-     - 1.90%
-     - (320.95, 49.95)
+     - (34.67, 19.76), (134.67, 19.76)
+     - 8.95 mV (1.28%)
+     - 1.90 mV (0.27%)
+     - 13.56 mV
+     - 1.94%
+     - (323.49, 49.95)
      - yes
    * - VDD
      - ``gen_tile[4].u_tile``
-     - (77.91, 19.76)
-     - 4.76 mV (0.68%)
-     - 2.02 mV (0.29%)
-     - 8.48 mV
-     - 1.21%
-     - (453.14, 112.05)
+     - (2.91, 19.76), (102.91, 19.76)
+     - 8.03 mV (1.15%)
+     - 1.90 mV (0.27%)
+     - 12.41 mV
+     - 1.77%
+     - (455.25, 112.05)
      - yes
    * - VDD
      - ``gen_tile[5].u_tile``
-     - (52.86, 19.76)
-     - 7.03 mV (1.00%)
-     - 2.02 mV (0.29%)
-     - 11.32 mV
-     - 1.62%
-     - (478.20, 49.95)
+     - (77.86, 19.76)
+     - 5.16 mV (0.74%)
+     - 1.90 mV (0.27%)
+     - 8.82 mV
+     - 1.26%
+     - (480.30, 49.95)
      - yes
    * - VDD
      - ``gen_tile[6].u_tile``
-     - (20.66, 19.76), (120.66, 19.76)
-     - 8.40 mV (1.20%)
-     - 2.02 mV (0.29%)
-     - 13.03 mV
-     - 1.86%
-     - (610.39, 112.05)
+     - (46.10, 19.76), (146.10, 19.76)
+     - 7.60 mV (1.09%)
+     - 1.90 mV (0.27%)
+     - 11.87 mV
+     - 1.70%
+     - (612.06, 112.05)
      - yes
    * - VDD
      - ``gen_tile[7].u_tile``
-     - (95.61, 19.76)
-     - 7.12 mV (1.02%)
-     - 2.02 mV (0.29%)
-     - 11.43 mV
-     - 1.63%
-     - (635.44, 49.95)
+     - (21.04, 19.76), (121.04, 19.76)
+     - 8.97 mV (1.28%)
+     - 1.90 mV (0.27%)
+     - 13.59 mV
+     - 1.94%
+     - (637.12, 49.95)
      - yes
    * - VDD
      - top cells
-     - all 24
-     - 8.79 mV (1.26%)
+     - all 23
+     - 14.36 mV (2.05%)
      - none
-     - 10.99 mV
-     - 1.57%
-     - (583.90, 111.51)
+     - 17.95 mV
+     - 2.56%
+     - (118.39, 112.05)
      - yes
    * - VSS
      - ``gen_tile[0].u_tile``
-     - (42.41, 19.76), (142.41, 19.76)
-     - 9.12 mV (1.30%)
-     - 1.69 mV (0.24%)
-     - 13.52 mV
-     - 1.93%
-     - (141.45, 111.78)
+     - (66.54, 19.76)
+     - 5.20 mV (0.74%)
+     - 1.72 mV (0.25%)
+     - 8.64 mV
+     - 1.23%
+     - (141.34, 111.78)
      - yes
    * - VSS
      - ``gen_tile[1].u_tile``
-     - (17.35, 19.76), (117.35, 19.76)
-     - 8.30 mV (1.19%)
-     - 1.69 mV (0.24%)
-     - 12.49 mV
-     - 1.78%
-     - (166.51, 50.22)
+     - (41.49, 19.76), (141.49, 19.76)
+     - 7.93 mV (1.13%)
+     - 1.72 mV (0.25%)
+     - 12.06 mV
+     - 1.72%
+     - (166.40, 50.22)
      - yes
    * - VSS
      - ``gen_tile[2].u_tile``
-     - (85.16, 19.76)
-     - 5.77 mV (0.82%)
-     - 1.69 mV (0.24%)
-     - 9.33 mV
-     - 1.33%
-     - (298.70, 111.78)
+     - (9.73, 19.76), (109.73, 19.76)
+     - 9.34 mV (1.33%)
+     - 1.72 mV (0.25%)
+     - 13.82 mV
+     - 1.97%
+     - (298.16, 111.78)
      - yes
    * - VSS
      - ``gen_tile[3].u_tile``
-     - (60.10, 19.76)
-     - 5.42 mV (0.78%)
-     - 1.69 mV (0.24%)
-     - 8.90 mV
-     - 1.27%
-     - (323.76, 50.22)
+     - (84.67, 19.76)
+     - 5.56 mV (0.79%)
+     - 1.72 mV (0.25%)
+     - 9.09 mV
+     - 1.30%
+     - (323.22, 50.22)
      - yes
    * - VSS
      - ``gen_tile[4].u_tile``
-     - (27.91, 19.76), (127.91, 19.76)
-     - 9.57 mV (1.37%)
-     - 1.69 mV (0.24%)
-     - 14.09 mV
-     - 2.01%
-     - (455.95, 111.78)
+     - (52.91, 19.76)
+     - 7.75 mV (1.11%)
+     - 1.72 mV (0.25%)
+     - 11.84 mV
+     - 1.69%
+     - (454.98, 111.78)
      - yes
    * - VSS
      - ``gen_tile[5].u_tile``
-     - (2.86, 19.76), (102.86, 19.76)
-     - 7.49 mV (1.07%)
-     - 1.69 mV (0.24%)
-     - 11.48 mV
-     - 1.64%
-     - (481.00, 50.22)
+     - (27.86, 19.76), (127.86, 19.76)
+     - 8.30 mV (1.19%)
+     - 1.72 mV (0.25%)
+     - 12.53 mV
+     - 1.79%
+     - (480.03, 50.22)
      - yes
    * - VSS
      - ``gen_tile[6].u_tile``
-     - (70.66, 19.76)
-     - 5.08 mV (0.73%)
-     - 1.69 mV (0.24%)
-     - 8.47 mV
-     - 1.21%
-     - (613.20, 111.78)
+     - (96.10, 19.76)
+     - 8.23 mV (1.18%)
+     - 1.72 mV (0.25%)
+     - 12.44 mV
+     - 1.78%
+     - (611.79, 111.78)
      - yes
    * - VSS
      - ``gen_tile[7].u_tile``
-     - (45.61, 19.76), (145.61, 19.76)
-     - 7.28 mV (1.04%)
-     - 1.69 mV (0.24%)
-     - 11.22 mV
-     - 1.60%
-     - (638.25, 50.22)
+     - (71.04, 19.76)
+     - 4.84 mV (0.69%)
+     - 1.72 mV (0.25%)
+     - 8.20 mV
+     - 1.17%
+     - (636.85, 50.22)
      - yes
    * - VSS
      - top cells
-     - all 24
-     - 188.10 mV (26.87%)
+     - all 22
+     - 197.92 mV (28.28%)
      - none
-     - 235.12 mV
-     - 33.59%
-     - (229.28, 51.84)
+     - 247.41 mV
+     - 35.34%
+     - (517.16, 110.16)
      - no
 
 Drop maps
@@ -185,18 +185,18 @@ Each map shows one rail at 1.25 times the virus power, at 0.27 um a pixel for th
 
 .. figure:: ../runs/ir_tile_VDD.png
 
-   VDD of ``gen_tile[3].u_tile`` (MX at (302.400, 0.540) um), the instance with the worst top drop on VDD at its pins. The map adds the 10.78 mV of the top at the pins to the tile drop. Lowest 10.78 mV, highest 13.31 mV. Runs ``sanya_tile`` and ``sanya_rs``.
+   VDD of ``gen_tile[7].u_tile`` (MX at (615.600, 0.540) um), the instance with the worst top drop on VDD at its pins. The map adds the 11.21 mV of the top at the pins to the tile drop. Lowest 11.21 mV, highest 13.59 mV. Runs ``sanya_tile`` and ``sanya_rs``.
 
 .. figure:: ../runs/ir_top_VDD.png
 
-   VDD of the top. Lowest 0.06 mV, highest 10.99 mV. Runs ``sanya_tile`` and ``sanya_rs``.
+   VDD of the top. Lowest 0.02 mV, highest 17.95 mV. Runs ``sanya_tile`` and ``sanya_rs``.
 
 .. figure:: ../runs/ir_tile_VSS.png
 
-   VSS of ``gen_tile[4].u_tile`` (R0 at (434.592, 111.240) um), the instance with the worst top drop on VSS at its pins. The map adds the 11.97 mV of the top at the pins to the tile drop. Lowest 11.97 mV, highest 14.09 mV. Runs ``sanya_tile`` and ``sanya_rs``.
+   VSS of ``gen_tile[2].u_tile`` (R0 at (276.912, 111.240) um), the instance with the worst top drop on VSS at its pins. The map adds the 11.67 mV of the top at the pins to the tile drop. Lowest 11.67 mV, highest 13.82 mV. Runs ``sanya_tile`` and ``sanya_rs``.
 
 .. figure:: ../runs/ir_top_VSS.png
 
-   VSS of the top. Lowest 0.02 mV, highest 235.12 mV. Runs ``sanya_tile`` and ``sanya_rs``.
+   VSS of the top. Lowest 0.09 mV, highest 247.41 mV. Runs ``sanya_tile`` and ``sanya_rs``.
 
-This page is generated by ``make ir-instances`` from the sign-off runs ``build/signoff/sanya_tile`` (tile, SIGNOFF PASS) and ``build/signoff/sanya_rs`` (top, SIGNOFF OPEN).
+This page is generated by ``make ir-instances`` from the sign-off runs ``build/signoff/sanya_tile`` (tile, SIGNOFF PASS) and ``build/signoff/sanya_rs`` (top, SIGNOFF FAIL).

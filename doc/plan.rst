@@ -152,7 +152,7 @@ The 60 um spine holds the long wires but not the west-end logic. In run P5 the s
    * - height, two tile rows of 50.22 um, the 60.48 um spine and two margins of 0.54 um
      - 162.000
 
-The die area of 125,551 um\ :sup:`2` lies 3.4% under the area limit of 130,000 um\ :sup:`2`. With routability-driven placement this floorplan still left 96,676 overflow at global route (run P6), too much to route. Lower density and blocked stripes lengthened the wires more than they freed tracks (trials E1 to G2). Two settings helped:
+The die area of 125,551 um\ :sup:`2` lies 3.4% under the area limit of 130,000 um\ :sup:`2`. On the mended status copy the tile is 147.096 um wide, and the same steps give 773.280 um and 125,271 um\ :sup:`2` (run R2). With routability-driven placement this floorplan still left 96,676 overflow at global route (run P6), too much to route. Lower density and blocked stripes lengthened the wires more than they freed tracks (trials E1 to G2). Two settings helped:
 
 - padding of two sites beside each cell, which spreads the cells of the block over its width
 - global-route adjustments of 0.1 on M4 to M7
@@ -239,7 +239,7 @@ The requirements estimate about 24,000 cells per tile and 17,000 at the top, or 
 
 The tile has 27 entries and 24,044 cells, and 25,575 placed and routed (T6, T7 and R1).
 
-Synthesis of the frozen RTL gave 40,881 cells with 3,778 flip-flops (P5), and the RTL with the scoreboard's row slices gives 40,791 with 3,778 (P13b). The placed and routed top has 55,812 (R1 sign-off; P16 55,729, P11 55,958). The planned size of the top is therefore about 41,000 cells from synthesis and 56,000 placed. This makes the block about 65,000 unique cells and 260,000 placed (260,412 in R1). The cells above the 28,000 of the first plan go to function that the specification needs at 0.9 GHz, and to repair:
+Synthesis of the frozen RTL gave 40,881 cells with 3,778 flip-flops (P5), and the RTL with the scoreboard's row slices gives 40,791 with 3,778 (P13b). The placed and routed top has 55,812 (R1 sign-off; P16 55,729, P11 55,958), and 55,946 on the mended status copy with 40,807 synthesized (R2). The planned size of the top is therefore about 41,000 cells from synthesis and 56,000 placed. This makes the block about 65,000 unique cells and 260,000 placed (260,412 in R1). The cells above the 28,000 of the first plan go to function that the specification needs at 0.9 GHz, and to repair:
 
 - The scoreboard read starts from the pins in the dispatch cycle. Each of the 72 selections takes its column in all 16 rows of the table's next state, and the dispatch cycle registers the 16 results with the decoded row, leaving D1 only the row pick. The read registers grow from 144 to 1,440 (review row 16).
 - The dispatch cycle also makes from the pins the same-group check (45 compares of a source with an earlier lane's destination), the snoop of the ten spine buses for the 18 sources (180 compares) and the compares of the 18 sources with the six clears of the previous group (108 compares). D1 takes each of them from a register.

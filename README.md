@@ -2,40 +2,40 @@
 
 Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rename dispatches up to six micro-ops per cycle into it. The top steers each one to one of eight issue-queue tiles, one per execution port, where it waits for its two register sources and its flags source and then issues oldest-first. The block is built in ASAP7 for 0.9 GHz at the slow corner as two levels: the tile `sanya_tile`, hardened once and placed eight times, and the top `sanya_rs` with the steering, the 256-entry ready scoreboard, the tag spine and the ring controller.
 
-![Top level, M4, M6 and M7, release run R1](runs/sanya_rs.png)
+![Top level, M4, M6 and M7, run R2](runs/sanya_rs.png)
 
-**The block is not signed off.** Release 1.0 ships the tile signed off and the top from its routed database, which is not signed off. Both come from the release run R1: `make signoff` from a clean checkout of 5f700ae, which stopped at the top's placement and was resumed on c2f1606 after a fix to it (`runs/runs.rst`, section R1). The release commit is c2f1606, whose flow built R1, and the tag `v1.0` marks the commit that records R1's results. The tile gives SIGNOFF PASS, also under the release bars. The top's sign-off run passes 22 checks and every failure is on the pending list (SIGNOFF OPEN). But the west block, which holds the scoreboard and the steering, does not route, so the top's routing, LVS, IR, DRC, setup, hold, clocks and slew stay open, and so do the flat timing, the skew across the hierarchy and the IR of the top's own cells on VSS. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`. After the release the status copy of the ring was mended (b3ed6de), which changes the RTL of both levels. Run R2 has hardened the tile again, and the top has not yet been laid out again: R2 stopped the top after the first detailed-route iteration. The top's figures below therefore come from R1, on the RTL before the mend.
+**The block is not signed off.** Release 1.0 ships the tile signed off and the top from its routed database, which is not signed off. Both come from the release run R1: `make signoff` from a clean checkout of 5f700ae, which stopped at the top's placement and was resumed on c2f1606 after a fix to it (`runs/runs.rst`, section R1). The release commit is c2f1606, whose flow built R1, and the tag `v1.0` marks the commit that records R1's results. The tile gives SIGNOFF PASS, also under the release bars. The top's sign-off run passes 22 checks and every failure is on the pending list (SIGNOFF OPEN). But the west block, which holds the scoreboard and the steering, does not route, so the top's routing, LVS, IR, DRC, setup, hold, clocks and slew stay open, and so do the flat timing, the skew across the hierarchy and the IR of the top's own cells on VSS. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`. After the release the status copy of the ring was mended (b3ed6de), which changes the RTL of both levels. Run R2 laid out both levels again on the mended RTL from a clean checkout: the tile gives SIGNOFF PASS, and the top's sign-off run with the pending list of 4fcbcbc has every failure on that list (`runs/runs.rst`, section R2). The figures below come from R2.
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog and KLayout. Nothing else is installed by the flow.
 
 ## Targets and results
 
-The tile's figures come from run R2, on the mended RTL, where the row names R2. Every other figure comes from run R1, by its tile sign-off, its top sign-off or the named check, on the RTL before the mend, except the mutants.
+Every figure comes from run R2, on the mended RTL, by its tile sign-off, its top sign-off or the named check, except where a row names another run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, virus | 6.0 micro-ops per cycle | 6.000 | bench `test=virus`, R1 sign-off, 5f700ae |
+| throughput, virus | 6.0 micro-ops per cycle | 6.000 | bench `test=virus`, R2 top sign-off |
 | tile setup, SS | >= 0 ps | +15.1 ps | R2 tile sign-off, b3ed6de |
 | tile hold, FF | >= 0 ps | +8.1 ps | R2 tile sign-off, b3ed6de |
 | tile outline | <= 7,410 um2 | 7,387.2 um2 (147.096 x 50.220 um) | R2 tile sign-off, b3ed6de |
-| tile utilization, routed | 52% | 51.4% in the flow's final report (R2); 51.5% with taps by `make tile-utilization` (R1) | R2 flow, R1 check |
+| tile utilization, routed | 52% | 51.4% in the flow's final report; 51.7% with taps by `make tile-utilization` | R2 flow and check |
 | skew within a tile | <= 80 ps | 40.0 ps across the tile's flip-flops, 26.7 ps at its port registers | R2 tile sign-off |
-| tile static IR, 1.25 x virus power | <= 3% per rail | 0.36% VDD, 0.30% VSS (`doc/ir_drop.rst`); at the virus power 0.27% VDD and 0.25% VSS in R2's tile sign-off | R1, `make ir-instances`; R2 tile sign-off |
-| top outline | <= 130,000 um2 | 125,551 um2 (775.008 x 162.000 um) | R1 top sign-off, c2f1606 |
-| top setup, SS | >= 0 ps | -253.4 ps (dispatch pins into the scoreboard's read registers, 1,941 endpoints); output setup -152.1 ps (tile 0's `issue_dst_tag` to its port) | R1 top sign-off, c2f1606 |
-| top hold, FF | >= 0 ps | -32.3 ps in both modes (44 endpoints, a scan input in the spine); flat timing across the levels -38.8 ps (179 endpoints) | R1 top sign-off and `make flat-timing` |
-| top detailed routing | no violations | 57,743 after the router's second iteration (81,163 after its first); the sign-off check lists 48,207 markers and LVS 595 shorts, nearly all in the west block | R1 top sign-off, c2f1606 |
-| top DRC | no class beyond a stock block's | 4,611 judged markers in 17 rules, 4,570 of them in the west block | R1 top sign-off |
-| top slew | <= 320 ps | 1,115 pins over, worst 481 ps, nothing repaired on routed wires | R1 top sign-off |
-| skew across the hierarchy | <= 100 ps | 115.5 ps at SS, 146.6 ps at FF (P16: 69.5 and 109.3 ps; P11 with the stock tree: 142.9 ps at SS) | R1, `make clock-skew` |
-| port skew at `tag_out_*` | <= 55.6 ps | 68.8 ps at TT and 79.6 ps at FF (P16: 60.0 ps at FF; P11 with the stock tree: 103.4 ps); the ring synchronizer's clock slew passes | R1 top sign-off |
-| static IR per tile instance and top | <= 3% per rail at 1.25 x virus power | tile instances 1.21% to 2.01% on both rails, top cells 1.57% on VDD; top cells 33.6% on VSS through the shorts of the unfinished route (`doc/ir_drop.rst`) | R1, `make ir-instances` |
-| SLVT share | <= 28% of cells | 15.9% (tile 14.8%, top 20.0%) | R1, `make slvt-share` |
+| tile static IR, 1.25 x virus power | <= 3% per rail | 0.34% VDD, 0.31% VSS (`doc/ir_drop.rst`, tile part); at the virus power 0.27% VDD and 0.25% VSS in R2's tile sign-off | R2, `make ir-instances` and tile sign-off |
+| top outline | <= 130,000 um2 | 125,271 um2 (773.280 x 162.000 um) | R2 top sign-off |
+| top setup, SS | >= 0 ps | -224.9 ps (dispatch pins into the scoreboard's read registers, 1,971 endpoints); output setup -67.4 ps (tile 0's `issue_flags_tag` to its port, 14 endpoints) | R2 top sign-off |
+| top hold, FF | >= 0 ps | -17.1 ps in both modes (29 endpoints, the top's `ring_data` into tile 0); flat timing across the levels -26.6 ps (28 endpoints) | R2 top sign-off and `make flat-timing` |
+| top detailed routing | no violations | 58,247 after the router's second iteration (82,915 after its first); the sign-off check lists 48,614 markers, 48,108 of them in the west block, and LVS 615 shorts | R2 top sign-off |
+| top DRC | no class beyond a stock block's | 4,676 judged markers in 17 rules, 4,657 of them in the west block | R2 top sign-off |
+| top slew | <= 320 ps | 783 pins over, worst 615 ps, nothing repaired on routed wires | R2 top sign-off |
+| skew across the hierarchy | <= 100 ps | `clk` 51.5 ps at SS and 76.3 ps at FF, met (R1: 115.5 and 146.6 ps); `ring_clk` 55.4 ps at SS and 116.4 ps at FF, missed, from the top's ring reset synchronizer to tile 0's ring registers | R2, `make clock-skew` |
+| port skew at `tag_out_*` | <= 55.6 ps | 21.2 ps at SS, 17.7 ps at TT, 25.3 ps at FF, met (R1: 79.6 ps at FF); the ring synchronizer's clock slew passes | R2 top sign-off |
+| static IR per tile instance and top | <= 3% per rail at 1.25 x virus power | tile instances 1.26% to 1.94% on VDD and 1.17% to 1.97% on VSS, top cells 2.56% on VDD; top cells 35.3% on VSS through the shorts of the unfinished route (`doc/ir_drop.rst`). The sign-off IR check at the virus power reads 2.05% on VDD against its 2% | R2, `make ir-instances` and top sign-off |
+| SLVT share | <= 28% of cells | 14.6% (tile 13.4%, top 18.8%) | R2, `make slvt-share` |
 | tile cells | about 24,000 | 24,041 synthesized, 25,690 placed and routed | R2 |
-| top cells | about 17,000 in the requirements; planned size corrected to about 41,000 (`doc/plan.rst`) | 40,791 synthesized (3,778 flip-flops), 55,812 placed and routed; 260,412 placed with the eight tiles | R1 |
-| virus power | | one tile 10.62 mW, the block 134.75 mW at TT | R1 sign-off |
-| scan chains | every chain shifts | tile 2,214 and 40 (R2); top with its tiles 21,437 on `clk` and 337 on `ring_clk` (R1), all pass | R2 and R1, `make check-sim-tile check-sim-top` |
-| reset, four-state | no control output unknown | tile pass (R2), top pass (R1) | R2 and R1 |
+| top cells | about 17,000 in the requirements; planned size corrected to about 41,000 (`doc/plan.rst`) | 40,807 synthesized (3,777 flip-flops), 55,946 placed and routed; 261,488 placed with the eight tiles | R2 |
+| virus power | | one tile 10.67 mW, the block 135.21 mW at TT | R2 sign-off |
+| scan chains | every chain shifts | tile 2,214 and 40; top with its tiles 21,445 on `clk` and 364 on `ring_clk`, all pass | R2, `make check-sim-tile check-sim-top` |
+| reset, four-state | no control output unknown | tile and top pass | R2 |
 | mutants at the top | the command's bars: 26 of 30 drawn, 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic. The two survivors set *req* to 1 instead of 0 at the status copy's restart. The copy then runs as the exact complement of the correct one, with the same shadows, whenever both resets overlap as long as the interface asks, so no test within the interface catches them | 52ccc72, and CI at 5f33ef9 |
 
 ## Layout of the repository
@@ -61,7 +61,7 @@ The tile's figures come from run R2, on the mended RTL, where the row names R2. 
 |---|---|
 | `make tile` | tile from RTL to GDS and its timing views |
 | `make top-place`, `make top-grt`, `make top-route`, `make top` | top through placement, through global routing (`5_1_grt.odb`), through detailed routing (`5_route.odb`), or to its final database and GDS, on the tile's views (`TOP_TILE_VIEWS` names another folder of views); the detailed route stops after the router's second iteration (`TOP_DRT_END_ITER`) |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each with `--record` (the tile's beside the top's flow), then the checks of our own, the views, the IR table and the pictures side by side, each run even when another misses; about 3.4 hours on 15 cores (R1, stage times in `runs/runs.rst`) |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each with `--record` (the tile's beside the top's flow), then the checks of our own, the views, the IR table and the pictures side by side, each run even when another misses; about 3.4 hours on 15 cores (R1), about 7.4 hours of stages on a slower machine (R2; stage times in `runs/runs.rst`) |
 | `make views` | the hand-off of both levels in `build/sanya_tile/handoff` and `build/sanya_rs/handoff`: GDS, abstract, Liberty per corner, netlist, SPEF and the SDC of each mode |
 | `make TILE_ECO=1 tile`, `make TOP_ECO=1 top` | the flow with the ECO stage on the routed database (off by default) |
 | `make ir-instances` | the IR table `doc/ir_drop.rst` and the drop maps in `runs/` from the sign-off runs |
@@ -85,15 +85,16 @@ Done:
 - Testbench (12 runs), coverage and mutants, all in CI.
 - The tile from RTL to GDS with SIGNOFF PASS, also under the release bars (T7 and R1), and again on the mended status copy (R2: SIGNOFF PASS with 27 checks, and with 28 under the release bars).
 - The status copy mended so that no STATUS read after a reset of either domain alone returns a copy from before that reset (b3ed6de), with bench runs that fail on the earlier copy (52ccc72).
-- The top from RTL to GDS with signal wires (R1). Its sign-off run has every failure on the pending list, and its run under the release bars fails on those seven items.
+- The top from RTL to GDS with signal wires (R1, and R2 on the mended status copy). R2's top sign-off run with the pending list of 4fcbcbc has every failure on that list; port skew at the `tag_out_*` registers and `clk` skew across the hierarchy are now met.
 - The clock trunk of the top (cc3421d) and the ECO stage on the routed database (de07608, off by default).
-- Views and hand-off of both levels from R1 (`make views`), and the IR hand-off table and maps for every tile instance and the top (`doc/ir_drop.rst`).
+- Views and hand-off of both levels from R2 (`make views`), and the IR hand-off table and maps for every tile instance and the top (`doc/ir_drop.rst`).
 - Release run R1: one `make signoff` from a clean checkout, in about 3.4 hours of stages, and release 1.0 from it.
 
 Open at the top:
 
-- The top has not been laid out on the mended status copy. R2 stopped it after the first detailed-route iteration (82,915 violations), so the top's sign-off, the checks across the levels, the views and the IR table still come from R1 on the RTL before the mend. `make signoff` from a clean checkout takes longer than 3.4 hours on a slower machine: R2's stages ran about 1.6 to 2.8 times as long as R1's (`runs/runs.rst`, section R2).
+- R2 ran `make signoff`'s steps from a clean checkout in two sittings on one build folder, not as one command: the top's detailed route resumed from the saved global route, and `make top` stopped at its bump check because the narrower die needs a new bump file (1cdaad7), after which the sign-off and the checks ran by hand (`runs/runs.rst`, section R2).
+- The top's VDD drop at the virus power, 2.05% against the sign-off's 2%: the die is 1.728 um narrower than R1's, so the centred 50 um bump grid holds 15 columns instead of 16 and its VDD bumps moved 24 um east over the west block. The IR per instance at 1.25 times stays within 3% on VDD (2.56% at the top's cells).
 - The west block does not route, and with it LVS, IR on VSS, DRC and the routed setup, hold and slew stay open. Four attempts have not made it route: a wider block (P12), the scoreboard as row slices (P13b, a tenth less wire), padding in a wider block (P13c) and a lower placement density (P15a to P15c). A second detailed-route iteration (P16, R1) removes 29% of the router's violations, where the tile's removes 78%. The block carries about 43 um of placed wire per um2 where its cells stand, against 19.6 in the tile. The next step is an architecture change that lowers the fan-out of the scoreboard's table bits and column selects.
 - D1 (review row 18), the long spine paths (take registers to the far tiles, the core reset to the east bank) and the issue payload of tile 0 to the east pins.
-- Port skew and skew across the hierarchy. The trunk is balanced at SS, and on R1's unfinished route the top's own registers spread to 802 ps at SS.
+- Skew of `ring_clk` across the hierarchy at FF (116.4 ps against 100 ps): the top's ring registers run 60 to 90 ps ahead of the tiles' ring ports at FF.
 - Hold at FF, which no stage repairs on the routed wires.
