@@ -4,7 +4,7 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 ![Top level, M4, M6 and M7, run R2](runs/sanya_rs.png)
 
-**The block is not signed off.** Release 1.0 ships the tile signed off and the top from its routed database, which is not signed off. Both come from the release run R1: `make signoff` from a clean checkout of 5f700ae, which stopped at the top's placement and was resumed on c2f1606 after a fix to it (`runs/runs.rst`, section R1). The release commit is c2f1606, whose flow built R1, and the tag `v1.0` marks the commit that records R1's results. The tile gives SIGNOFF PASS, also under the release bars. The top's sign-off run passes 22 checks and every failure is on the pending list (SIGNOFF OPEN). But the west block, which holds the scoreboard and the steering, does not route, so the top's routing, LVS, IR, DRC, setup, hold, clocks and slew stay open, and so do the flat timing, the skew across the hierarchy and the IR of the top's own cells on VSS. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`. After the release the status copy of the ring was mended (b3ed6de), which changes the RTL of both levels. Run R2 laid out both levels again on the mended RTL from a clean checkout: the tile gives SIGNOFF PASS, and the top's sign-off run with the pending list of 4fcbcbc has every failure on that list (`runs/runs.rst`, section R2). The figures below come from R2.
+**The block is not signed off.** Release 1.0 ships the tile signed off and the top from its routed database, which is not signed off. Both come from the release run R1: `make signoff` from a clean checkout of 5f700ae, which stopped at the top's placement and was resumed on c2f1606 after a fix to it (`runs/runs.rst`, section R1). The release commit is c2f1606, whose flow built R1, and the tag `v1.0` marks the commit that records R1's results. The tile gives SIGNOFF PASS, also under the release bars. The top's sign-off run passes 22 checks and every failure is on the pending list (SIGNOFF OPEN). But the west block, which holds the scoreboard and the steering, does not route, so the top's routing, LVS, IR, DRC, setup, hold and slew stay open, and so do the flat timing, the `ring_clk` skew across the hierarchy and the IR of the top's own cells on VSS (R2; in R1 the clocks and the `clk` skew were open too). The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`. After the release the status copy of the ring was mended (b3ed6de), which changes the RTL of both levels. Run R2 laid out both levels again on the mended RTL from a clean checkout: the tile gives SIGNOFF PASS, and the top's sign-off run with the pending list of 4fcbcbc passes 23 checks and has every failure on that list (SIGNOFF OPEN; `runs/runs.rst`, section R2). The figures below come from R2.
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog and KLayout. Nothing else is installed by the flow.
 
