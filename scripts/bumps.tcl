@@ -9,12 +9,19 @@ set pitch $::env(BUMP_PITCH)
 set size $::env(BUMP_SIZE)
 
 # BUMP GRID
-# VDD and VSS bumps alternate in a checkerboard. The grid is centred on the die and holds
-# as many whole bumps as fit inside the outline.
-set columns [expr {int(floor(($width - $size) / $pitch)) + 1}]
-set rows [expr {int(floor(($height - $size) / $pitch)) + 1}]
-set first_x [expr {($width - ($columns - 1) * $pitch) / 2}]
+# VDD and VSS bumps alternate in a checkerboard. The first column stands half a bump from
+# the west edge, so that a change of the die's width moves no bump over the west block,
+# and the floorplan rounds the width up until the last column ends at the east edge. The
+# rows are centred on the die's height, which the tile rows and the spine fix.
+set columns [expr {int(floor(($width - $size) / $pitch + 1e-6)) + 1}]
+set rows [expr {int(floor(($height - $size) / $pitch + 1e-6)) + 1}]
+set first_x [expr {$size / 2}]
 set first_y [expr {($height - ($rows - 1) * $pitch) / 2}]
+set east_margin [expr {$width - ($first_x + ($columns - 1) * $pitch + $size / 2)}]
+if {$east_margin > 1.0} {
+  error [format "the bump grid leaves %.3f um bare at the east edge of the %.3f um die: the floorplan is to round the width to the grid" \
+    $east_margin $width]
+}
 
 # M9 STRAPS
 set straps {VDD {} VSS {}}

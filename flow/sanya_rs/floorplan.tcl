@@ -48,7 +48,15 @@ set west [expr {$step * ceil(($::env(MARGIN_WEST) + $west_block) / $step)}]
 set columns_west $west
 set east [expr {$step * ceil($::env(MARGIN_EAST) / $step)}]
 set die_width [expr {$west + $stagger + 3 * $column_pitch + $tile_width + $east}]
-set die_width [expr {$step * ceil($die_width / $step)}]
+# The supply bumps stand on a grid that starts half a bump from the west edge
+# (scripts/bumps.tcl). The width is rounded up to a whole number of bump pitches plus one
+# bump, so that the grid's last column ends at the east edge. A change of the tiles' width
+# then moves only the east margin, and the bumps keep their places over the west block.
+set bump_pitch $::env(BUMP_PITCH)
+set bump_size $::env(BUMP_SIZE)
+set bump_gaps [expr {int(ceil(($die_width - $bump_size) / $bump_pitch - 1e-6))}]
+set die_width [expr {max($die_width, $bump_size + $bump_gaps * $bump_pitch)}]
+set die_width [expr {$step * ceil($die_width / $step - 1e-6)}]
 set die_height [expr {2 * $margin + 2 * $tile_rows + $spine}]
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 $die_width $die_height] \
@@ -91,12 +99,17 @@ dict for {port inst} $tiles {
 # Each tile is to meet the supply bump grid at its own offset. The column pitch moves each
 # column 7 um further along the 50 um grid, and the stagger of the south row puts the two
 # tiles of a column half a pitch apart, which the mirrored south row would otherwise cancel
-# by symmetry. Two tiles closer than 2 um in both directions count as one offset.
+# by symmetry. Two tiles closer than 2 um in both directions count as one offset. The
+# offsets count from the grid's first bump centre, which scripts/bumps.tcl puts half a bump
+# from the west edge and, with the rows centred on the die's height, at the same y.
 set pitch $::env(BUMP_PITCH)
+set grid_x [expr {$bump_size / 2}]
+set grid_y [expr {($die_height - $pitch * floor(($die_height - $bump_size) / $pitch)) / 2}]
 set offsets {}
 dict for {port inst} $tiles {
   set box [$inst getBBox]
-  set offset [list [expr {fmod(double([$box xMin]) / $dbu, $pitch)}] [expr {fmod(double([$box yMin]) / $dbu, $pitch)}]]
+  set offset [list [expr {fmod(double([$box xMin]) / $dbu - $grid_x + $pitch, $pitch)}] \
+    [expr {fmod(double([$box yMin]) / $dbu - $grid_y + $pitch, $pitch)}]]
   foreach other $offsets {
     set near 1
     foreach a $offset b $other {
