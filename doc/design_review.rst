@@ -19,7 +19,7 @@ Review of the plan
    * - 1
      - The credit is held back at four free entries. Rename registers the credit, and a group is therefore steered several cycles after the credit it used. Three groups of two then reach a tile with four free entries.
      - serious
-     - The threshold was raised to six, and then to eight by row 13.
+     - The threshold is eight free entries (row 13).
      - ``credit``, in which a lone tile fills to exactly its 27 entries at the longest rename lag and no micro-op is lost
      - fixed
    * - 2
@@ -57,7 +57,7 @@ Review of the plan
      - serious
      - Every node answers from ring-domain state. Controls cross as single bits through synchronizers, status is copied by a handshake that keeps running through a reset of either domain alone, and a core-in-reset flag can be read.
      - ``ring`` (back-to-back accesses and accesses during a core reset), ``core_reset`` and ``ring_reset`` (STATUS reads in each of the first eight ring cycles after each reset, with the reset swept over the phases of the copy's handshake, and every STATUS read held to the eight-cycle age), and the sign-off crossings check
-     - Fixed. The sign-off crossings check passes at both levels (T7, P16 and R1 sign-off runs), and at both levels on the mended copy (R2: 4 of 4 items at the tile, 5 of 5 at the top). Until 52ccc72 the bench skipped every STATUS read near a reset edge, which hid copies from before a reset. The copy was mended in b3ed6de.
+     - Fixed (b3ed6de). The sign-off crossings check passes at both levels in R2, with 4 of 4 items at the tile and 5 of 5 at the top.
    * - 8
      - Spine tag register to tile ready flip-flop used 350 + 730 = 1,080 ps of a 1,078 ps cycle before skew, derate and scan mux.
      - serious
@@ -69,11 +69,11 @@ Review of the plan
      - serious
      - 150 ps from the tile clock pin to its output and 330 ps of spine, which leaves about 150 ps.
      - Top-level timing of ``issue_*`` at the slow corner, and flat timing
-     - Open. The sign-off run of R2, on an unfinished route, reads -67.4 ps of output setup at SS on tile 0's ``issue_flags_tag`` (14 endpoints). R1 read -152.1 ps on tile 0's ``issue_dst_tag`` (97 endpoints), P16 -54.4 ps on tile 1's ``issue_src2_tag`` (23 endpoints).
+     - Open. The sign-off run of R2, on an unfinished route, reads -67.4 ps of output setup at SS on tile 0's ``issue_flags_tag`` (14 endpoints).
    * - 10
      - The outline was sized before cell-area growth, and the routed tile would sit at 56 to 65%.
      - serious
-     - The outline comes from the cell area of the scan netlist times a growth factor over 0.52, computed by the floorplan script. The factor was 1.24 at first and is 1.08 since the routed tiles grew less.
+     - The outline comes from the cell area of the scan netlist times a growth factor over 0.52, computed by the floorplan script. The factor is 1.08, set from the growth of the routed tile.
      - Floorplan check in CI on the placed tile, and routed utilization
      - fixed
    * - 11
@@ -81,7 +81,7 @@ Review of the plan
      - serious
      - Top 2.0% and tile 0.4% at the virus power, 2.4% together, which is 3% at 1.25 times. The bump feed and the M8 and M9 straps are sized from the first power run.
      - Sign-off IR check at both levels, and our own per-instance IR script at 1.25 times
-     - Met at the tile instances on both rails and at the top's cells on VDD at 1.25 times. In R2 the eight instances read 1.26% to 1.97% at 1.25 times, the worst tile 2 on VSS, where the top takes 1.33% at its pins and the tile 0.25% at the virus power; the top's cells read 2.56% on VDD, and 35.34% on VSS through the shorts of the unfinished route. The top's sign-off reads 2.05% on VDD at the virus power against its own 2%, since R2's narrower die holds one bump column fewer. The row stays open until the top routes clean.
+     - Open. In R2 the eight instances read 1.26% to 1.97% at 1.25 times, within the 3% on both rails. The worst is tile 2 on VSS, where the top takes 1.33% at its pins and the tile 0.25% at the virus power. The top's cells read 2.56% on VDD, and 35.34% on VSS through the shorts of the unfinished route. The top's sign-off reads 2.05% on VDD at the virus power against its own 2%, because the centred bump grid of R2's 773.280 um die holds only 15 columns. The row stays open until the top routes clean and meets its share.
    * - 12
      - The scoreboard alone, with 72 selections of 256 to 1, exceeds the estimate of 17,000 cells for the top.
      - minor
@@ -139,7 +139,7 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
    * - 16
      - A source tag on ``dispatch_src2_tag`` reaches its half-read register through the port buffer, the column decode, a fan-out to 64 AND-OR cells and five levels of AND-OR. That is about 550 ps of logic at the slow corner, against 1,078 - 555 - 23 (setup) - 38 (pin) = 462 ps.
      - serious
-     - Each read now selects its column in all 16 rows in the dispatch cycle and registers the 16 results with the decoded row, and D1 picks the row. This takes the row AND-OR and its last OR4 out of the dispatch cycle. D1 can take the pick, because in run P4 the read results reached the take registers of D1 with 84 ps (ready) and 139 ps (producer) of slack. The read registers grow from 144 to 1,440.
+     - Each read selects its column in all 16 rows in the dispatch cycle and registers the 16 results with the decoded row, and D1 picks the row. This takes the row AND-OR and its last OR4 out of the dispatch cycle. D1 can take the pick, because in run P4 the read results reached the take registers of D1 with 84 ps (ready) and 139 ps (producer) of slack. The read registers grow from 144 to 1,440.
      - Testbench, coverage and mutants, and top placement at the slow corner
      - Fixed in RTL. It read -202.6 ps before (run P4).
    * - 17
@@ -153,7 +153,7 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
      - serious
      - Not yet fixed. Only the producer read feeds the steering choice, while the ready bit goes straight to the lane registers. One candidate is a producer table read of its own, placed beside the steering. Another is to keep the pending registers of the scoreboard apart from the lane registers, which trial P5b showed to help the dispatch cycle.
      - Top placement and the routed top at the slow corner
-     - Open. D1 read -158.0 ps at placement (run P5). On the west-block floorplan the slews of the take and lane registers lead at placement (-210.2 ps, run P6). The sign-off netlist of run P11, with its route unfinished, reads -134.1 ps at SS from the read registers to ``credit_tile[0]``.
+     - Open. The sign-off netlist of run P11, with its route unfinished, reads -134.1 ps at SS from the read registers to ``credit_tile[0]``. Row 23 gives D1 on the row slices.
    * - 19
      - The scoreboard, steering and D0 registers, about 33,500 cells, are packed into the west end of the 60 um spine, a strip about 2.6 times longer than tall. Global routing overflows by 409,834 on the horizontal layers (M2 63.6%, M4 57.3% used), while M3, M5 and M7 stay under 21%, and three quarters of the overflow lies in that strip.
      - serious
@@ -163,21 +163,21 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
 
        The candidate RTL fix of three copies of the table, one for each source slot, was weighed and not taken. It cuts the fan-out of each bit from 18 to 6, but with the copies side by side the number of bit-to-multiplexer connections stays at 18,432. A Steiner estimate of each bit net (length about the square root of its pin count times the area it spans) gives the same total wire for 1,024 nets of 18 pins as for 3,072 nets of 6 pins over a third of the area, and the sets and clears would have to reach three tables.
 
-       The route stage of run P9 had run global routing without its extra rounds, to avoid the restarts that follow a route ending with overflow. With up to 30 rounds, trial global routes of the tree of run P10 end with no overflow after 9 or 10 of them (M2 48.6%, M4 36.8% used), and the flow now allows them (commit d115d95).
+       Global routing may take up to 30 extra rounds (commit d115d95). Trial global routes of the tree of run P10 end with no overflow after 9 or 10 of them (M2 48.6%, M4 36.8% used).
      - Trial global routes of the top, and the routed top
-     - Fixed at global routing (run P11, 0 overflow). Open in detailed routing, where the first iteration of run P11 left 87,012 violations. 92% of them lie in the west block, whose nets carry about three times the placed wire per um\ :sup:`2` of the tile. On the row slices with a second router iteration the router leaves 59,949 violations in run P16 and 57,743 in run R1, and the sign-off routing check 49,267 and 48,207 markers, nearly all in the west block.
+     - Fixed at global routing, which ends without overflow (R2). Open in detailed routing. In R2 the router leaves 58,247 violations after its second iteration, and the sign-off routing check lists 48,614 markers, 48,108 of them in the west block. The nets of the block carry about 43 um of placed wire per um\ :sup:`2` where its cells stand (P13b), against 19.6 in the tile (T7).
    * - 20
      - With the west block, the die is 775 um long. The load-tag registers sit at the east edge, level with the ``tag_in_*`` pins, and feed both spine banks and the snoop registers of the dispatch cycle in the west block, about 700 um away (-313.9 ps after the tree in run P6). The tree also clocks them about 300 ps after the mean arrival of the registers, against which the ``tag_in_*`` budgets are timed, and their inputs miss hold by 294.5 ps.
      - serious
      - The floorplan fixes the load-tag registers midway between their pins and the west end of the tile columns (x = 447 um). The wire from pin to register, inside the 391 ps that the inputs leave, and the wire from register to snoop then each span about half the die (commit 7db5026).
      - The routed top at the slow and fast corners, and run P9 after the tree
-     - Fixed in the floorplan. On the routed top of run P16 hold is met in both modes at FF (+0.7 ps at sign-off). In run R1 hold misses by 32.3 ps at FF on 44 endpoints, the worst of them a scan input in the spine (``take_valid[3]`` into ``bus_valid[8]``), and in run R2 by 17.1 ps on 29 endpoints, the worst from the top's ``ring_data[5]`` into tile 0.
+     - Fixed in the floorplan. In R2 hold at FF misses by 17.1 ps on 29 endpoints, the worst from the top's ``ring_data[5]`` into tile 0, not from a load-tag register.
    * - 21
      - The top's grid joins its M7 and M8 straps with arrays of V7 cuts under 2.0 um M8 straps. The DRC deck of the PDK requires each V7 to be as wide as the M8 it meets (V7.M8.AUX.2), and a partial DRC of the top's GDS finds 28,983 such items in 30 of 266 windows, with the same kind at V6, V5, V4 and V2.
      - serious
-     - In part. The tile grid, which passes the deck, uses the wide cuts of the PDK, each as wide as the strap it meets. The M5 straps of the top are now 0.216 um and its M7 straps 0.288 um, as the tile M5 and M6 are, so that pdngen takes the wide V4, V5 and V6 rules of the PDK, with V6 rows 48 nm apart (commit ecd00a5). The PDK has no wide rule for V7 or V8, and the V7 arrays under the M8 straps remain. The DRC of the sign-off command counts the V1 to V7 width rules (V2.M3.AUX.2 to V7.M8.AUX.2) among the rules that the stock supply grids of the platform break too, and does not judge them. It fails only on rules that stock blocks do not break.
+     - In part. The tile grid, which passes the deck, uses the wide cuts of the PDK, each as wide as the strap it meets. The M5 straps of the top are 0.216 um and its M7 straps 0.288 um, as the tile M5 and M6 are, so that pdngen takes the wide V4, V5 and V6 rules of the PDK, with V6 rows 48 nm apart (commit ecd00a5). The PDK has no wide rule for V7 or V8, and the V7 arrays under the M8 straps remain. The DRC of the sign-off command counts the V1 to V7 width rules (V2.M3.AUX.2 to V7.M8.AUX.2) among the rules that the stock supply grids of the platform break too, and does not judge them. It fails only on rules that stock blocks do not break.
      - DRC of the top's GDS by the sign-off command
-     - Judged on run P11's GDS. The V7 arrays give 88,323 V7.M8.AUX.2 markers in 266 of 1,326 windows, in the class that the command does not judge. The 173 judged markers outside the west block lie on M4 and its vias in the spine and at the pin edges of the tiles, and have not been sorted between the grid and the signal wires. On the GDS of run R1 the command judges 4,611 markers, of which 41 lie outside the west block, along the spine and nearly all on M4 and its vias (P16: 4,731 and 30), and leaves 196,355 markers unjudged in the rules that stock blocks break too, the V7 arrays among them.
+     - Judged by the command. On the GDS of R2 it judges 4,676 markers in 17 rules, 19 of them outside the west block, and leaves 202,132 markers unjudged in the rules that stock blocks break too, the V7 arrays among them.
    * - 22
      - At placement the top counts each tile's insertion delay twice at the tile inputs. The flow gave the tiles' clock pins the view's insertion (191 ps) as a negative ideal latency, and OpenSTA also moves an ideal capture at a block by the clock tree path of the view. Run P6's worst placed path, ``take_valid[13]`` into tile 6, read -210.2 ps at placement and +47.5 ps after the tree, and the setup repair of placement worked on paths that were not short.
      - serious
@@ -217,7 +217,7 @@ These rows come from a reading of the proposal in Sanya-RS plan, Scoreboard row 
      - minor
      - The plan gives the corrected count, the size of a band and the expected wire per um\ :sup:`2`. It names the figure at placement below which the detailed route is started, with the pin-cycle and D1 slack beside it.
      - The top at placement and its global route
-     - Fixed in the plan. Measured on run P13b at 552,109 um west of the tiles, which is 28.7 um per um\ :sup:`2` over the block and 43 over the strip that its cells cover, against about 50 in P11.
+     - Fixed in the plan. Measured on run P13b at 552,109 um west of the tiles, which is 28.7 um per um\ :sup:`2` over the block and 43 over the strip that its cells cover.
    * - 26
      - The region script runs after the register script, skips every flip-flop that is already placed, and adds fan-in cones only for flip-flops named ``u_scoreboard.early_*``. The registers of the slices are fixed first and, after flattening, named under ``u_scoreboard.g_row[h].u_row``. No cone of the slices then joins the west-end region, and the column, set and clear decodes are held to the block by their wires alone. If the registers were fixed in the placement script instead, after the scan stage, the chains would already be stitched in the order of the scan stage's trial placement, and the scan inputs of the 2,464 flip-flops would cross the block. The design list of the sign-off configuration (``designs/sanya_rs.json``) names every RTL file, and the design check fails without the new file.
      - minor

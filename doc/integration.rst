@@ -3,7 +3,7 @@ Sanya-RS integration notes
 
 ``sanya_rs`` is placed once per core, with rename on its west edge and the execution units on its east edge. It contains eight hardened instances of ``sanya_tile`` in two rows of four, either side of a horizontal spine, and the top's logic in a west block and along the spine. The ports, their timing and the ring registers are specified in the Sanya-RS interface, and the sizes used below are derived in the Sanya-RS plan. Each figure names the run that made it, as listed in Runs.
 
-The block is not signed off. The tile is signed off (runs T5 to T7, R1 and R2). The figures below come from run R2, on the mended status copy, except where a row names another run. Those of the top's timing, clocks and IR come from a detailed route that is unfinished, and they will change.
+The block is not signed off. The tile is signed off, and the top's open items are listed in ``signoff/pending``. The figures below come from run R2, except where a row names another run. Those of the top's timing, clocks and IR come from a detailed route that is unfinished, and they will change.
 
 Hookup
 ------
@@ -24,10 +24,10 @@ Outline and pins
      - tile ``sanya_tile``
      - top ``sanya_rs``
    * - die
-     - 147.096 um x 50.220 um, 7,387.16 um\ :sup:`2` (run R2; 147.528 um wide in runs T5 to R1)
-     - 773.280 um x 162.000 um, 125,271 um\ :sup:`2` (run R2; 775.008 um wide in runs P13b to R1)
+     - 147.096 um x 50.220 um, 7,387.16 um\ :sup:`2` (run R2)
+     - 773.280 um x 162.000 um, 125,271 um\ :sup:`2` (run R2)
    * - core
-     - 146.448 um x 49.140 um, 0.54 um margin
+     - 146.016 um x 49.140 um, 0.54 um margin
      - 0.54 um margin
    * - signal layers
      - M1 to M6, pins on M5
@@ -50,7 +50,7 @@ Every signal pin of the tile is on its south edge, on M5 tracks (0.048 um pitch)
 
 The pins of the top sit on the west and east edges, on M4 and M6 in turn, clear of the M6 straps. They are 0.192 um long and 0.024 um (M4) or 0.032 um (M6) wide.
 
-.. list-table:: Top pin edges in the floorplans of R1 and R2, north to south (``flow/sanya_rs/pins.tcl``)
+.. list-table:: Top pin edges in the floorplan of R2, north to south (``flow/sanya_rs/pins.tcl``)
    :header-rows: 1
 
    * - edge
@@ -71,14 +71,14 @@ The floorplan script places tile *t* in column *t*/2, with the even port in the 
 Supply and bumps
 ----------------
 
-VDD and VSS bumps sit in a checkerboard on a 50 um pitch over the whole die, in 15 columns and 3 rows, 23 VDD and 22 VSS bumps on R2's die of 773.280 um (R1's 775.008 um die held 16 columns). Each bump is a 25 um square. The pattern is centred on the die, and the first bump (VDD) is at (36.640, 31.000) um. The rows at y = 31 um and 131 um lie over the south and north tile rows, and the row at y = 81 um over the spine. Each bump feeds the three or four M9 straps of its net under it (2.0 um wide, in pairs every 6.4 um). ``make top-bumps`` derives the pattern from the floorplan and fails if it differs from ``signoff/sanya_rs.bumps.toml``, which holds the supply sources for the sign-off of the top.
+VDD and VSS bumps sit in a checkerboard on a 50 um pitch over the whole die. Each bump is a 25 um square. On R2's die of 773.280 um the pattern is centred and has 15 columns and 3 rows, 23 VDD and 22 VSS bumps, with the first bump (VDD) at (36.640, 31.000) um. The rows at y = 31 um and 131 um lie over the south and north tile rows, and the row at y = 81 um over the spine. Each bump feeds the three or four M9 straps of its net under it (2.0 um wide, in pairs every 6.4 um). ``make top-bumps`` derives the pattern from the floorplan and fails if it differs from ``signoff/sanya_rs.bumps.toml``, which holds the supply sources for the sign-off of the top.
 
 Below M9 the grid is built as follows:
 
 - Top: M8 like M9, M7 pairs of 0.288 um every 10.8 um and every 5.4 um over a tile, laid out from the middle of each tile so that every instance gets the same M7 straps, M6 pairs every 10.432 um in the spine, and M5 pairs of 0.216 um every 10.8 um.
 - Tile: the grid of Sanya-RS plan, Power grid. Its M6 straps are the supply pins, and the top lands its M7 straps on them.
 
-Each tile instance meets the bump grid at a different offset. The table gives the lower-left corner of each instance and the bump centres over it in the tile frame (x from its west edge, y from its pin edge). The bump rows are symmetric about the spine, and every instance therefore has one row of three bumps 19.76 um from its pin edge. The instances differ only along x and in the rail that gets two of the three bumps. The positions are derived from ``flow/sanya_rs/floorplan.tcl`` with the settings of ``flow/sanya_rs.mk`` and the tile outline of run R2. The floorplan stage of R2 printed the same placements, and no 2 um square holds the offsets of two instances.
+Each tile instance meets the bump grid at a different offset. The table gives the lower-left corner of each instance and the bump centres over it in the tile frame (x from its west edge, y from its pin edge). The bump rows are symmetric about the spine, and every instance therefore has one row of three bumps 19.76 um from its pin edge. The instances differ only along x and in the rail that gets two of the three bumps. The positions are those of R2's floorplan (``flow/sanya_rs/floorplan.tcl`` with the settings of ``flow/sanya_rs.mk``), and no 2 um square holds the offsets of two instances.
 
 .. list-table:: Tile instances against the bump grid
    :header-rows: 1
@@ -169,7 +169,7 @@ The port budgets (Sanya-RS interface, Port timing) count from the mean clock arr
      - 55.4 ps at SS, 116.4 ps at FF (limit 100 ps)
      - R2, ``make clock-skew``
 
-The clock trunk of the top (``flow/sanya_rs/clock.tcl``) is balanced at the slow corner. At FF the top's ``clk`` registers run up to 46.6 ps ahead of the tiles' earliest flip-flops, and the top's 46 ``ring_clk`` registers (334.1 to 363.8 ps) run 60 to 90 ps ahead of the tiles' ring registers (423.7 to 450.5 ps), which misses the limit across the hierarchy. R1's late top registers (up to 802.1 ps at SS) do not occur in R2.
+The clock trunk of the top (``flow/sanya_rs/clock.tcl``) is balanced at the slow corner. At FF the top's ``clk`` registers run up to 46.6 ps ahead of the tiles' earliest flip-flops, and the top's 46 ``ring_clk`` registers (334.1 to 363.8 ps) run 60 to 90 ps ahead of the tiles' ring registers (423.7 to 450.5 ps), which misses the limit across the hierarchy.
 
 Resets and bring-up
 -------------------
@@ -275,7 +275,7 @@ The same target writes the hand-off table ``doc/ir_drop.rst`` (Static IR drop by
      - 2.56%
      - R2, ``make ir-instances``
    * - cells of the top, VDD, virus power
-     - 2.05% (14.4 mV) at (118.4, 112.1) um in the west block, against the 2% of the top's sign-off. The die of R2 is 773.280 um wide, so the centred bump grid holds 15 columns (45 bumps; 48 in R1), and the VDD bumps over the west block stand 24 um further east.
+     - 2.05% (14.4 mV) at (118.4, 112.1) um in the west block, against the 2% of the top's sign-off. The die of R2 is 773.280 um wide, so the centred bump grid holds only 15 columns (45 bumps), and its VDD bumps over the west block stand at x = 36.6, 86.6 and 136.6 um.
      - R2, top sign-off ``ir``
    * - cells of the top, VSS
      - Not measured on a clean route. The unfinished route shorts VSS to signal nets, which reads 28.3% (198 mV) at the virus power at (517.2, 110.2) um.
@@ -303,7 +303,7 @@ We expected the CAM columns, the flop-dense entry array and their clock buffers 
        - 0.29%, within the 0.4% share
        - T5
 
-- The tag buses kept their tracks. The tile routes with no overflow and no DRC marker and meets setup (+9.2 ps in R1). The via stacks under the M5 straps cut 15.5% of the M4 tracks, on which the tag buses cross the entry array, and 12.1% of the M3 tracks (``make tile-grid-tracks`` on the R1 tile). A cut track has a supply shape on its wire every 3.6 um or less, so it carries no long wire.
+- The tag buses kept their tracks. The tile routes with no overflow and no DRC marker and meets setup (+15.1 ps in R2). The via stacks under the M5 straps cut 15.5% of the M4 tracks, on which the tag buses cross the entry array, and 12.1% of the M3 tracks (``make tile-grid-tracks`` on the R1 tile). A cut track has a supply shape on its wire every 3.6 um or less, so it carries no long wire.
 
   .. list-table::
      :header-rows: 1
@@ -322,7 +322,7 @@ We expected the CAM columns, the flop-dense entry array and their clock buffers 
        - 13,038
 
   That leaves 865 whole M4 tracks across the 49.1 um of the core for the 90 tag wires and the other east-west signals.
-- Under the present grid the worst drop of the tile again lies at input buffers in the bottom row at the pin edge (R1 tile sign-off, virus power, as in T7). On VDD it is ``input256`` (of ``lane_src1_tag[10]``) at (18.549, 0.81) um with 2.02 mV, and on VSS ``input294`` (of ``lane_src1_tag[45]``) at (21.357, 0.54) um with 1.70 mV. On the older grid (T3, T4) it was the input buffer at (19.143, 0.81) um, fed over too few M6 pin shapes. These are port buffers, not cells of the CAM columns.
+- The worst drop of the tile lies at input buffers in the bottom row at the pin edge (R1 tile sign-off, virus power). On VDD it is ``input256`` (of ``lane_src1_tag[10]``) at (18.549, 0.81) um with 2.02 mV, and on VSS ``input294`` (of ``lane_src1_tag[45]``) at (21.357, 0.54) um with 1.70 mV. These are port buffers, not cells of the CAM columns.
 - The virus power of the tile by kind of cell (``make tile-power-groups`` on the R1 tile sign-off, TT) puts the compare gates and the buffers ahead of the flip-flops and the clock tree. The netlist is flat, so the cells are sorted by cell type and name, not by unit. We have not traced which buffers drive the tag broadcasts, nor whether every XOR gate belongs to a tag compare.
 
   .. list-table::
@@ -394,7 +394,7 @@ The views are built under ``build/`` and are not committed. ``make views`` build
    * - top
      - bump pattern
      - ``make top-bumps``, ``build/sanya_rs/bumps.toml``
-     - floorplan of R2, equal to ``signoff/sanya_rs.bumps.toml`` from 1cdaad7 (P13b to R1 had the 775.008 um die and 48 bumps)
+     - floorplan of R2, equal to ``signoff/sanya_rs.bumps.toml`` of 1cdaad7
    * - both
      - SDC by mode
      - ``constraints/NAME.func.sdc``, ``constraints/NAME.shift.sdc``

@@ -94,11 +94,11 @@ The tile is wide and short, about 1:3, at 52% utilization of the routed tile. Th
 
    core area = scan netlist cell area x growth / 0.52
 
-We first allowed 8 to 24% of growth (1.24), which gave 6,915 um\ :sup:`2` for the planned 2,900 um\ :sup:`2` of scan netlist. The routed tiles grew less, and the flow now takes 1.08 (``TILE_GROWTH``). The floorplan script computes the area from the synthesized netlist with every flip-flop counted as its scan twin. It rounds the height to whole row pairs (0.54 um) for an aspect of 3, and the width up to whole steps of 0.432 um, where the sites and the M5 tracks meet.
+The growth (``TILE_GROWTH``) is 1.08, a little above the 6% by which the routed tile of run T5 grew over its scan netlist. The floorplan script computes the area from the synthesized netlist with every flip-flop counted as its scan twin. It rounds the height to whole row pairs (0.54 um) for an aspect of 3, and the width up to whole steps of 0.432 um, where the sites and the M5 tracks meet.
 
-At 27 entries the core is 146.448 um by 49.140 um (7,196.45 um\ :sup:`2`, run T5), which puts the scan netlist at about 7,196 x 0.52 / 1.08 = 3,465 um\ :sup:`2`. With the 0.54 um margin the die is 147.528 um by 50.220 um (7,408.86 um\ :sup:`2`). The routed tile holds 3,681.9 um\ :sup:`2` of cells, about 6% above that scan netlist, and fills 51.5% of its core with the taps (T5).
+At 27 entries the die is 147.096 um by 50.220 um (7,387.16 um\ :sup:`2`, run R2), with a margin of 0.54 um around the core. The routed tile holds about 3,688 um\ :sup:`2` of cells and fills 51.7% of its core with the taps (R2).
 
-The die lies 1.1 um\ :sup:`2` under the area limit of 7,410 um\ :sup:`2`, and the outline has no step in hand. One more 0.432 um of width would give 7,430.6 um\ :sup:`2`, and one more row pair 7,488.5 um\ :sup:`2`. A tile that grows must find the area in its cells or in the growth allowance, not in the outline.
+Under the area limit of 7,410 um\ :sup:`2` the outline has room for one more step of 0.432 um in width, but not for a second one or for one more row pair. A tile that grows further must find the area in its cells or in the growth allowance, not in the outline.
 
 All signal pins sit on the long south edge on M5. The tile faces the spine with this edge, and the pins are ordered along it by the data flow. The ring, reset, scan and lane inputs are at the west end, where the steering logic is, the spine tag inputs in the middle, and the issue payload and result outputs at the east end, towards the execution ports. The full order is given in Sanya-RS integration notes, Outline and pins. The tile routes on M1 to M6.
 
@@ -126,13 +126,13 @@ A spine of 60 um meets our aim of keeping M4 and M6 under 60% after the grid. We
 
 Along the spine the logic of the top is placed as follows:
 
-- West end: the dispatch input registers, the scoreboard, the steering, the credits and the ring controller. The first plan gave the scoreboard about 75 um of the spine. This logic now fills the west block described below.
+- West end: the dispatch input registers, the scoreboard, the steering, the credits and the ring controller. This logic fills the west block described below.
 - Spine: the two spine register banks, one per half, the lane drivers midway along the lane pins, and the load-tag input registers midway along the spine (review row 20).
 - East end: the ``tag_out_*`` and ``issue_*`` drivers.
 
 The 60 um spine holds the long wires but not the west-end logic. In run P5 the scoreboard and steering took about 33,500 cells in a strip 158 um long. Global routing overflowed by 409,834 on the horizontal layers, while the vertical ones stayed under 21% used (review row 19). The floorplan therefore has a west block of the full die height, 110 um wide and west of the tile columns, which holds that logic. The west pins are spread over 140 um of its edge (``TOP_WEST_BLOCK``, ``TOP_WEST_PIN_SPREAD``).
 
-.. list-table:: Die of the top
+.. list-table:: Die of the top (run R2)
    :header-rows: 1
 
    * - part
@@ -141,25 +141,25 @@ The 60 um spine holds the long wires but not the west-end logic. In run P5 the s
      - 120.096
    * - offset of the south row
      - 25.056
-   * - three column pitches of 157.248 um, each a tile and a 9.72 um channel rounded down to steps of 0.432 um
-     - 471.744
+   * - three column pitches of 156.816 um, each a tile and a 9.72 um channel rounded down to steps of 0.432 um
+     - 470.448
    * - last tile
-     - 147.528
+     - 147.096
    * - east margin
      - 10.368
-   * - width, 774.792 um rounded up to steps of 0.432 um
-     - 775.008
+   * - width, the sum rounded up to steps of 0.432 um
+     - 773.280
    * - height, two tile rows of 50.22 um, the 60.48 um spine and two margins of 0.54 um
      - 162.000
 
-The die area of 125,551 um\ :sup:`2` lies 3.4% under the area limit of 130,000 um\ :sup:`2`. On the mended status copy the tile is 147.096 um wide, and the same steps give 773.280 um and 125,271 um\ :sup:`2` (run R2). With routability-driven placement this floorplan still left 96,676 overflow at global route (run P6), too much to route. Lower density and blocked stripes lengthened the wires more than they freed tracks (trials E1 to G2). Two settings helped:
+The die area of 125,271 um\ :sup:`2` lies 3.6% under the area limit of 130,000 um\ :sup:`2`. With routability-driven placement alone this floorplan left 96,676 overflow at global route (run P6), too much to route. Lower density and blocked stripes lengthened the wires more than they freed tracks (trials E1 to G2). Two settings helped:
 
 - padding of two sites beside each cell, which spreads the cells of the block over its width
 - global-route adjustments of 0.1 on M4 to M7
 
 With both, 52,280 trial overflow was left, most of it along the pin edges of the tiles (trials P8a to P8c, review row 19).
 
-The longer die also stretched the path from the load-tag registers, which stood at the east edge, to the dispatch-cycle snoop in the west block to about 700 um. These registers now stand midway along the spine (review row 20).
+With the west block, a load-tag register at the east edge would stand about 700 um from the dispatch-cycle snoop in the west block. These registers therefore stand midway along the spine (review row 20).
 
 Power grid
 ----------
@@ -190,7 +190,7 @@ A register-to-register path has 1,111 - 33 = 1,078 ps after setup uncertainty. E
    * - spine register to ``tag_out_*`` pin
      - 1,078 - 720 = 358 ps less clock to output
 
-For the issue outputs, 1,111 - 445 - 33 = 633 ps are left inside the block. The tile takes 150 ps from its clock pin and the spine 330 ps, which leaves about 150 ps for skew and derate. In the die of 775 um the payload of tile 0, whose issue pins stand about 250 um from the west edge, runs about 520 um to the east edge. It needs repeaters every 60 to 80 um on M4 or M6 to stay within the 330 ps.
+For the issue outputs, 1,111 - 445 - 33 = 633 ps are left inside the block. The tile takes 150 ps from its clock pin and the spine 330 ps, which leaves about 150 ps for skew and derate. In the die of about 773 um the payload of tile 0, whose issue pins stand about 250 um from the west edge, runs about 520 um to the east edge. It needs repeaters every 60 to 80 um on M4 or M6 to stay within the 330 ps.
 
 The other budgets follow in the same way:
 
@@ -212,14 +212,14 @@ The first detailed-route iteration of run P11 left 87,012 violations, 92% of the
 - The nets that cross the array are the 288 column selects, the set and clear decode (160 row and 160 column lines of the sets, 96 and 96 of the clears), the 18 pending producer bits and the 1,152 D1 terms of the slices (72 a slice). They come to about 330,000 to 490,000 um of wire, or 25 to 35 um per um\ :sup:`2` over the block (review row 25).
 - The change is judged at placement and global route by the placed wire per um\ :sup:`2` of the west block (``scripts/wire_density.tcl``, the half perimeter of the nets whose pins all lie west of the tiles), with the dispatch-cycle and D1 slack beside it. A detailed route is started only when the figure is near that of the tile (19.6 um per um\ :sup:`2` on the placement of run T7, below 30 at most) and global routing ends without overflow.
 
-Runs P13a to P13c measured the change (Runs, section P13). The slices hold together, with the AND-ORs of each slice within its band, and global routing of P13b ends without overflow after 3 extra rounds. But the wire of the block fell only from about 613,000 um to 552,000 um, and the cells still crowd about 80 um of the block width at 43 um of wire per um\ :sup:`2`, and the first detailed-route iteration leaves 79,812 violations (P11: 87,012), nearly all where the cells stand. Spreading the block by padding diverged (P13c).
+Runs P13a to P13c measured the change (Runs, section P13). The slices hold together, with the AND-ORs of each slice within its band, and global routing of P13b ends without overflow after 3 extra rounds. But the slices cut the wire of the block by only a tenth, to 552,000 um. The cells still crowd about 80 um of the block width at 43 um of wire per um\ :sup:`2`, and the first detailed-route iteration leaves 79,812 violations, nearly all where the cells stand. Spreading the block by padding diverged (P13c).
 
 The read distribution needs a structure with less wire, which we have not found yet. The slices are the first step. The next is to place the AND-OR cones of each slice between its table bits and read registers as a regular array, or to reduce the fan-out of the table in the architecture.
 
 Sizes
 -----
 
-The requirements estimate about 24,000 cells per tile and 17,000 at the top, or about 41,000 unique and 209,000 placed. The first plan kept the tile and raised the top to about 28,000, because the 72 selections of 256 to 1 in the scoreboard alone take about 20,000.
+The requirements estimate about 24,000 cells per tile and 17,000 at the top, or about 41,000 unique and 209,000 placed. The 72 selections of 256 to 1 in the scoreboard alone take about 20,000 cells, so the top cannot stay within its estimate (review row 12).
 
 ``ENTRIES`` was set from the first synthesis to come nearest 24,000 tile cells, within 16 to 32.
 
@@ -237,9 +237,9 @@ The requirements estimate about 24,000 cells per tile and 17,000 at the top, or 
    * - 28
      - 25,299
 
-The tile has 27 entries and 24,044 cells, and 25,575 placed and routed (T6, T7 and R1).
+The tile has 27 entries, 24,041 cells from synthesis and 25,690 placed and routed (R2).
 
-Synthesis of the frozen RTL gave 40,881 cells with 3,778 flip-flops (P5), and the RTL with the scoreboard's row slices gives 40,791 with 3,778 (P13b). The placed and routed top has 55,812 (R1 sign-off; P16 55,729, P11 55,958), and 55,946 on the mended status copy with 40,807 synthesized (R2). The planned size of the top is therefore about 41,000 cells from synthesis and 56,000 placed. This makes the block about 65,000 unique cells and 260,000 placed (260,412 in R1). The cells above the 28,000 of the first plan go to function that the specification needs at 0.9 GHz, and to repair:
+Synthesis of the top gives 40,807 cells with 3,777 flip-flops, and the placed and routed top has 55,946 (R2). The planned size of the top is therefore about 41,000 cells from synthesis and 56,000 placed. This makes the block about 65,000 unique cells and 260,000 placed. Beyond the scoreboard's table and selections, the cells of the top go to function that the specification needs at 0.9 GHz, and to repair:
 
 - The scoreboard read starts from the pins in the dispatch cycle. Each of the 72 selections takes its column in all 16 rows of the table's next state, and the dispatch cycle registers the 16 results with the decoded row, leaving D1 only the row pick. The read registers grow from 144 to 1,440 (review row 16).
 - The dispatch cycle also makes from the pins the same-group check (45 compares of a source with an earlier lane's destination), the snoop of the ten spine buses for the 18 sources (180 compares) and the compares of the 18 sources with the six clears of the previous group (108 compares). D1 takes each of them from a register.
@@ -259,7 +259,7 @@ Verification
 RTL freeze
 ----------
 
-The RTL is frozen at commit e1f6bec, the RTL of runs P5 to P11, with the tile at 27 entries. The tile meets timing with it. The remaining misses of the top in run P11 lie in the layout. The worst dispatch-cycle path spends 346 ps in one AO32 cell behind a 663 ps input slew on a 97-load net, since nothing is repaired on the routed wires and the detailed route is unfinished. In run R1, on the row slices, the worst slew at SS is 481 ps.
+The RTL is frozen at commit e1f6bec, the RTL of runs P5 to P11, with the tile at 27 entries. The tile meets timing with it. The remaining misses of the top in run P11 lie in the layout. The worst dispatch-cycle path spends 346 ps in one AO32 cell behind a 663 ps input slew on a 97-load net, since nothing is repaired on the routed wires and the detailed route is unfinished.
 
 From here on an RTL change needs a reason from a report, a review row or a failing test, and the change gets the testbench, coverage and mutants again. Review row 18 (D1) is the candidate if it still misses once the top routes clean.
 

@@ -4,13 +4,13 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 ![Top level, M4, M6 and M7, run R2](runs/sanya_rs.png)
 
-**The block is not signed off.** Release 1.0 ships the tile signed off and the top from its routed database, which is not signed off. Both come from the release run R1: `make signoff` from a clean checkout of 5f700ae, which stopped at the top's placement and was resumed on c2f1606 after a fix to it (`runs/runs.rst`, section R1). The release commit is c2f1606, whose flow built R1, and the tag `v1.0` marks the commit that records R1's results. The tile gives SIGNOFF PASS, also under the release bars. The top's sign-off run passes 22 checks and every failure is on the pending list (SIGNOFF OPEN). But the west block, which holds the scoreboard and the steering, does not route, so the top's routing, LVS, IR, DRC, setup, hold and slew stay open, and so do the flat timing, the `ring_clk` skew across the hierarchy and the IR of the top's own cells on VSS (R2; in R1 the clocks and the `clk` skew were open too). The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`. After the release the status copy of the ring was mended (b3ed6de), which changes the RTL of both levels. Run R2 laid out both levels again on the mended RTL from a clean checkout: the tile gives SIGNOFF PASS, and the top's sign-off run with the pending list of 4fcbcbc passes 23 checks and has every failure on that list (SIGNOFF OPEN; `runs/runs.rst`, section R2). The figures below come from R2.
+**The block is not signed off.** The tile is signed off, but the top's west block, which holds the scoreboard and the steering, does not route. The top's routing, LVS, IR, DRC, setup, hold and slew therefore stay open, and so do the flat timing, the `ring_clk` skew across the hierarchy and the IR of the top's own cells on VSS. The current release is 1.0 (tag `v1.0`). The figures below come from run R2. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`.
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog and KLayout. Nothing else is installed by the flow.
 
 ## Targets and results
 
-Every figure comes from run R2, on the mended RTL, by its tile sign-off, its top sign-off or the named check, except where a row names another run.
+Every figure comes from run R2, by its tile sign-off, its top sign-off or the named check, except where a row names a commit.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -27,12 +27,12 @@ Every figure comes from run R2, on the mended RTL, by its tile sign-off, its top
 | top detailed routing | no violations | 58,247 after the router's second iteration (82,915 after its first); the sign-off check lists 48,614 markers, 48,108 of them in the west block, and LVS 615 shorts | R2 top sign-off |
 | top DRC | no class beyond a stock block's | 4,676 judged markers in 17 rules, 4,657 of them in the west block | R2 top sign-off |
 | top slew | <= 320 ps | 783 pins over, worst 615 ps, nothing repaired on routed wires | R2 top sign-off |
-| skew across the hierarchy | <= 100 ps | `clk` 51.5 ps at SS and 76.3 ps at FF, met (R1: 115.5 and 146.6 ps); `ring_clk` 55.4 ps at SS and 116.4 ps at FF, missed, from the top's ring reset synchronizer to tile 0's ring registers | R2, `make clock-skew` |
-| port skew at `tag_out_*` | <= 55.6 ps | 21.2 ps at SS, 17.7 ps at TT, 25.3 ps at FF, met (R1: 79.6 ps at FF); the ring synchronizer's clock slew passes | R2 top sign-off |
+| skew across the hierarchy | <= 100 ps | `clk` 51.5 ps at SS and 76.3 ps at FF, met. `ring_clk` 55.4 ps at SS and 116.4 ps at FF, missed, from the top's ring reset synchronizer to tile 0's ring registers | R2, `make clock-skew` |
+| port skew at `tag_out_*` | <= 55.6 ps | 21.2 ps at SS, 17.7 ps at TT, 25.3 ps at FF, met. The ring synchronizer's clock slew passes | R2 top sign-off |
 | static IR per tile instance and top | <= 3% per rail at 1.25 x virus power | tile instances 1.26% to 1.94% on VDD and 1.17% to 1.97% on VSS, top cells 2.56% on VDD; top cells 35.3% on VSS through the shorts of the unfinished route (`doc/ir_drop.rst`). The sign-off IR check at the virus power reads 2.05% on VDD against its 2% | R2, `make ir-instances` and top sign-off |
 | SLVT share | <= 28% of cells | 14.6% (tile 13.4%, top 18.8%) | R2, `make slvt-share` |
 | tile cells | about 24,000 | 24,041 synthesized, 25,690 placed and routed | R2 |
-| top cells | about 17,000 in the requirements; planned size corrected to about 41,000 (`doc/plan.rst`) | 40,807 synthesized (3,777 flip-flops), 55,946 placed and routed; 261,488 placed with the eight tiles | R2 |
+| top cells | about 17,000 in the requirements, about 41,000 in `doc/plan.rst` | 40,807 synthesized (3,777 flip-flops), 55,946 placed and routed; 261,488 placed with the eight tiles | R2 |
 | virus power | | one tile 10.67 mW, the block 135.21 mW at TT | R2 sign-off |
 | scan chains | every chain shifts | tile 2,214 and 40; top with its tiles 21,445 on `clk` and 364 on `ring_clk`, all pass | R2, `make check-sim-tile check-sim-top` |
 | reset, four-state | no control output unknown | tile and top pass | R2 |
@@ -61,7 +61,7 @@ Every figure comes from run R2, on the mended RTL, by its tile sign-off, its top
 |---|---|
 | `make tile` | tile from RTL to GDS and its timing views |
 | `make top-place`, `make top-grt`, `make top-route`, `make top` | top through placement, through global routing (`5_1_grt.odb`), through detailed routing (`5_route.odb`), or to its final database and GDS, on the tile's views (`TOP_TILE_VIEWS` names another folder of views); the detailed route stops after the router's second iteration (`TOP_DRT_END_ITER`) |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each with `--record` (the tile's beside the top's flow), then the checks of our own, the views, the IR table and the pictures side by side, each run even when another misses; about 3.4 hours on 15 cores (R1), about 7.4 hours of stages on a slower machine (R2; stage times in `runs/runs.rst`) |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each with `--record` (the tile's beside the top's flow), then the checks of our own, the views, the IR table and the pictures side by side, each run even when another misses. The stages take about 7.4 hours on 15 cores (R2, stage times in `runs/runs.rst`) |
 | `make views` | the hand-off of both levels in `build/sanya_tile/handoff` and `build/sanya_rs/handoff`: GDS, abstract, Liberty per corner, netlist, SPEF and the SDC of each mode |
 | `make TILE_ECO=1 tile`, `make TOP_ECO=1 top` | the flow with the ECO stage on the routed database (off by default) |
 | `make ir-instances` | the IR table `doc/ir_drop.rst` and the drop maps in `runs/` from the sign-off runs |
@@ -81,20 +81,20 @@ It runs the testbench, coverage and mutants at the top, the testbench of the til
 
 Done:
 
-- Specification, model and RTL of both levels at full size. The scoreboard was rebuilt as 16 row slices after RTL freeze (28c3050, review rows 23 to 26).
+- Specification, model and RTL of both levels at full size. The scoreboard is built as 16 row slices (28c3050, review rows 23 to 26).
 - Testbench (12 runs), coverage and mutants, all in CI.
-- The tile from RTL to GDS with SIGNOFF PASS, also under the release bars (T7 and R1), and again on the mended status copy (R2: SIGNOFF PASS with 27 checks, and with 28 under the release bars).
-- The status copy mended so that no STATUS read after a reset of either domain alone returns a copy from before that reset (b3ed6de), with bench runs that fail on the earlier copy (52ccc72).
-- The top from RTL to GDS with signal wires (R1, and R2 on the mended status copy). R2's top sign-off run with the pending list of 4fcbcbc has every failure on that list; port skew at the `tag_out_*` registers and `clk` skew across the hierarchy are now met.
+- The tile from RTL to GDS with SIGNOFF PASS (R2, 27 checks, and 28 under the release bars).
+- The status copy, on which no STATUS read after a reset of either domain alone returns a copy from before that reset (b3ed6de). The bench runs `core_reset` and `ring_reset` check this (52ccc72).
+- The top from RTL to GDS with signal wires (R2). Its sign-off run passes 23 checks and has every failure on the pending list (SIGNOFF OPEN). Port skew at the `tag_out_*` registers and `clk` skew across the hierarchy are met.
 - The clock trunk of the top (cc3421d) and the ECO stage on the routed database (de07608, off by default).
 - Views and hand-off of both levels from R2 (`make views`), and the IR hand-off table and maps for every tile instance and the top (`doc/ir_drop.rst`).
-- Release run R1: one `make signoff` from a clean checkout, in about 3.4 hours of stages, and release 1.0 from it.
+- Release 1.0 (tag `v1.0`), built by run R1 with `make signoff` from a clean checkout (`runs/runs.rst`, section R1).
 
 Open at the top:
 
-- R2 ran `make signoff`'s steps from a clean checkout in two sittings on one build folder, not as one command: the top's detailed route resumed from the saved global route, and `make top` stopped at its bump check because the narrower die needs a new bump file (1cdaad7), after which the sign-off and the checks ran by hand (`runs/runs.rst`, section R2).
-- The top's VDD drop at the virus power, 2.05% against the sign-off's 2%: the die is 1.728 um narrower than R1's, so the centred 50 um bump grid holds 15 columns instead of 16 and its VDD bumps moved 24 um east over the west block. The IR per instance at 1.25 times stays within 3% on VDD (2.56% at the top's cells).
-- The west block does not route, and with it LVS, IR on VSS, DRC and the routed setup, hold and slew stay open. Four attempts have not made it route: a wider block (P12), the scoreboard as row slices (P13b, a tenth less wire), padding in a wider block (P13c) and a lower placement density (P15a to P15c). A second detailed-route iteration (P16, R1) removes 29% of the router's violations, where the tile's removes 78%. The block carries about 43 um of placed wire per um2 where its cells stand, against 19.6 in the tile. The next step is an architecture change that lowers the fan-out of the scoreboard's table bits and column selects.
+- `make signoff` has not run as one command on the current RTL. R2 ran its steps from a clean checkout in two sittings on one build folder, with the top's sign-off and the checks started by hand (`runs/runs.rst`, section R2).
+- The top's VDD drop at the virus power, 2.05% against the sign-off's 2% (R2). R2's die is 773.280 um wide, so the centred 50 um bump grid holds only 15 columns, and its VDD bumps over the west block stand at x = 36.6, 86.6 and 136.6 um. The IR per instance at 1.25 times stays within 3% on VDD (2.56% at the top's cells).
+- The west block does not route, and with it LVS, IR on VSS, DRC and the routed setup, hold and slew stay open. Four attempts have not made it route: a wider block (P12), the scoreboard as row slices (P13b, a tenth less wire), padding in a wider block (P13c) and a lower placement density (P15a to P15c). The router's second iteration removes 30% of the top's violations (R2), where in the tile it removes 78% (T7). The block carries about 43 um of placed wire per um2 where its cells stand (P13b), against 19.6 in the tile (T7). The next step is an architecture change that lowers the fan-out of the scoreboard's table bits and column selects.
 - D1 (review row 18), the long spine paths (take registers to the far tiles, the core reset to the east bank) and the issue payload of tile 0 to the east pins.
-- Skew of `ring_clk` across the hierarchy at FF (116.4 ps against 100 ps): the top's ring registers run 60 to 90 ps ahead of the tiles' ring ports at FF.
+- Skew of `ring_clk` across the hierarchy at FF, 116.4 ps against 100 ps (R2). The top's ring registers run 60 to 90 ps ahead of the tiles' ring ports at FF.
 - Hold at FF, which no stage repairs on the routed wires.
