@@ -198,6 +198,12 @@ dict for {name sinks} $groups {
 # on its leaves, and the ring reset synchronizer gets a separate tap. The tree builder left
 # the tile pins on one unbuffered net at a slew of 291 ps, and hung the synchronizer at the
 # west edge on leaf nets 135 um away, at a slew of 117.4 ps (P13 clock trial C0).
+# The top's own ring sinks hang on a return line that leaves the trunk where the wire still
+# ahead of the tiles' westernmost ring pins equals the wire back to the synchronizer. Their
+# clock then runs through as much wire as the tiles' does and differs from it in buffers
+# only, so that the two keep step at every corner. Taps on the root (run R2) took 21 delay
+# buffers, whose delay falls at FF by more than the trunk's wire does, and left the top's
+# ring registers 60 to 90 ps ahead of the tiles' at FF after routing.
 set ring_port [$block findBTerm ring_clk]
 set ring_net [$ring_port getNet]
 set ring_sinks {}
@@ -230,8 +236,29 @@ foreach column [clusters $ring_tiles [expr {[microns [$tile_master getWidth]] / 
   dict set taps ring_column_${index}_tiles [list [lindex $leaves $index] $spine_y "" [llength $sinks]]
   incr index
 }
+set west_leaf [lindex $leaves 0]
+set middle_x [expr {([lindex $leaves 0] + [lindex $leaves end]) / 2}]
+lassign [location [lindex $ring_sync 0]] sync_x sync_y
+set branch ""
+foreach entry $trunk {
+  lassign $entry x y net
+  if {![regexp {^ring_spine_[0-9]+_out$} [$net getName]]} {
+    continue
+  }
+  set ahead [expr {($middle_x - $x) + ($middle_x - $west_leaf)}]
+  set back [expr {abs($x - $sync_x) + abs($y - $sync_y)}]
+  if {$branch eq "" || abs($ahead - $back) < $best} {
+    set best [expr {abs($ahead - $back)}]
+    set branch $entry
+  }
+}
+lassign $branch branch_x branch_y branch_net
+puts [format "clock: ring return line from %s at x = %.1f um to x = %.1f um" \
+  [$branch_net getName] $branch_x $sync_x]
+set trunk [list $branch]
+set return_net [trunk_line ring_return $branch_net $branch_x $sync_x $spine_y]
 dict set groups ring_sync $ring_sync
-add_tap ring_sync $ring_sync $ring_root
+add_tap ring_sync $ring_sync $return_net
 dict set groups ring_registers $ring_sinks
 lappend tap_nets [[add_tap ring_registers $ring_sinks ""] getName]
 
@@ -315,18 +342,24 @@ proc tap_windows {corner} {
 
 # The delay buffers scale with the corner and the trunk's wires do not, so a tap with many
 # of them comes early at the fast corner. Taps are balanced on the sum of the midpoints at
-# the corners in CLOCK_BALANCE_CORNERS.
+# the corners in CLOCK_BALANCE_CORNERS, and those of the ring clock at the corners in
+# RING_BALANCE_CORNERS.
+proc balance_corners {name} {
+  if {[clock_of $name] eq "ring_clk"} {
+    return $::env(RING_BALANCE_CORNERS)
+  }
+  return $::env(CLOCK_BALANCE_CORNERS)
+}
+
 proc balance_windows {} {
+  set windows [dict create slow [tap_windows slow] fast [tap_windows fast]]
   set sum {}
-  foreach corner $::env(CLOCK_BALANCE_CORNERS) {
-    set windows [tap_windows $corner]
-    if {![dict size $sum]} {
-      set sum $windows
-      continue
+  dict for {name window} [dict get $windows slow] {
+    set total {0.0 0.0}
+    foreach corner [balance_corners $name] {
+      set total [lmap a $total b [dict get $windows $corner $name] {expr {$a + $b}}]
     }
-    set sum [dict map {name window} $sum {
-      lmap a $window b [dict get $windows $name] {expr {$a + $b}}
-    }]
+    dict set sum $name $total
   }
   return $sum
 }
@@ -370,7 +403,7 @@ set delays {}
 set start {}
 dict for {name window} $windows {
   puts [format "clock: tap %s before delays, latency %.1f to %.1f ps (%s)" $name {*}$window \
-    $::env(CLOCK_BALANCE_CORNERS)]
+    [join [balance_corners $name] " + "]]
   set target [dict get $targets [clock_of $name]]
   if {[dict exists $taps $name] && [lindex [dict get $taps $name] 2] ne ""
       && $target - [middle $window] > $::env(CLOCK_DELAY_STEP)} {
