@@ -69,7 +69,7 @@ Review of the plan
      - serious
      - 150 ps from the tile clock pin to its output and 330 ps of spine, which leaves about 150 ps.
      - Top-level timing of ``issue_*`` at the slow corner, and flat timing
-     - Open. The sign-off run of R2, on an unfinished route, reads -67.4 ps of output setup at SS on tile 0's ``issue_flags_tag`` (14 endpoints).
+     - Open. The sign-off run of R3, on an unfinished route, reads -45.1 ps of output setup at SS from tile 1's ``issue_dst_tag`` (19 endpoints).
    * - 10
      - The outline was sized before cell-area growth, and the routed tile would sit at 56 to 65%.
      - serious
@@ -81,7 +81,7 @@ Review of the plan
      - serious
      - Top 2.0% and tile 0.4% at the virus power, 2.4% together, which is 3% at 1.25 times. The bump feed and the M8 and M9 straps are sized from the first power run.
      - Sign-off IR check at both levels, and our own per-instance IR script at 1.25 times
-     - Open. In R2 the eight instances read 1.26% to 1.97% at 1.25 times, within the 3% on both rails. The worst is tile 2 on VSS, where the top takes 1.33% at its pins and the tile 0.25% at the virus power. The top's cells read 2.56% on VDD, and 35.34% on VSS through the shorts of the unfinished route. The top's sign-off reads 2.05% on VDD at the virus power against its own 2%, because the centred bump grid of R2's 773.280 um die holds only 15 columns. The row stays open until the top routes clean and meets its share.
+     - Open. The top's sign-off reads 2.12% on VDD at the virus power against its own 2% (R3), at the east edge of the west block 17 um from a VDD bump, so the bump pattern is not the cause. The IR per instance at 1.25 times is given in ``doc/ir_drop.rst``. The row stays open until the top routes clean and meets its share.
    * - 12
      - The scoreboard alone, with 72 selections of 256 to 1, exceeds the estimate of 17,000 cells for the top.
      - minor
@@ -165,13 +165,13 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
 
        Global routing may take up to 30 extra rounds (commit d115d95). Trial global routes of the tree of run P10 end with no overflow after 9 or 10 of them (M2 48.6%, M4 36.8% used).
      - Trial global routes of the top, and the routed top
-     - Fixed at global routing, which ends without overflow (R2). Open in detailed routing. In R2 the router leaves 58,247 violations after its second iteration, and the sign-off routing check lists 48,614 markers, 48,108 of them in the west block. The nets of the block carry about 43 um of placed wire per um\ :sup:`2` where its cells stand (P13b), against 19.6 in the tile (T7).
+     - Fixed at global routing, which ends without overflow (R3). Open in detailed routing. In R3 the router leaves 63,388 violations after its second iteration, and the sign-off routing check lists 51,765 markers, 51,311 of them in the west block. The nets of the block carry about 43 um of placed wire per um\ :sup:`2` where its cells stand (P13b), against 19.6 in the tile (T7).
    * - 20
      - With the west block, the die is 775 um long. The load-tag registers sit at the east edge, level with the ``tag_in_*`` pins, and feed both spine banks and the snoop registers of the dispatch cycle in the west block, about 700 um away (-313.9 ps after the tree in run P6). The tree also clocks them about 300 ps after the mean arrival of the registers, against which the ``tag_in_*`` budgets are timed, and their inputs miss hold by 294.5 ps.
      - serious
      - The floorplan fixes the load-tag registers midway between their pins and the west end of the tile columns (x = 447 um). The wire from pin to register, inside the 391 ps that the inputs leave, and the wire from register to snoop then each span about half the die (commit 7db5026).
      - The routed top at the slow and fast corners, and run P9 after the tree
-     - Fixed in the floorplan. In R2 hold at FF misses by 17.1 ps on 29 endpoints, the worst from the top's ``ring_data[5]`` into tile 0, not from a load-tag register.
+     - Fixed in the floorplan. Hold is met at every corner in both modes in the sign-off run of R3.
    * - 21
      - The top's grid joins its M7 and M8 straps with arrays of V7 cuts under 2.0 um M8 straps. The DRC deck of the PDK requires each V7 to be as wide as the M8 it meets (V7.M8.AUX.2), and a partial DRC of the top's GDS finds 28,983 such items in 30 of 266 windows, with the same kind at V6, V5, V4 and V2.
      - serious

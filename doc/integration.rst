@@ -25,7 +25,7 @@ Outline and pins
      - top ``sanya_rs``
    * - die
      - 147.096 um x 50.220 um, 7,387.16 um\ :sup:`2` (run R2)
-     - 773.280 um x 162.000 um, 125,271 um\ :sup:`2` (run R2)
+     - 775.008 um x 162.000 um, 125,551 um\ :sup:`2` (run R3)
    * - core
      - 146.016 um x 49.140 um, 0.54 um margin
      - 0.54 um margin
@@ -71,14 +71,14 @@ The floorplan script places tile *t* in column *t*/2, with the even port in the 
 Supply and bumps
 ----------------
 
-VDD and VSS bumps sit in a checkerboard on a 50 um pitch over the whole die. Each bump is a 25 um square. On R2's die of 773.280 um the pattern is centred and has 15 columns and 3 rows, 23 VDD and 22 VSS bumps, with the first bump (VDD) at (36.640, 31.000) um. The rows at y = 31 um and 131 um lie over the south and north tile rows, and the row at y = 81 um over the spine. Each bump feeds the three or four M9 straps of its net under it (2.0 um wide, in pairs every 6.4 um). ``make top-bumps`` derives the pattern from the floorplan and fails if it differs from ``signoff/sanya_rs.bumps.toml``, which holds the supply sources for the sign-off of the top.
+VDD and VSS bumps sit in a checkerboard on a 50 um pitch over the whole die. Each bump is a 25 um square. The first column stands half a bump from the west edge, and the floorplan rounds the die's width up to one bump plus whole pitches, so that the last column ends at the east edge. A change of the tile's width therefore moves only the east margin and never the bumps over the west block. The rows are centred on the die's height. On R3's die of 775.008 um the pattern has 16 columns and 3 rows, 24 VDD and 24 VSS bumps, with the first bump (VDD) at (12.500, 31.000) um. The rows at y = 31 um and 131 um lie over the south and north tile rows, and the row at y = 81 um over the spine. Each bump feeds the three or four M9 straps of its net under it (2.0 um wide, in pairs every 6.4 um). ``make top-bumps`` derives the pattern from the floorplan and fails if it differs from ``signoff/sanya_rs.bumps.toml``, which holds the supply sources for the sign-off of the top.
 
 Below M9 the grid is built as follows:
 
 - Top: M8 like M9, M7 pairs of 0.288 um every 10.8 um and every 5.4 um over a tile, laid out from the middle of each tile so that every instance gets the same M7 straps, M6 pairs every 10.432 um in the spine, and M5 pairs of 0.216 um every 10.8 um.
 - Tile: the grid of Sanya-RS plan, Power grid. Its M6 straps are the supply pins, and the top lands its M7 straps on them.
 
-Each tile instance meets the bump grid at a different offset. The table gives the lower-left corner of each instance and the bump centres over it in the tile frame (x from its west edge, y from its pin edge). The bump rows are symmetric about the spine, and every instance therefore has one row of three bumps 19.76 um from its pin edge. The instances differ only along x and in the rail that gets two of the three bumps. The positions are those of R2's floorplan (``flow/sanya_rs/floorplan.tcl`` with the settings of ``flow/sanya_rs.mk``), and no 2 um square holds the offsets of two instances.
+Each tile instance meets the bump grid at a different offset. The table gives the lower-left corner of each instance and the bump centres over it in the tile frame (x from its west edge, y from its pin edge). The bump rows are symmetric about the spine, and every instance therefore has one row of three bumps 19.76 um from its pin edge. The instances differ only along x and in the rail that gets two of the three bumps. The positions are those of R3's floorplan (``flow/sanya_rs/floorplan.tcl`` with the settings of ``flow/sanya_rs.mk``), and no 2 um square holds the offsets of two instances.
 
 .. list-table:: Tile instances against the bump grid
    :header-rows: 1
@@ -90,35 +90,35 @@ Each tile instance meets the bump grid at a different offset. The table gives th
    * - 0
      - R0
      - (120.096, 111.240)
-     - VDD 16.544, VSS 66.544, VDD 116.544
+     - VSS 42.404, VDD 92.404, VSS 142.404
    * - 1
      - MX
      - (145.152, 0.540)
-     - VSS 41.488, VDD 91.488, VSS 141.488
+     - VSS 17.348, VDD 67.348, VSS 117.348
    * - 2
      - R0
      - (276.912, 111.240)
-     - VSS 9.728, VDD 59.728, VSS 109.728
+     - VDD 35.588, VSS 85.588, VDD 135.588
    * - 3
      - MX
      - (301.968, 0.540)
-     - VDD 34.672, VSS 84.672, VDD 134.672
+     - VDD 10.532, VSS 60.532, VDD 110.532
    * - 4
      - R0
      - (433.728, 111.240)
-     - VDD 2.912, VSS 52.912, VDD 102.912
+     - VSS 28.772, VDD 78.772, VSS 128.772
    * - 5
      - MX
      - (458.784, 0.540)
-     - VSS 27.856, VDD 77.856, VSS 127.856
+     - VSS 3.716, VDD 53.716, VSS 103.716
    * - 6
      - R0
      - (590.544, 111.240)
-     - VDD 46.096, VSS 96.096, VDD 146.096
+     - VDD 21.956, VSS 71.956, VDD 121.956
    * - 7
      - MX
      - (615.600, 0.540)
-     - VDD 21.040, VSS 71.040, VDD 121.040
+     - VSS 46.900, VDD 96.900, VSS 146.900
 
 Clocks at the ports
 -------------------
@@ -146,30 +146,30 @@ The port budgets (Sanya-RS interface, Port timing) count from the mean clock arr
      - R2, sign-off
    * - top
      - ``clk`` mean arrival at the port registers
-     - 698.6 ps at SS, 422.8 ps at FF
-     - R2, sign-off
+     - 708.1 ps at SS, 429.5 ps at FF
+     - R3, sign-off
    * - top
      - port skew at the ``clk`` port registers
-     - 21.2 ps at SS (``u_scoreboard.g_row[6].u_row.early_row[8]``, after the mean) and 25.3 ps at FF (``tag_out_value[9]``), where sign-off allows 55.6 ps
-     - R2, sign-off
+     - 59.2 ps at SS, 77.7 ps at TT and 87.2 ps at FF (the 72 ``tag_out_*`` registers of the east bank, after the mean), where sign-off allows 55.6 ps
+     - R3, sign-off
    * - top
      - ``clk`` arrival at the registers of the top and of the tiles
-     - 679.0 to 719.8 ps and 674.7 to 726.1 ps at SS, 406.1 to 462.0 ps and 452.7 to 482.4 ps at FF
-     - R2, ``make clock-skew``
+     - 693.2 to 767.3 ps and 693.7 to 798.2 ps at SS, 412.0 to 516.7 ps and 470.6 to 547.2 ps at FF
+     - R3, ``make clock-skew``
    * - top
      - ``clk`` skew across the hierarchy
-     - 51.5 ps at SS, 76.3 ps at FF (limit 100 ps)
-     - R2, ``make clock-skew``
+     - 105.0 ps at SS, 135.2 ps at FF (limit 100 ps)
+     - R3, ``make clock-skew``
    * - top
      - ``ring_clk`` mean arrival at the port registers
      - 588.2 ps at SS, 361.6 ps at FF
      - R2, sign-off
    * - top
      - ``ring_clk`` skew across the hierarchy
-     - 55.4 ps at SS, 116.4 ps at FF (limit 100 ps)
-     - R2, ``make clock-skew``
+     - 49.4 ps at SS, 31.7 ps at FF (limit 100 ps)
+     - R3, ``make clock-skew``
 
-The clock trunk of the top (``flow/sanya_rs/clock.tcl``) is balanced at the slow corner. At FF the top's ``clk`` registers run up to 46.6 ps ahead of the tiles' earliest flip-flops, and the top's 46 ``ring_clk`` registers (334.1 to 363.8 ps) run 60 to 90 ps ahead of the tiles' ring registers (423.7 to 450.5 ps), which misses the limit across the hierarchy.
+The clock trunk of the top (``flow/sanya_rs/clock.tcl``) balances the ``clk`` taps at the slow corner and the ``ring_clk`` taps on both corners. The top's ring sinks hang on a return line from the ring trunk, so that their clock runs through about as much wire as the tiles' does, and the ring clock keeps within 50 ps at both corners. The ``clk`` taps are balanced on the placement estimate, and in R3 the routed trunk nets of the east half carry 20 to 40% more capacitance than in R2's route (``clock_spinee_1`` 31.9 against 25.9 fF). Tiles 4 and 5 then arrive up to 75 ps later than the top's west block at SS, and the east bank's ``tag_out_*`` registers up to 87 ps after the mean port arrival at FF, which misses both limits.
 
 Resets and bring-up
 -------------------

@@ -132,7 +132,7 @@ Along the spine the logic of the top is placed as follows:
 
 The 60 um spine holds the long wires but not the west-end logic. In run P5 the scoreboard and steering took about 33,500 cells in a strip 158 um long. Global routing overflowed by 409,834 on the horizontal layers, while the vertical ones stayed under 21% used (review row 19). The floorplan therefore has a west block of the full die height, 110 um wide and west of the tile columns, which holds that logic. The west pins are spread over 140 um of its edge (``TOP_WEST_BLOCK``, ``TOP_WEST_PIN_SPREAD``).
 
-.. list-table:: Die of the top (run R2)
+.. list-table:: Die of the top (run R3)
    :header-rows: 1
 
    * - part
@@ -145,14 +145,14 @@ The 60 um spine holds the long wires but not the west-end logic. In run P5 the s
      - 470.448
    * - last tile
      - 147.096
-   * - east margin
+   * - east margin of at least 10 um, in steps of 0.432 um
      - 10.368
-   * - width, the sum rounded up to steps of 0.432 um
-     - 773.280
+   * - width, the sum rounded up to one bump and whole bump pitches (25 um + 15 x 50 um) and then to steps of 0.432 um
+     - 775.008
    * - height, two tile rows of 50.22 um, the 60.48 um spine and two margins of 0.54 um
      - 162.000
 
-The die area of 125,271 um\ :sup:`2` lies 3.6% under the area limit of 130,000 um\ :sup:`2`. With routability-driven placement alone this floorplan left 96,676 overflow at global route (run P6), too much to route. Lower density and blocked stripes lengthened the wires more than they freed tracks (trials E1 to G2). Two settings helped:
+The width follows the bump grid, whose first column stands half a bump from the west edge, so that the last column ends at the east edge and a change of the tile's width moves no bump over the west block. The die area of 125,551 um\ :sup:`2` lies 3.4% under the area limit of 130,000 um\ :sup:`2`. With routability-driven placement alone this floorplan left 96,676 overflow at global route (run P6), too much to route. Lower density and blocked stripes lengthened the wires more than they freed tracks (trials E1 to G2). Two settings helped:
 
 - padding of two sites beside each cell, which spreads the cells of the block over its width
 - global-route adjustments of 0.1 on M4 to M7
@@ -190,7 +190,7 @@ A register-to-register path has 1,111 - 33 = 1,078 ps after setup uncertainty. E
    * - spine register to ``tag_out_*`` pin
      - 1,078 - 720 = 358 ps less clock to output
 
-For the issue outputs, 1,111 - 445 - 33 = 633 ps are left inside the block. The tile takes 150 ps from its clock pin and the spine 330 ps, which leaves about 150 ps for skew and derate. In the die of about 773 um the payload of tile 0, whose issue pins stand about 250 um from the west edge, runs about 520 um to the east edge. It needs repeaters every 60 to 80 um on M4 or M6 to stay within the 330 ps.
+For the issue outputs, 1,111 - 445 - 33 = 633 ps are left inside the block. The tile takes 150 ps from its clock pin and the spine 330 ps, which leaves about 150 ps for skew and derate. In the die of about 775 um the payload of tile 0, whose issue pins stand about 250 um from the west edge, runs about 520 um to the east edge. It needs repeaters every 60 to 80 um on M4 or M6 to stay within the 330 ps.
 
 The other budgets follow in the same way:
 
