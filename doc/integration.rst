@@ -3,7 +3,7 @@ Sanya-RS integration notes
 
 ``sanya_rs`` is placed once per core, with rename on its west edge and the execution units on its east edge. It contains eight hardened instances of ``sanya_tile`` in two rows of four, either side of a horizontal spine, and the top's logic in a west block and along the spine. The ports, their timing and the ring registers are specified in the Sanya-RS interface, and the sizes used below are derived in the Sanya-RS plan. Each figure names the run that made it, as listed in Runs.
 
-The block is not signed off. The tile is signed off, and the top's open items are listed in ``signoff/pending``. The figures below come from run R2, except where a row names another run. Those of the top's timing, clocks and IR come from a detailed route that is unfinished, and they will change.
+The block is not signed off. The tile is signed off, and the top's open items are listed in ``signoff/pending``. The tile's figures below come from run R2 and the top's from run R3, which laid out the top again on R2's tile, except where a row names another run. Those of the top's timing, clocks and IR come from a detailed route that is unfinished, and they will change.
 
 Hookup
 ------
@@ -162,8 +162,8 @@ The port budgets (Sanya-RS interface, Port timing) count from the mean clock arr
      - R3, ``make clock-skew``
    * - top
      - ``ring_clk`` mean arrival at the port registers
-     - 588.2 ps at SS, 361.6 ps at FF
-     - R2, sign-off
+     - 645.6 ps at SS, 430.3 ps at FF
+     - R3, sign-off
    * - top
      - ``ring_clk`` skew across the hierarchy
      - 49.4 ps at SS, 31.7 ps at FF (limit 100 ps)
@@ -275,11 +275,11 @@ The same target writes the hand-off table ``doc/ir_drop.rst`` (Static IR drop by
      - 2.56%
      - R2, ``make ir-instances``
    * - cells of the top, VDD, virus power
-     - 2.05% (14.4 mV) at (118.4, 112.1) um in the west block, against the 2% of the top's sign-off. The die of R2 is 773.280 um wide, so the centred bump grid holds only 15 columns (45 bumps), and its VDD bumps over the west block stand at x = 36.6, 86.6 and 136.6 um.
-     - R2, top sign-off ``ir``
+     - 2.12% (14.8 mV) at (118.1, 114.8) um, at the east edge of the west block, against the 2% of the top's sign-off. The nearest VDD bump stands 17 um away at (112.5, 131.0) um.
+     - R3, top sign-off ``ir``
    * - cells of the top, VSS
-     - Not measured on a clean route. The unfinished route shorts VSS to signal nets, which reads 28.3% (198 mV) at the virus power at (517.2, 110.2) um.
-     - R2, top sign-off ``ir``
+     - Not measured on a clean route. The unfinished route shorts VSS to signal nets, which reads 38.3% (268 mV) at the virus power at (223.3, 51.8) um.
+     - R3, top sign-off ``ir``
 
 These figures come from a database whose route is unfinished, and they stand until the top routes clean. The committed table and maps were made from the sign-off runs of R2.
 

@@ -17,165 +17,165 @@ Each row gives the worst static drop of one rail at 1.25 times the virus power, 
      - within 3%
    * - VDD
      - ``gen_tile[0].u_tile``
-     - (16.54, 19.76), (116.54, 19.76)
-     - 8.61 mV (1.23%)
+     - (92.40, 19.76)
+     - 6.58 mV (0.94%)
      - 1.90 mV (0.27%)
-     - 13.14 mV
-     - 1.88%
+     - 10.60 mV
+     - 1.51%
      - (141.62, 112.05)
      - yes
    * - VDD
      - ``gen_tile[1].u_tile``
-     - (91.49, 19.76)
-     - 7.07 mV (1.01%)
+     - (67.35, 19.76)
+     - 5.11 mV (0.73%)
      - 1.90 mV (0.27%)
-     - 11.21 mV
-     - 1.60%
+     - 8.77 mV
+     - 1.25%
      - (166.67, 49.95)
      - yes
    * - VDD
      - ``gen_tile[2].u_tile``
-     - (59.73, 19.76)
-     - 5.88 mV (0.84%)
+     - (35.59, 19.76), (135.59, 19.76)
+     - 8.47 mV (1.21%)
      - 1.90 mV (0.27%)
-     - 9.72 mV
-     - 1.39%
+     - 12.96 mV
+     - 1.85%
      - (298.43, 112.05)
      - yes
    * - VDD
      - ``gen_tile[3].u_tile``
-     - (34.67, 19.76), (134.67, 19.76)
-     - 8.95 mV (1.28%)
+     - (10.53, 19.76), (110.53, 19.76)
+     - 8.75 mV (1.25%)
      - 1.90 mV (0.27%)
-     - 13.56 mV
-     - 1.94%
+     - 13.31 mV
+     - 1.90%
      - (323.49, 49.95)
      - yes
    * - VDD
      - ``gen_tile[4].u_tile``
-     - (2.91, 19.76), (102.91, 19.76)
-     - 8.03 mV (1.15%)
+     - (78.77, 19.76)
+     - 4.82 mV (0.69%)
      - 1.90 mV (0.27%)
-     - 12.41 mV
-     - 1.77%
+     - 8.40 mV
+     - 1.20%
      - (455.25, 112.05)
      - yes
    * - VDD
      - ``gen_tile[5].u_tile``
-     - (77.86, 19.76)
-     - 5.16 mV (0.74%)
+     - (53.72, 19.76)
+     - 6.89 mV (0.98%)
      - 1.90 mV (0.27%)
-     - 8.82 mV
-     - 1.26%
+     - 10.98 mV
+     - 1.57%
      - (480.30, 49.95)
      - yes
    * - VDD
      - ``gen_tile[6].u_tile``
-     - (46.10, 19.76), (146.10, 19.76)
-     - 7.60 mV (1.09%)
+     - (21.96, 19.76), (121.96, 19.76)
+     - 8.44 mV (1.21%)
      - 1.90 mV (0.27%)
-     - 11.87 mV
-     - 1.70%
+     - 12.92 mV
+     - 1.85%
      - (612.06, 112.05)
      - yes
    * - VDD
      - ``gen_tile[7].u_tile``
-     - (21.04, 19.76), (121.04, 19.76)
-     - 8.97 mV (1.28%)
+     - (96.90, 19.76)
+     - 7.35 mV (1.05%)
      - 1.90 mV (0.27%)
-     - 13.59 mV
-     - 1.94%
+     - 11.55 mV
+     - 1.65%
      - (637.12, 49.95)
      - yes
    * - VDD
      - top cells
-     - all 23
-     - 14.36 mV (2.05%)
+     - all 24
+     - 14.82 mV (2.12%)
      - none
-     - 17.95 mV
-     - 2.56%
-     - (118.39, 112.05)
+     - 18.53 mV
+     - 2.65%
+     - (118.07, 114.75)
      - yes
    * - VSS
      - ``gen_tile[0].u_tile``
-     - (66.54, 19.76)
-     - 5.20 mV (0.74%)
+     - (42.40, 19.76), (142.40, 19.76)
+     - 9.15 mV (1.31%)
      - 1.72 mV (0.25%)
-     - 8.64 mV
-     - 1.23%
+     - 13.59 mV
+     - 1.94%
      - (141.34, 111.78)
      - yes
    * - VSS
      - ``gen_tile[1].u_tile``
-     - (41.49, 19.76), (141.49, 19.76)
-     - 7.93 mV (1.13%)
+     - (17.35, 19.76), (117.35, 19.76)
+     - 8.28 mV (1.18%)
      - 1.72 mV (0.25%)
-     - 12.06 mV
-     - 1.72%
+     - 12.50 mV
+     - 1.79%
      - (166.40, 50.22)
      - yes
    * - VSS
      - ``gen_tile[2].u_tile``
-     - (9.73, 19.76), (109.73, 19.76)
-     - 9.34 mV (1.33%)
+     - (85.59, 19.76)
+     - 6.00 mV (0.86%)
      - 1.72 mV (0.25%)
-     - 13.82 mV
-     - 1.97%
+     - 9.64 mV
+     - 1.38%
      - (298.16, 111.78)
      - yes
    * - VSS
      - ``gen_tile[3].u_tile``
-     - (84.67, 19.76)
-     - 5.56 mV (0.79%)
+     - (60.53, 19.76)
+     - 5.33 mV (0.76%)
      - 1.72 mV (0.25%)
-     - 9.09 mV
-     - 1.30%
+     - 8.81 mV
+     - 1.26%
      - (323.22, 50.22)
      - yes
    * - VSS
      - ``gen_tile[4].u_tile``
-     - (52.91, 19.76)
-     - 7.75 mV (1.11%)
+     - (28.77, 19.76), (128.77, 19.76)
+     - 9.54 mV (1.36%)
      - 1.72 mV (0.25%)
-     - 11.84 mV
-     - 1.69%
+     - 14.07 mV
+     - 2.01%
      - (454.98, 111.78)
      - yes
    * - VSS
      - ``gen_tile[5].u_tile``
-     - (27.86, 19.76), (127.86, 19.76)
-     - 8.30 mV (1.19%)
+     - (3.72, 19.76), (103.72, 19.76)
+     - 7.54 mV (1.08%)
      - 1.72 mV (0.25%)
-     - 12.53 mV
-     - 1.79%
+     - 11.57 mV
+     - 1.65%
      - (480.03, 50.22)
      - yes
    * - VSS
      - ``gen_tile[6].u_tile``
-     - (96.10, 19.76)
-     - 8.23 mV (1.18%)
+     - (71.96, 19.76)
+     - 5.44 mV (0.78%)
      - 1.72 mV (0.25%)
-     - 12.44 mV
-     - 1.78%
+     - 8.95 mV
+     - 1.28%
      - (611.79, 111.78)
      - yes
    * - VSS
      - ``gen_tile[7].u_tile``
-     - (71.04, 19.76)
-     - 4.84 mV (0.69%)
+     - (46.90, 19.76), (146.90, 19.76)
+     - 7.20 mV (1.03%)
      - 1.72 mV (0.25%)
-     - 8.20 mV
-     - 1.17%
+     - 11.14 mV
+     - 1.59%
      - (636.85, 50.22)
      - yes
    * - VSS
      - top cells
-     - all 22
-     - 197.92 mV (28.28%)
+     - all 24
+     - 268.20 mV (38.31%)
      - none
-     - 247.41 mV
-     - 35.34%
-     - (517.16, 110.16)
+     - 335.25 mV
+     - 47.89%
+     - (223.29, 51.84)
      - no
 
 Drop maps
@@ -185,18 +185,18 @@ Each map shows one rail at 1.25 times the virus power, at 0.27 um a pixel for th
 
 .. figure:: ../runs/ir_tile_VDD.png
 
-   VDD of ``gen_tile[7].u_tile`` (MX at (615.600, 0.540) um), the instance with the worst top drop on VDD at its pins. The map adds the 11.21 mV of the top at the pins to the tile drop. Lowest 11.21 mV, highest 13.59 mV. Runs ``sanya_tile`` and ``sanya_rs``.
+   VDD of ``gen_tile[3].u_tile`` (MX at (301.968, 0.540) um), the instance with the worst top drop on VDD at its pins. The map adds the 10.94 mV of the top at the pins to the tile drop. Lowest 10.94 mV, highest 13.31 mV. Runs ``sanya_tile`` and ``sanya_rs``.
 
 .. figure:: ../runs/ir_top_VDD.png
 
-   VDD of the top. Lowest 0.02 mV, highest 17.95 mV. Runs ``sanya_tile`` and ``sanya_rs``.
+   VDD of the top. Lowest 0.13 mV, highest 18.53 mV. Runs ``sanya_tile`` and ``sanya_rs``.
 
 .. figure:: ../runs/ir_tile_VSS.png
 
-   VSS of ``gen_tile[2].u_tile`` (R0 at (276.912, 111.240) um), the instance with the worst top drop on VSS at its pins. The map adds the 11.67 mV of the top at the pins to the tile drop. Lowest 11.67 mV, highest 13.82 mV. Runs ``sanya_tile`` and ``sanya_rs``.
+   VSS of ``gen_tile[4].u_tile`` (R0 at (433.728, 111.240) um), the instance with the worst top drop on VSS at its pins. The map adds the 11.93 mV of the top at the pins to the tile drop. Lowest 11.93 mV, highest 14.07 mV. Runs ``sanya_tile`` and ``sanya_rs``.
 
 .. figure:: ../runs/ir_top_VSS.png
 
-   VSS of the top. Lowest 0.09 mV, highest 247.41 mV. Runs ``sanya_tile`` and ``sanya_rs``.
+   VSS of the top. Lowest 0.02 mV, highest 335.25 mV. Runs ``sanya_tile`` and ``sanya_rs``.
 
-This page is generated by ``make ir-instances`` from the sign-off runs ``build/signoff/sanya_tile`` (tile, SIGNOFF PASS) and ``build/signoff/sanya_rs`` (top, SIGNOFF FAIL).
+This page is generated by ``make ir-instances`` from the sign-off runs ``build/signoff/sanya_tile`` (tile, SIGNOFF PASS) and ``build/signoff/sanya_rs`` (top, SIGNOFF OPEN).
