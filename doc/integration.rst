@@ -269,11 +269,11 @@ The same target writes the hand-off table ``doc/ir_drop.rst`` (Static IR drop by
      - 0.27% of 0.7 V (1.90 mV)
      - R2, tile sign-off ``ir``
    * - eight tile instances, VDD and VSS, 1.25 x virus power
-     - 1.26% to 1.94% on VDD, 1.17% to 1.97% on VSS
-     - R2, ``make ir-instances``
+     - 1.20% to 1.90% on VDD, 1.26% to 2.01% on VSS
+     - R3, ``make ir-instances``
    * - cells of the top, VDD, 1.25 x virus power
-     - 2.56%
-     - R2, ``make ir-instances``
+     - 2.65%
+     - R3, ``make ir-instances``
    * - cells of the top, VDD, virus power
      - 2.12% (14.8 mV) at (118.1, 114.8) um, at the east edge of the west block, against the 2% of the top's sign-off. The nearest VDD bump stands 17 um away at (112.5, 131.0) um.
      - R3, top sign-off ``ir``
@@ -281,7 +281,7 @@ The same target writes the hand-off table ``doc/ir_drop.rst`` (Static IR drop by
      - Not measured on a clean route. The unfinished route shorts VSS to signal nets, which reads 38.3% (268 mV) at the virus power at (223.3, 51.8) um.
      - R3, top sign-off ``ir``
 
-These figures come from a database whose route is unfinished, and they stand until the top routes clean. The committed table and maps were made from the sign-off runs of R2.
+These figures come from a database whose route is unfinished, and they stand until the top routes clean. The committed table and maps were made from the sign-off runs of R2's tile and R3's top.
 
 Hot spots under the virus
 ~~~~~~~~~~~~~~~~~~~~~~~~~

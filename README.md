@@ -29,8 +29,8 @@ Tile figures come from run R2 and top figures from run R3, which laid out the to
 | top slew | <= 320 ps | 958 pins over, worst 604 ps, nothing repaired on routed wires | R3 top sign-off |
 | skew across the hierarchy | <= 100 ps | `ring_clk` 49.4 ps at SS and 31.7 ps at FF, met. `clk` 105.0 ps at SS and 135.2 ps at FF, missed, from the west block's registers to tiles 4 and 5, whose routed trunk wires carry more load than the tree was balanced for | R3, `make clock-skew` |
 | port skew at `tag_out_*` | <= 55.6 ps | 59.2 ps at SS, 77.7 ps at TT, 87.2 ps at FF, missed (the east bank's 72 registers late). `ring_clk` port skew 33.2 ps at SS | R3 top sign-off |
-| static IR per tile instance and top | <= 3% per rail at 1.25 x virus power | tile instances 1.26% to 1.94% on VDD and 1.17% to 1.97% on VSS, top cells 2.56% on VDD; top cells 35.3% on VSS through the shorts of the unfinished route (`doc/ir_drop.rst`). The sign-off IR check at the virus power reads 2.05% on VDD against its 2% | R2, `make ir-instances` and top sign-off |
-| SLVT share | <= 28% of cells | 14.6% (tile 13.4%, top 18.8%) | R2, `make slvt-share` |
+| static IR per tile instance and top | <= 3% per rail at 1.25 x virus power | tile instances 1.20% to 1.90% on VDD and 1.26% to 2.01% on VSS, top cells 2.65% on VDD; top cells 47.9% on VSS through the shorts of the unfinished route (`doc/ir_drop.rst`). The sign-off IR check at the virus power reads 2.12% on VDD against its 2% | R3, `make ir-instances` and top sign-off |
+| SLVT share | <= 28% of cells | 14.8% (tile 13.4%) | R3, `make slvt-share` |
 | tile cells | about 24,000 | 24,041 synthesized, 25,690 placed and routed | R2 |
 | top cells | about 17,000 in the requirements, about 41,000 in `doc/plan.rst` | 40,807 synthesized (3,777 flip-flops), 55,246 placed and routed | R3 |
 | virus power | | one tile 10.67 mW, the block 135.24 mW at TT | R3 sign-off |
