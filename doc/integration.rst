@@ -386,15 +386,15 @@ The views are built under ``build/`` and are not committed. ``make views`` build
    * - top
      - GDS, netlist, DEF, SPEF
      - ``make top``, ``build/sanya_rs/6_final.gds``, ``6_final.v``, ``6_final.def``, ``6_final.spef``
-     - run R2, commit b3ed6de (final stage on d144eec), on the tile views of R2
+     - run R3, commit b1864cc, on the tile views of R2
    * - top
      - LEF and Liberty, SS, TT and FF
      - ``make top-views``, ``build/sanya_rs/views/``
-     - run R2, commit 1cdaad7
+     - run R3, commit b1864cc
    * - top
      - bump pattern
      - ``make top-bumps``, ``build/sanya_rs/bumps.toml``
-     - floorplan of R2, equal to ``signoff/sanya_rs.bumps.toml`` of 1cdaad7
+     - floorplan of R3, equal to ``signoff/sanya_rs.bumps.toml`` of 497ab96
    * - both
      - SDC by mode
      - ``constraints/NAME.func.sdc``, ``constraints/NAME.shift.sdc``
@@ -402,6 +402,6 @@ The views are built under ``build/`` and are not committed. ``make views`` build
    * - both
      - SPEF per corner
      - ``build/signoff/NAME/parasitics/`` of the sign-off run
-     - R2 sign-off runs
+     - R2 sign-off run of the tile, R3 sign-off run of the top
 
-The flow writes one SPEF per level from a single extraction with the PDK rules, and it serves both corners. The views of the top come from a database whose detailed route is unfinished (R2), and they hold its timing, not a signed-off one.
+The flow writes one SPEF per level from a single extraction with the PDK rules, and it serves both corners. The views of the top come from a database whose detailed route is unfinished (R3), and they hold its timing, not a signed-off one.
