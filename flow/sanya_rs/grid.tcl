@@ -59,6 +59,65 @@ for {set offset 0} {$offset < $m5_steps} {incr offset} {
 }
 set m5_offset [expr {$best_offset * $m5_track}]
 
+# EDGE STRAPS
+# A row that ends at a tile's halo is fed along its rails from the last strap before the
+# halo only. Where that strap stood 10 um from the halo, beside tile 0 in the west block, the
+# rails' own resistance gave the top's worst VDD drop (14.8 mV of the sign-off's 14.8, run
+# R3; the drop doubled over the last 10 um of the rail). So each tile's west and east halo
+# edge gets an M5 pair of its own, within 1 um of the edge, unless a pair of the grid already
+# stands there. The pair keeps 12 tracks from the grid's pairs and off the tiles' pin tracks.
+set halo $::env(TILE_HALO)
+set pair_tracks [expr {$m5_second + int(ceil($m5_width / $m5_track))}]
+set keep [expr {$pair_tracks + 2}]
+set reach [expr {int(round(1.0 / $m5_track))}]
+set grid_starts {}
+for {set track $best_offset} {$track < $core_tracks} {incr track $m5_steps} {
+  lappend grid_starts $track
+}
+proc edge_free {start} {
+  if {$start < 0 || $start + $::pair_tracks + 2 > $::core_tracks} {
+    return 0
+  }
+  foreach grid $::grid_starts {
+    if {$start < $grid + $::keep && $grid < $start + $::keep} {
+      return 0
+    }
+  }
+  foreach strap [list $start [expr {$start + $::m5_second}]] {
+    if {[dict exists $::pin_tracks $strap]} {
+      return 0
+    }
+  }
+  return 1
+}
+set edge_starts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set west [expr {int(floor((double([$box xMin]) / $dbu - $core_x - $halo) / $m5_track)) - 2 - $pair_tracks}]
+  set east [expr {int(ceil((double([$box xMax]) / $dbu - $core_x + $halo) / $m5_track)) + 2}]
+  foreach {edge step} [list $west -1 $east 1] {
+    set covered 0
+    foreach grid $grid_starts {
+      if {($grid - $edge) * $step >= 0 && ($grid - $edge) * $step <= $reach} {
+        set covered 1
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    for {set start $edge} {abs($start - $edge) <= 4 * $reach} {incr start $step} {
+      if {[edge_free $start]} {
+        lappend edge_starts $start
+        break
+      }
+    }
+  }
+}
+set edge_starts [lsort -integer -unique $edge_starts]
+
 # M6 STRAPS
 # The spine's east-west wires use M4 and M6, so the M6 pairs keep the tile's pitch of
 # 10.432 um, which leaves 150 free tracks between pairs. They are centred in the spine.
@@ -90,6 +149,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing \
   -pitch $m5_pitch -offset [format %.3f $m5_offset]
+foreach start $edge_starts {
+  add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing \
+    -pitch $m5_pitch -offset [format %.3f [expr {$start * $m5_track}]] -number_of_straps 1
+}
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing \
   -pitch $m6_pitch -offset [format %.3f $m6_offset]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
@@ -118,5 +181,7 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid tiles -layers {M7 M8}
 pdngen
 
+puts [format "grid: %d M5 pairs at tile halo edges, at %s um" [llength $edge_starts] \
+  [join [lmap start $edge_starts {format %.3f [expr {$core_x + $start * $m5_track}]}] ", "]]
 puts [format "grid: M5 pairs every %.1f um from %.3f um (%d pin tracks in the way), M6 pairs every %.3f um (%d in the spine), M7 every %.1f um (%.1f um over tiles), M8 and M9 %.1f um wide every %.1f um" \
   $m5_pitch $m5_offset $best_hits $m6_pitch $spine_pairs $m7_pitch $tile_m7_pitch $upper_width $upper_pitch]
