@@ -118,19 +118,29 @@ TOP_CTS_ARGS =
 # pin along the middle of the spine into a binary tree whose leaves carry the tile columns'
 # clock pins. The west block and the spine registers get taps with a tree from the tree
 # builder, each delayed to the tiles' flip-flops, and the ring clock gets the same trunk.
-# Trial C5 is taken (trunk buffers every 160 um, balanced at the slow corner, 65 delay
-# buffers on the core clock and 35 on the ring), because on run P13b's placement it cut the
-# skew across the hierarchy from 160.0 to 41.4 ps at SS against the stock tree (C0), and the
-# slew at the tiles' ring clock pins from 291 to 60.6 ps. C0 clocked the registers at 610.7
-# to 762.3 ps and the tiles' flip-flops at 602.3 to 685.3 ps, and C2 (trunk buffers every
-# 100 um) the tiles' flip-flops at 723.7 to 777.1 ps.
+# The trunk is that of trial C5 (buffers every 160 um, balanced at the slow corner), which on
+# run P13b's placement cut the skew across the hierarchy from 160.0 to 41.4 ps at SS against
+# the stock tree (C0), and the slew at the tiles' ring clock pins from 291 to 60.6 ps. Its
+# spacing, its balance and the return lines have changed since (below).
 TOP_CLOCK_TRUNK = 1
 TOP_CLOCK_TCL = $(if $(filter 1,$(TOP_CLOCK_TRUNK)),flow/sanya_rs/clock.tcl)
-TOP_CLOCK_TRUNK_SPACING = 160
-TOP_CLOCK_BALANCE_CORNERS = slow
-# The ring clock's taps need four to eight delay buffers on their return line, against 14
-# and 21 on the root in run R2, so a balance on both corners costs them little and holds
-# them near the tiles at FF too.
+# The trunk buffers stand at most 80 um apart, so that buffers make most of the trunk's
+# delay and the routed wire less of it. At 160 um each trunk wire carried about 30 fF, and
+# in R3 the stage of clock_spinee_1 took 147.5 ps at SS against R2's 105.7 ps on the same
+# buffers and nearly the same load (34.8 against 28.7 fF), which puts the difference in the
+# routed wire's resistance (M4 has 1.6 times M6's; the layers were not read); tiles 4 and 5
+# came 77 ps later in all. An 80 um wire has a quarter of a 160 um wire's RC. The clk taps
+# are balanced on the sum of both corners, as the ring clock's are. Tree-stage trials on
+# R3's placement, read on the placement estimate: with 160 um and the west block on a return
+# line (trial T1), taps and tiles lay within 679.3 to 751.7 ps at SS and 439.8 to 483.5 ps at
+# FF; with 80 um (T2) within 690.9 to 750.5 ps and 433.9 to 467.3 ps; with 80 um and the
+# first column's registers on the return line as well (T3, taken) within 687.5 to 738.4 ps
+# and 438.4 to 465.6 ps. R3's tree stage had 664.7 to 719.5 ps and 411.4 to 477.2 ps.
+TOP_CLOCK_TRUNK_SPACING = 80
+TOP_CLOCK_BALANCE_CORNERS = slow fast
+# The taps on the return lines need few delay buffers (0 to 7 in trial T3, against 17 each
+# for the west block and the first column's registers near the root in R3), so a balance on
+# both corners costs them little and holds them near the tiles at FF too.
 TOP_RING_BALANCE_CORNERS = slow fast
 TOP_CLOCK_BALANCE_ROUNDS = 3
 # A tap takes delay buffers only when it is this much (ps) early.

@@ -182,12 +182,57 @@ proc add_tap {name sinks input} {
   return $net
 }
 
+# A return line leaves the main line where the wire ahead to the tiles' westernmost clock
+# pins equals the wire back to the sinks' centroid, and runs back along the spine. Returns
+# the branch and the return line's buffers, for the taps to hang on.
+proc return_line {name prefix sinks} {
+  set west_leaf [lindex $::leaves 0]
+  set middle_x [expr {([lindex $::leaves 0] + [lindex $::leaves end]) / 2}]
+  set points [lmap iterm $sinks {location $iterm}]
+  set to_x [mean [lmap point $points {lindex $point 0}]]
+  set to_y [mean [lmap point $points {lindex $point 1}]]
+  set branch ""
+  foreach entry $::trunk {
+    lassign $entry x y net
+    if {![regexp "^${prefix}_\[0-9\]+_out\$" [$net getName]]} {
+      continue
+    }
+    set ahead [expr {($middle_x - $x) + ($middle_x - $west_leaf)}]
+    set back [expr {abs($x - $to_x) + abs($::spine_y - $to_y)}]
+    if {$branch eq "" || abs($ahead - $back) < $best} {
+      set best [expr {abs($ahead - $back)}]
+      set branch $entry
+    }
+  }
+  lassign $branch branch_x branch_y branch_net
+  puts [format "clock: %s return line from %s at x = %.1f um to x = %.1f um" \
+    $name [$branch_net getName] $branch_x $to_x]
+  set main $::trunk
+  set ::trunk [list $branch]
+  trunk_line $name $branch_net $branch_x $to_x $::spine_y
+  set line $::trunk
+  set ::trunk $main
+  return $line
+}
+
+# The registers of the west block and of the westernmost tile column hang on a return line
+# of the clk trunk, as the ring clock's registers do below, so that their clock runs through
+# about as much wire as the tiles' and differs from it in buffers only. Hung near the root
+# (run R3) their taps took 17 delay buffers each, whose delay falls at FF by more than the
+# trunk's wire does, and came 45 to 65 ps ahead of the tiles' flip-flops at FF on the
+# placement estimate.
 set taps {}
 set tap_nets {}
+set clock_return [return_line clock_return clock_spine [dict get $groups west_block]]
 dict for {name sinks} $groups {
   if {[regexp {^column_([0-9]+)_tiles$} $name -> index]} {
     move_sinks $sinks [dict get $leaf_nets [lindex $leaves $index]]
     dict set taps $name [list [lindex $leaves $index] $spine_y "" [llength $sinks]]
+  } elseif {$name in {west_block column_0_registers}} {
+    set main $trunk
+    set trunk $clock_return
+    lappend tap_nets [[add_tap $name $sinks ""] getName]
+    set trunk $main
   } else {
     lappend tap_nets [[add_tap $name $sinks ""] getName]
   }
