@@ -108,11 +108,11 @@ top-pictures: $(TOP_BUILD)/6_final.gds
 	  PICTURE_WIDTH=1600 PICTURE_HEIGHT=400 $(KLAYOUT) -r scripts/layout_picture.py
 
 # RELEASE RUN
-# The tile's sign-off runs beside the top's flow (8 threads), and must end before the top's
+# The tile's sign-off runs beside the top's flow (12 threads), and must end before the top's
 # sign-off, whose levels check reads it. Both sign-off runs write their figures to
 # runs/signoff.csv. The checks of our own, the views, the IR table and the pictures follow
 # side by side, and -k lets every one of them run when another misses its target.
-SIGNOFF_TILE_CORES ?= 4
+SIGNOFF_TILE_CORES ?= 3
 SIGNOFF_TOP_CORES ?= 14
 .PHONY: signoff signoff-tile signoff-top
 signoff:

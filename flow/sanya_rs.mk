@@ -220,8 +220,9 @@ TOP_IDEAL_LATENCY_TCL = flow/sanya_rs/latency.tcl
 
 # STAGE SETTINGS
 # The top's stages run at a fixed thread count, since placement and routing repeat exactly
-# only at the same count. Runs P1 to P8 ran at 4 threads, P9 at 6, P10 and later at 8.
-TOP_THREADS ?= 8
+# only at the same count. Runs P1 to P8 ran at 4 threads, P9 at 6, P10 to R2 at 8, and R3
+# and later at 12, so that `make signoff` repeats the run of record.
+TOP_THREADS ?= 12
 TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 top_env = env $(foreach name,$(1),$(name)='$(TOP_$(name))')
 TOP_COMMON = DESIGN STAGE_DIR FLOW_HOME SDC SLOW_LIBS FAST_LIBS RC_TCL DONT_USE SCAN_EN_SETUP TEST_MODE_STATIC IDEAL_LATENCY_TCL TILE_SLOW_LIB ESTIMATE_CLOCK_WIRES DPL_MAX_DISPLACEMENT
