@@ -53,10 +53,27 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
+# ECO_REPAIRS names the repairs that run, in this order: electrical, setup, hold (all three
+# when it is not set).
+set repairs {electrical setup hold}
+if {[info exists ::env(ECO_REPAIRS)]} {
+  set repairs $::env(ECO_REPAIRS)
+}
+foreach repair $repairs {
+  if {$repair ni {electrical setup hold}} {
+    error "eco: ECO_REPAIRS holds '$repair', not one of electrical, setup, hold"
+  }
+}
 global_route -start_incremental
-repair_electrical
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations $::env(ECO_ITERATIONS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+if {"electrical" in $repairs} {
+  repair_electrical
+}
+if {"setup" in $repairs} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations $::env(ECO_ITERATIONS)
+}
+if {"hold" in $repairs} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+}
 
 # LEGALIZATION OF CHANGED CELLS
 # Unchanged cells are locked, so that only new and resized cells move, and are then

@@ -200,9 +200,16 @@ TOP_REPAIR_TNS = 10
 TOP_REPAIR_SETUP = 0
 
 # ECO ON EXTRACTED WIRES
-# The ECO stage as the tile's (see flow/sanya_tile.mk), off until the top's detailed route
-# ends clean. Its detailed route takes TOP_DRT_END_ITER as the route stage does.
-TOP_ECO = 0
+# The ECO stage as the tile's (see flow/sanya_tile.mk), with hold repair only. Hold is
+# repaired ahead of global routing on the estimate, and on R4's extracted route 43
+# endpoints still missed it at FF (worst -12.6 ps, the same before and after the SLVT
+# swaps), between the first column's register tap and the west block's, whose routed
+# clock wires came later than the estimate. The setup and slew misses of the top lie on
+# the west block's unfinished route, where P11's repair on global routes found no site for
+# its buffers, so the ECO leaves them. Its detailed route takes TOP_DRT_END_ITER as the
+# route stage does.
+TOP_ECO = 1
+TOP_ECO_REPAIRS = hold
 TOP_ECO_SETUP_MARGIN = $(TOP_FINAL_SETUP_MARGIN)
 TOP_ECO_ITERATIONS = $(TOP_SETUP_ITERATIONS)
 TOP_ROUTED = $(if $(filter 1,$(TOP_ECO)),5_2_eco,5_route)
@@ -237,7 +244,7 @@ TOP_CTS = $(TOP_COMMON) CLOCK_RC_LAYERS CLOCK_BUFFERS CLOCK_ROOT CTS_ARGS CTS_RE
 TOP_GRT = $(TOP_COMMON) CLOCK_RC_LAYERS PRE_ROUTE_HOLD PRE_ROUTE_SETUP SETUP_ITERATIONS SETUP_MARGIN MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER LAYER_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION CONGESTION_ITERATIONS ROUTED_REPAIR ROUTE_DETAILED ROUTE_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN REPAIR_TNS REPAIR_SETUP
 TOP_ROUTE = $(TOP_COMMON) MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ROUTE_DETAILED DRT_END_ITER
 TOP_ECO_REPAIR = $(TOP_COMMON) CLOCK_RC_LAYERS RCX_RULES MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER DRT_END_ITER \
-  ECO_SETUP_MARGIN ECO_ITERATIONS HOLD_MARGIN SLEW_MARGIN
+  ECO_SETUP_MARGIN ECO_ITERATIONS HOLD_MARGIN SLEW_MARGIN ECO_REPAIRS
 TOP_SLVT = $(TOP_COMMON) CLOCK_RC_LAYERS RCX_RULES FINAL_SETUP_MARGIN ROUTE_DETAILED ROUTED
 TOP_FINAL = $(TOP_COMMON) CLOCK_RC_LAYERS FILL_CELLS RCX_RULES ROUTE_DETAILED ROUTED
 TOP_GDS = DESIGN STAGE_DIR TECH_LEF GDS_LEFS GDS_FILES KLAYOUT_TECH GDS_BLOCKS
