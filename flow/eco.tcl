@@ -75,6 +75,41 @@ if {"hold" in $repairs} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 }
 
+# LAST HOLD MISSES AT SCAN INPUTS
+# On R4's route the repair left one scan input, d0_opcode[14]/SI, at -4.6 ps and put no
+# buffer on it, also with setup violations allowed. Its driver, a flip-flop output of the
+# first column's register tap, drives a functional path as well. A scan input carries only
+# the chain, so a buffer (ECO_HOLD_BUFFER) goes in front of that pin alone, up to three per
+# pin, until its hold slack at every corner is at least 0. Other endpoints are left to the
+# sign-off.
+if {"hold" in $repairs && [info exists ::env(ECO_HOLD_BUFFER)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set scan_buffers 0
+  for {set round 0} {$round < 3} {incr round} {
+    set inserted 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max 0] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin lib_pin_name] ne "SI"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      lassign [$inst getLocation] x y
+      # The names are given, since the command stops on a signal without them.
+      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_$scan_buffers -net_name eco_hold_net_$scan_buffers
+      puts "eco: hold buffer at [get_full_name $pin], slack [format %.1f [get_property $path slack]] ps"
+      incr inserted
+      incr scan_buffers
+    }
+    if {$inserted == 0} {
+      break
+    }
+  }
+  puts "eco: $scan_buffers hold buffers at scan inputs"
+}
+
 # LEGALIZATION OF CHANGED CELLS
 # Unchanged cells are locked, so that only new and resized cells move, and are then
 # given their own status again.
@@ -116,11 +151,26 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts "eco: $added cells added, $resized resized, [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}] removed, wires of $changed nets removed"
+# The repair itself drops the wires of the nets it changes, so the
+# count of nets without wires says how many the routers place.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: $added cells added, $resized resized, [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}] removed, wires of $changed nets removed, $unrouted nets without wires"
 report_stage eco_repaired
 
 # ROUTING OF CHANGED NETS
-global_route -end_incremental -congestion_report_file $out/reports/eco.congestion.rpt
+# Where the route stage allows congestion (ROUTE_ALLOW_CONGESTION, the top), the
+# incremental global route does too, and the detailed router places the new wires. On R4's
+# routed top it ended with overflow (GRT-0116), where the stage's global route had none.
+set congestion {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+  set congestion -allow_congestion
+}
+global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/eco.congestion.rpt
 set drt_limit {}
 if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
   set drt_limit [list -droute_end_iter $::env(DRT_END_ITER)]
