@@ -69,7 +69,7 @@ Review of the plan
      - serious
      - 150 ps from the tile clock pin to its output and 330 ps of spine, which leaves about 150 ps.
      - Top-level timing of ``issue_*`` at the slow corner, and flat timing
-     - Open. The sign-off run of R3, on an unfinished route, reads -45.1 ps of output setup at SS from tile 1's ``issue_dst_tag`` (19 endpoints).
+     - Open. The sign-off run of R4, on an unfinished route, reads -22.5 ps of output setup at SS from tile 0's ``issue_src1_tag`` (6 endpoints).
    * - 10
      - The outline was sized before cell-area growth, and the routed tile would sit at 56 to 65%.
      - serious
@@ -81,7 +81,7 @@ Review of the plan
      - serious
      - Top 2.0% and tile 0.4% at the virus power, 2.4% together, which is 3% at 1.25 times. The bump feed and the M8 and M9 straps are sized from the first power run.
      - Sign-off IR check at both levels, and our own per-instance IR script at 1.25 times
-     - Open. The top's sign-off reads 2.12% on VDD at the virus power against its own 2% (R3), at the east edge of the west block 17 um from a VDD bump, so the bump pattern is not the cause. The IR per instance at 1.25 times is given in ``doc/ir_drop.rst``. The row stays open until the top routes clean and meets its share.
+     - Open on VSS. On VDD the top's sign-off reads 1.34% at the virus power against its own 2% (R4), with an M5 pair of the grid at each tile's halo edge, so that the rows that end at a tile are fed at both ends (5252013). The IR per instance at 1.25 times is given in ``doc/ir_drop.rst``. VSS reads the shorts of the unfinished route, and the row stays open until the top routes clean and meets its share on both rails.
    * - 12
      - The scoreboard alone, with 72 selections of 256 to 1, exceeds the estimate of 17,000 cells for the top.
      - minor
@@ -165,19 +165,19 @@ Moving the first half of the scoreboard read, the same-group check, the spine sn
 
        Global routing may take up to 30 extra rounds (commit d115d95). Trial global routes of the tree of run P10 end with no overflow after 9 or 10 of them (M2 48.6%, M4 36.8% used).
      - Trial global routes of the top, and the routed top
-     - Fixed at global routing, which ends without overflow (R3). Open in detailed routing. In R3 the router leaves 63,388 violations after its second iteration, and the sign-off routing check lists 51,765 markers, 51,311 of them in the west block. The nets of the block carry about 43 um of placed wire per um\ :sup:`2` where its cells stand (P13b), against 19.6 in the tile (T7).
+     - Fixed at global routing, which ends without overflow (R4). Open in detailed routing. In R4 the router leaves 62,104 violations after its second iteration and 61,892 after the ECO stage's route, and the sign-off routing check lists 50,188 markers, 49,585 of them in the west block. The nets of the block carry about 43 um of placed wire per um\ :sup:`2` where its cells stand (P13b), against 19.6 in the tile (T7).
    * - 20
      - With the west block, the die is 775 um long. The load-tag registers sit at the east edge, level with the ``tag_in_*`` pins, and feed both spine banks and the snoop registers of the dispatch cycle in the west block, about 700 um away (-313.9 ps after the tree in run P6). The tree also clocks them about 300 ps after the mean arrival of the registers, against which the ``tag_in_*`` budgets are timed, and their inputs miss hold by 294.5 ps.
      - serious
      - The floorplan fixes the load-tag registers midway between their pins and the west end of the tile columns (x = 447 um). The wire from pin to register, inside the 391 ps that the inputs leave, and the wire from register to snoop then each span about half the die (commit 7db5026).
      - The routed top at the slow and fast corners, and run P9 after the tree
-     - Fixed in the floorplan. Hold is met at every corner in both modes in the sign-off run of R3.
+     - Fixed in the floorplan. Hold is met at every corner in both modes in the sign-off run of R4, after the ECO stage's hold repair.
    * - 21
      - The top's grid joins its M7 and M8 straps with arrays of V7 cuts under 2.0 um M8 straps. The DRC deck of the PDK requires each V7 to be as wide as the M8 it meets (V7.M8.AUX.2), and a partial DRC of the top's GDS finds 28,983 such items in 30 of 266 windows, with the same kind at V6, V5, V4 and V2.
      - serious
      - In part. The tile grid, which passes the deck, uses the wide cuts of the PDK, each as wide as the strap it meets. The M5 straps of the top are 0.216 um and its M7 straps 0.288 um, as the tile M5 and M6 are, so that pdngen takes the wide V4, V5 and V6 rules of the PDK, with V6 rows 48 nm apart (commit ecd00a5). The PDK has no wide rule for V7 or V8, and the V7 arrays under the M8 straps remain. The DRC of the sign-off command counts the V1 to V7 width rules (V2.M3.AUX.2 to V7.M8.AUX.2) among the rules that the stock supply grids of the platform break too, and does not judge them. It fails only on rules that stock blocks do not break.
      - DRC of the top's GDS by the sign-off command
-     - Judged by the command. On the GDS of R2 it judges 4,676 markers in 17 rules, 19 of them outside the west block, and leaves 202,132 markers unjudged in the rules that stock blocks break too, the V7 arrays among them.
+     - Judged by the command. On the GDS of R4 it judges 5,173 markers, nearly all of those in the rules it lists in the west block (4,213 of 4,241), and leaves 205,693 markers unjudged in the rules that stock blocks break too, the V7 arrays among them.
    * - 22
      - At placement the top counts each tile's insertion delay twice at the tile inputs. The flow gave the tiles' clock pins the view's insertion (191 ps) as a negative ideal latency, and OpenSTA also moves an ideal capture at a block by the clock tree path of the view. Run P6's worst placed path, ``take_valid[13]`` into tile 6, read -210.2 ps at placement and +47.5 ps after the tree, and the setup repair of placement worked on paths that were not short.
      - serious

@@ -3,7 +3,7 @@ Sanya-RS integration notes
 
 ``sanya_rs`` is placed once per core, with rename on its west edge and the execution units on its east edge. It contains eight hardened instances of ``sanya_tile`` in two rows of four, either side of a horizontal spine, and the top's logic in a west block and along the spine. The ports, their timing and the ring registers are specified in the Sanya-RS interface, and the sizes used below are derived in the Sanya-RS plan. Each figure names the run that made it, as listed in Runs.
 
-The block is not signed off. The tile is signed off, and the top's open items are listed in ``signoff/pending``. The tile's figures below come from run R2 and the top's from run R3, which laid out the top again on R2's tile, except where a row names another run. Those of the top's timing, clocks and IR come from a detailed route that is unfinished, and they will change.
+The block is not signed off. The tile is signed off, and the top's open items are listed in ``signoff/pending``. The tile's figures below come from run R2 and the top's from run R4, which laid out the top again on R2's tile, except where a row names another run. Those of the top's timing, clocks and IR come from a detailed route that is unfinished, and they will change.
 
 Hookup
 ------
@@ -25,7 +25,7 @@ Outline and pins
      - top ``sanya_rs``
    * - die
      - 147.096 um x 50.220 um, 7,387.16 um\ :sup:`2` (run R2)
-     - 775.008 um x 162.000 um, 125,551 um\ :sup:`2` (run R3)
+     - 775.008 um x 162.000 um, 125,551 um\ :sup:`2` (run R4)
    * - core
      - 146.016 um x 49.140 um, 0.54 um margin
      - 0.54 um margin
@@ -71,14 +71,14 @@ The floorplan script places tile *t* in column *t*/2, with the even port in the 
 Supply and bumps
 ----------------
 
-VDD and VSS bumps sit in a checkerboard on a 50 um pitch over the whole die. Each bump is a 25 um square. The first column stands half a bump from the west edge, and the floorplan rounds the die's width up to one bump plus whole pitches, so that the last column ends at the east edge. A change of the tile's width therefore moves only the east margin and never the bumps over the west block. The rows are centred on the die's height. On R3's die of 775.008 um the pattern has 16 columns and 3 rows, 24 VDD and 24 VSS bumps, with the first bump (VDD) at (12.500, 31.000) um. The rows at y = 31 um and 131 um lie over the south and north tile rows, and the row at y = 81 um over the spine. Each bump feeds the three or four M9 straps of its net under it (2.0 um wide, in pairs every 6.4 um). ``make top-bumps`` derives the pattern from the floorplan and fails if it differs from ``signoff/sanya_rs.bumps.toml``, which holds the supply sources for the sign-off of the top.
+VDD and VSS bumps sit in a checkerboard on a 50 um pitch over the whole die. Each bump is a 25 um square. The first column stands half a bump from the west edge, and the floorplan rounds the die's width up to one bump plus whole pitches, so that the last column ends at the east edge. A change of the tile's width therefore moves only the east margin and never the bumps over the west block. The rows are centred on the die's height. On R4's die of 775.008 um the pattern has 16 columns and 3 rows, 24 VDD and 24 VSS bumps, with the first bump (VDD) at (12.500, 31.000) um. The rows at y = 31 um and 131 um lie over the south and north tile rows, and the row at y = 81 um over the spine. Each bump feeds the three or four M9 straps of its net under it (2.0 um wide, in pairs every 6.4 um). ``make top-bumps`` derives the pattern from the floorplan and fails if it differs from ``signoff/sanya_rs.bumps.toml``, which holds the supply sources for the sign-off of the top.
 
 Below M9 the grid is built as follows:
 
 - Top: M8 like M9, M7 pairs of 0.288 um every 10.8 um and every 5.4 um over a tile, laid out from the middle of each tile so that every instance gets the same M7 straps, M6 pairs every 10.432 um in the spine, and M5 pairs of 0.216 um every 10.8 um.
 - Tile: the grid of Sanya-RS plan, Power grid. Its M6 straps are the supply pins, and the top lands its M7 straps on them.
 
-Each tile instance meets the bump grid at a different offset. The table gives the lower-left corner of each instance and the bump centres over it in the tile frame (x from its west edge, y from its pin edge). The bump rows are symmetric about the spine, and every instance therefore has one row of three bumps 19.76 um from its pin edge. The instances differ only along x and in the rail that gets two of the three bumps. The positions are those of R3's floorplan (``flow/sanya_rs/floorplan.tcl`` with the settings of ``flow/sanya_rs.mk``), and no 2 um square holds the offsets of two instances.
+Each tile instance meets the bump grid at a different offset. The table gives the lower-left corner of each instance and the bump centres over it in the tile frame (x from its west edge, y from its pin edge). The bump rows are symmetric about the spine, and every instance therefore has one row of three bumps 19.76 um from its pin edge. The instances differ only along x and in the rail that gets two of the three bumps. The positions are those of R4's floorplan (``flow/sanya_rs/floorplan.tcl`` with the settings of ``flow/sanya_rs.mk``), and no 2 um square holds the offsets of two instances.
 
 .. list-table:: Tile instances against the bump grid
    :header-rows: 1
@@ -146,30 +146,30 @@ The port budgets (Sanya-RS interface, Port timing) count from the mean clock arr
      - R2, sign-off
    * - top
      - ``clk`` mean arrival at the port registers
-     - 708.1 ps at SS, 429.5 ps at FF
-     - R3, sign-off
+     - 778.0 ps at SS, 506.3 ps at FF
+     - R4, sign-off
    * - top
      - port skew at the ``clk`` port registers
-     - 59.2 ps at SS, 77.7 ps at TT and 87.2 ps at FF (the 72 ``tag_out_*`` registers of the east bank, after the mean), where sign-off allows 55.6 ps
-     - R3, sign-off
+     - 26.8 ps at SS, 34.1 ps at TT and 40.8 ps at FF (limit 55.6 ps)
+     - R4, sign-off
    * - top
      - ``clk`` arrival at the registers of the top and of the tiles
-     - 693.2 to 767.3 ps and 693.7 to 798.2 ps at SS, 412.0 to 516.7 ps and 470.6 to 547.2 ps at FF
-     - R3, ``make clock-skew``
+     - 736.8 to 799.1 ps and 725.2 to 804.0 ps at SS, 463.8 to 528.5 ps and 470.3 to 523.1 ps at FF
+     - R4, ``make clock-skew``
    * - top
      - ``clk`` skew across the hierarchy
-     - 105.0 ps at SS, 135.2 ps at FF (limit 100 ps)
-     - R3, ``make clock-skew``
+     - 78.8 ps at SS, 64.7 ps at FF (limit 100 ps)
+     - R4, ``make clock-skew``
    * - top
      - ``ring_clk`` mean arrival at the port registers
-     - 645.6 ps at SS, 430.3 ps at FF
-     - R3, sign-off
+     - 659.8 ps at SS, 423.3 ps at FF
+     - R4, sign-off
    * - top
      - ``ring_clk`` skew across the hierarchy
-     - 49.4 ps at SS, 31.7 ps at FF (limit 100 ps)
-     - R3, ``make clock-skew``
+     - 26.6 ps at SS, 28.3 ps at FF (limit 100 ps)
+     - R4, ``make clock-skew``
 
-The clock trunk of the top (``flow/sanya_rs/clock.tcl``) balances the ``clk`` taps at the slow corner and the ``ring_clk`` taps on both corners. The top's ring sinks hang on a return line from the ring trunk, so that their clock runs through about as much wire as the tiles' does, and the ring clock keeps within 50 ps at both corners. The ``clk`` taps are balanced on the placement estimate, and in R3 the routed trunk nets of the east half carry 20 to 40% more capacitance than in R2's route (``clock_spinee_1`` 31.9 against 25.9 fF). Tiles 4 and 5 then arrive up to 75 ps later than the top's west block at SS, and the east bank's ``tag_out_*`` registers up to 87 ps after the mean port arrival at FF, which misses both limits.
+The clock trunk of the top (``flow/sanya_rs/clock.tcl``) carries each clock along the spine with buffers at most 80 um apart, so that buffers make most of the trunk's delay and the routed wire little of it. The taps of both clocks are balanced on the sum of the slow and fast corners. The west block's and the first column's ``clk`` registers hang on a return line from ``clock_spine_5`` (x = 378.1 um) back to x = 53.1 um, and the top's ring sinks on a return line from ``ring_spine_4`` (x = 302.8 um), so that their clock runs through about as much trunk wire as the tiles' does and the skew holds at both corners. The west block's own tree under its tap is built by the stock tree builder and is routed through the block's congestion, and it comes later on the route than on the estimate on which the taps are balanced. Hold from the first column's registers into the block is therefore repaired on the routed database by the flow's ECO stage.
 
 Resets and bring-up
 -------------------
@@ -211,14 +211,14 @@ The chains are stitched by the scan stage (``flow/sanya_rs/scan.tcl``) in the or
      - 0
      - ``clk``
      - 21,445 (8 x 2,214 in the tiles and 3,733 in the top)
-     - R2 scan stage
+     - R4 scan stage
    * - top with its tiles
      - 1
      - ``ring_clk``
      - 364 (8 x 40 in the tiles and 44 in the top)
-     - R2 scan stage
+     - R4 scan stage
 
-The chains shift end to end on R2's final netlists (``make check-sim-tile`` and ``make check-sim-top``, 21,445 and 364 flip-flops at the top). Flat timing across the levels in shift mode meets setup and misses hold by 26.6 ps at FF (28 endpoints), worst from the top's ring register ``ring_data[5]`` into tile 0's ``ring_out_data[5]`` (R2, ``make flat-timing``).
+The chains shift end to end on the final netlists of R2's tile and R4's top (``make check-sim-tile`` and ``make check-sim-top``, 21,445 and 364 flip-flops at the top). Flat timing across the levels in shift mode meets setup and hold at SS and FF (hold +23.9 ps at SS and +2.1 ps at FF; R4, ``make flat-timing``).
 
 Power virus
 -----------
@@ -245,8 +245,8 @@ The virus is the testbench run ``+test=virus +seed=1`` of ``tb/sanya_tb.sv``, at
      - 10.665 mW, 1.44 W/mm\ :sup:`2` of its die
      - R2, tile sign-off ``power``
    * - whole block, TT
-     - 135.21 mW, of which the eight tiles take 85.3 mW, and 1.08 W/mm\ :sup:`2` of the die
-     - R2, top sign-off ``power``
+     - 135.16 mW, of which the eight tiles take 85.3 mW, and 1.08 W/mm\ :sup:`2` of the die
+     - R4, top sign-off ``power``
 
 The run also prints the average tile occupancy and the ``tag_out_*`` toggles per port and cycle. No run has recorded them yet, and neither figure is measured.
 
@@ -270,18 +270,18 @@ The same target writes the hand-off table ``doc/ir_drop.rst`` (Static IR drop by
      - R2, tile sign-off ``ir``
    * - eight tile instances, VDD and VSS, 1.25 x virus power
      - 1.20% to 1.90% on VDD, 1.26% to 2.01% on VSS
-     - R3, ``make ir-instances``
+     - R4, ``make ir-instances``
    * - cells of the top, VDD, 1.25 x virus power
-     - 2.65%
-     - R3, ``make ir-instances``
+     - 1.67%
+     - R4, ``make ir-instances``
    * - cells of the top, VDD, virus power
-     - 2.12% (14.8 mV) at (118.1, 114.8) um, at the east edge of the west block, against the 2% of the top's sign-off. The nearest VDD bump stands 17 um away at (112.5, 131.0) um.
-     - R3, top sign-off ``ir``
+     - 1.34% (9.37 mV) at (223.3, 52.1) um, at the south edge of the spine above tile 1, against the 2% of the top's sign-off
+     - R4, top sign-off ``ir``
    * - cells of the top, VSS
-     - Not measured on a clean route. The unfinished route shorts VSS to signal nets, which reads 38.3% (268 mV) at the virus power at (223.3, 51.8) um.
-     - R3, top sign-off ``ir``
+     - Not measured on a clean route. The unfinished route shorts VSS to signal nets, which reads 39.2% (274 mV) at the virus power at (226.5, 51.8) um.
+     - R4, top sign-off ``ir``
 
-These figures come from a database whose route is unfinished, and they stand until the top routes clean. The committed table and maps were made from the sign-off runs of R2's tile and R3's top.
+These figures come from a database whose route is unfinished, and they stand until the top routes clean. The committed table and maps were made from the sign-off runs of R2's tile and R4's top.
 
 Hot spots under the virus
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,15 +386,15 @@ The views are built under ``build/`` and are not committed. ``make views`` build
    * - top
      - GDS, netlist, DEF, SPEF
      - ``make top``, ``build/sanya_rs/6_final.gds``, ``6_final.v``, ``6_final.def``, ``6_final.spef``
-     - run R3, commit b1864cc, on the tile views of R2
+     - run R4, commit cbaa5b3, on the tile views of R2
    * - top
      - LEF and Liberty, SS, TT and FF
      - ``make top-views``, ``build/sanya_rs/views/``
-     - run R3, commit b1864cc
+     - run R4, commit cbaa5b3
    * - top
      - bump pattern
      - ``make top-bumps``, ``build/sanya_rs/bumps.toml``
-     - floorplan of R3, equal to ``signoff/sanya_rs.bumps.toml`` of 497ab96
+     - floorplan of R4, equal to ``signoff/sanya_rs.bumps.toml`` of 497ab96
    * - both
      - SDC by mode
      - ``constraints/NAME.func.sdc``, ``constraints/NAME.shift.sdc``
@@ -402,6 +402,6 @@ The views are built under ``build/`` and are not committed. ``make views`` build
    * - both
      - SPEF per corner
      - ``build/signoff/NAME/parasitics/`` of the sign-off run
-     - R2 sign-off run of the tile, R3 sign-off run of the top
+     - R2 sign-off run of the tile, R4 sign-off run of the top
 
-The flow writes one SPEF per level from a single extraction with the PDK rules, and it serves both corners. The views of the top come from a database whose detailed route is unfinished (R3), and they hold its timing, not a signed-off one.
+The flow writes one SPEF per level from a single extraction with the PDK rules, and it serves both corners. The views of the top come from a database whose detailed route is unfinished (R4), and they hold its timing, not a signed-off one.

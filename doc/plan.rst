@@ -132,7 +132,7 @@ Along the spine the logic of the top is placed as follows:
 
 The 60 um spine holds the long wires but not the west-end logic. In run P5 the scoreboard and steering took about 33,500 cells in a strip 158 um long. Global routing overflowed by 409,834 on the horizontal layers, while the vertical ones stayed under 21% used (review row 19). The floorplan therefore has a west block of the full die height, 110 um wide and west of the tile columns, which holds that logic. The west pins are spread over 140 um of its edge (``TOP_WEST_BLOCK``, ``TOP_WEST_PIN_SPREAD``).
 
-.. list-table:: Die of the top (run R3)
+.. list-table:: Die of the top (run R4)
    :header-rows: 1
 
    * - part
@@ -239,7 +239,7 @@ The requirements estimate about 24,000 cells per tile and 17,000 at the top, or 
 
 The tile has 27 entries, 24,041 cells from synthesis and 25,690 placed and routed (R2).
 
-Synthesis of the top gives 40,807 cells with 3,777 flip-flops, and the placed and routed top has 55,946 (R2). The planned size of the top is therefore about 41,000 cells from synthesis and 56,000 placed. This makes the block about 65,000 unique cells and 260,000 placed. Beyond the scoreboard's table and selections, the cells of the top go to function that the specification needs at 0.9 GHz, and to repair:
+Synthesis of the top gives 40,807 cells with 3,777 flip-flops, and the placed and routed top has 55,194 (R4). The planned size of the top is therefore about 41,000 cells from synthesis and 55,000 placed. This makes the block about 65,000 unique cells and 260,000 placed. Beyond the scoreboard's table and selections, the cells of the top go to function that the specification needs at 0.9 GHz, and to repair:
 
 - The scoreboard read starts from the pins in the dispatch cycle. Each of the 72 selections takes its column in all 16 rows of the table's next state, and the dispatch cycle registers the 16 results with the decoded row, leaving D1 only the row pick. The read registers grow from 144 to 1,440 (review row 16).
 - The dispatch cycle also makes from the pins the same-group check (45 compares of a source with an earlier lane's destination), the snoop of the ten spine buses for the 18 sources (180 compares) and the compares of the 18 sources with the six clears of the previous group (108 compares). D1 takes each of them from a register.

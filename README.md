@@ -2,15 +2,15 @@
 
 Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rename dispatches up to six micro-ops per cycle into it. The top steers each one to one of eight issue-queue tiles, one per execution port, where it waits for its two register sources and its flags source and then issues oldest-first. The block is built in ASAP7 for 0.9 GHz at the slow corner as two levels: the tile `sanya_tile`, hardened once and placed eight times, and the top `sanya_rs` with the steering, the 256-entry ready scoreboard, the tag spine and the ring controller.
 
-![Top level, M4, M6 and M7, run R3](runs/sanya_rs.png)
+![Top level, M4, M6 and M7, run R4](runs/sanya_rs.png)
 
-**The block is not signed off.** The tile is signed off, but the top's west block, which holds the scoreboard and the steering, does not route. The top's routing, LVS, IR, DRC, setup and slew therefore stay open, and so do the flat timing, the `clk` skew across the hierarchy, the port skew at `tag_out_*` and the IR of the top's own cells on VSS. The current release is 1.0 (tag `v1.0`). The tile's figures below come from run R2 and the top's from run R3. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`.
+**The block is not signed off.** The tile is signed off, but the top's west block, which holds the scoreboard and the steering, does not route. The top's routing, LVS, IR on VSS, DRC, setup and slew therefore stay open, and so do the flat timing and the IR of the top's own cells on VSS. The current release is 1.0 (tag `v1.0`). The tile's figures below come from run R2 and the top's from run R4. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`.
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog and KLayout. Nothing else is installed by the flow.
 
 ## Targets and results
 
-Tile figures come from run R2 and top figures from run R3, which laid out the top again on R2's tile, by their sign-off runs or the named check, except where a row names a commit.
+Tile figures come from run R2 and top figures from run R4, which laid out the top again on R2's tile (rebuilt with R2's figures), by their sign-off runs or the named check, except where a row names a commit.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -21,21 +21,21 @@ Tile figures come from run R2 and top figures from run R3, which laid out the to
 | tile utilization, routed | 52% | 51.4% in the flow's final report; 51.7% with taps by `make tile-utilization` | R2 flow and check |
 | skew within a tile | <= 80 ps | 40.0 ps across the tile's flip-flops, 26.7 ps at its port registers | R2 tile sign-off |
 | tile static IR, 1.25 x virus power | <= 3% per rail | 0.34% VDD, 0.31% VSS (`doc/ir_drop.rst`, tile part); at the virus power 0.27% VDD and 0.25% VSS in R2's tile sign-off | R2, `make ir-instances` and tile sign-off |
-| top outline | <= 130,000 um2 | 125,551 um2 (775.008 x 162.000 um) | R3 top sign-off |
-| top setup, SS | >= 0 ps | -285.0 ps (dispatch pins into the scoreboard's read registers, 1,951 endpoints); output setup -45.1 ps (tile 1's `issue_dst_tag`, 19 endpoints) | R3 top sign-off |
-| top hold, FF | >= 0 ps | met in both modes at every corner | R3 top sign-off |
-| top detailed routing | no violations | 63,388 after the router's second iteration (86,305 after its first); the sign-off check lists 51,765 markers, 51,311 of them in the west block, and LVS 569 shorts | R3 top sign-off |
-| top DRC | no class beyond a stock block's | 5,369 judged markers in 17 rules, nearly all in the west block | R3 top sign-off |
-| top slew | <= 320 ps | 958 pins over, worst 604 ps, nothing repaired on routed wires | R3 top sign-off |
-| skew across the hierarchy | <= 100 ps | `ring_clk` 49.4 ps at SS and 31.7 ps at FF, met. `clk` 105.0 ps at SS and 135.2 ps at FF, missed, from the west block's registers to tiles 4 and 5, whose routed trunk wires carry more load than the tree was balanced for | R3, `make clock-skew` |
-| port skew at `tag_out_*` | <= 55.6 ps | 59.2 ps at SS, 77.7 ps at TT, 87.2 ps at FF, missed (the east bank's 72 registers late). `ring_clk` port skew 33.2 ps at SS | R3 top sign-off |
-| static IR per tile instance and top | <= 3% per rail at 1.25 x virus power | tile instances 1.20% to 1.90% on VDD and 1.26% to 2.01% on VSS, top cells 2.65% on VDD; top cells 47.9% on VSS through the shorts of the unfinished route (`doc/ir_drop.rst`). The sign-off IR check at the virus power reads 2.12% on VDD against its 2% | R3, `make ir-instances` and top sign-off |
-| SLVT share | <= 28% of cells | 14.8% (tile 13.4%) | R3, `make slvt-share` |
+| top outline | <= 130,000 um2 | 125,551 um2 (775.008 x 162.000 um) | R4 top sign-off |
+| top setup, SS | >= 0 ps | -234.3 ps (dispatch pins into the scoreboard's read registers, 1,976 endpoints); output setup -22.5 ps (tile 0's `issue_src1_tag`, 6 endpoints) | R4 top sign-off |
+| top hold, FF | >= 0 ps | met in both modes at every corner, after the ECO stage's hold repair | R4 top sign-off |
+| top detailed routing | no violations | 61,892 after the ECO stage's route (62,104 after the route stage's second iteration, 86,608 after its first); the sign-off check lists 50,188 markers, 49,585 of them in the west block, and LVS 629 shorts | R4 top sign-off |
+| top DRC | no class beyond a stock block's | 5,173 judged markers; 4,213 of the 4,241 in the rules that the check lists lie in the west block | R4 top sign-off |
+| top slew | <= 320 ps | 912 pins over, worst 628 ps, nothing repaired on routed wires but hold | R4 top sign-off |
+| skew across the hierarchy | <= 100 ps | `clk` 78.8 ps at SS and 64.7 ps at FF, `ring_clk` 26.6 ps at SS and 28.3 ps at FF | R4, `make clock-skew` |
+| port skew at the `clk` port registers | <= 55.6 ps | 26.8 ps at SS, 34.1 ps at TT, 40.8 ps at FF. `ring_clk` port skew 8.3 ps at SS | R4 top sign-off |
+| static IR per tile instance and top | <= 3% per rail at 1.25 x virus power | tile instances 1.20% to 1.90% on VDD and 1.26% to 2.01% on VSS, top cells 1.67% on VDD; top cells 48.96% on VSS through the shorts of the unfinished route (`doc/ir_drop.rst`). The sign-off IR check at the virus power reads 1.34% on VDD against its 2% | R4, `make ir-instances` and top sign-off |
+| SLVT share | <= 28% of cells | 14.7% (tile 13.4%) | R4, `make slvt-share` |
 | tile cells | about 24,000 | 24,041 synthesized, 25,690 placed and routed | R2 |
-| top cells | about 17,000 in the requirements, about 41,000 in `doc/plan.rst` | 40,807 synthesized (3,777 flip-flops), 55,246 placed and routed | R3 |
-| virus power | | one tile 10.67 mW, the block 135.24 mW at TT | R3 sign-off |
-| scan chains | every chain shifts | tile 2,214 and 40; top with its tiles 21,445 on `clk` and 364 on `ring_clk`, all pass | R2, `make check-sim-tile check-sim-top` |
-| reset, four-state | no control output unknown | tile and top pass | R2 |
+| top cells | about 17,000 in the requirements, about 41,000 in `doc/plan.rst` | 40,807 synthesized (3,777 flip-flops), 55,194 placed and routed | R4 |
+| virus power | | one tile 10.67 mW, the block 135.16 mW at TT | R4 sign-off |
+| scan chains | every chain shifts | tile 2,214 and 40; top with its tiles 21,445 on `clk` and 364 on `ring_clk`, all pass | tile R2, top R4, `make check-sim-tile check-sim-top` |
+| reset, four-state | no control output unknown | tile and top pass | tile R2, top R4 |
 | mutants at the top | the command's bars: 26 of 30 drawn, 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic. The two survivors set *req* to 1 instead of 0 at the status copy's restart. The copy then runs as the exact complement of the correct one, with the same shadows, whenever both resets overlap as long as the interface asks, so no test within the interface catches them | 52ccc72, and CI at 5f33ef9 |
 
 ## Layout of the repository
@@ -61,9 +61,9 @@ Tile figures come from run R2 and top figures from run R3, which laid out the to
 |---|---|
 | `make tile` | tile from RTL to GDS and its timing views |
 | `make top-place`, `make top-grt`, `make top-route`, `make top` | top through placement, through global routing (`5_1_grt.odb`), through detailed routing (`5_route.odb`), or to its final database and GDS, on the tile's views (`TOP_TILE_VIEWS` names another folder of views); the detailed route stops after the router's second iteration (`TOP_DRT_END_ITER`) |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each with `--record` (the tile's beside the top's flow), then the checks of our own, the views, the IR table and the pictures side by side, each run even when another misses. The stages take about 7.4 hours on 15 cores (R2, stage times in `runs/runs.rst`) |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each with `--record` (the tile's beside the top's flow), then the checks of our own, the views, the IR table and the pictures side by side, each run even when another misses. The stages took about 4 hours on the 15 cores of R4's machine (stage times in `runs/runs.rst`, section R4) |
 | `make views` | the hand-off of both levels in `build/sanya_tile/handoff` and `build/sanya_rs/handoff`: GDS, abstract, Liberty per corner, netlist, SPEF and the SDC of each mode |
-| `make TILE_ECO=1 tile`, `make TOP_ECO=1 top` | the flow with the ECO stage on the routed database (off by default) |
+| `make TILE_ECO=1 tile`, `make TOP_ECO=0 top` | the tile's flow with the ECO stage on the routed database, off by default for the tile, and the top's flow without it, on by default for the top with hold repair only |
 | `make ir-instances` | the IR table `doc/ir_drop.rst` and the drop maps in `runs/` from the sign-off runs |
 | `make pictures`, `make top-pictures` | the layout pictures in `runs/` |
 | `make tile-grid-tracks`, `make tile-power-groups` | the tile's M3 and M4 tracks cut by its supply grid, and its virus power by kind of cell, from its final database and sign-off run |
@@ -85,16 +85,17 @@ Done:
 - Testbench (12 runs), coverage and mutants, all in CI.
 - The tile from RTL to GDS with SIGNOFF PASS (R2, 27 checks, and 28 under the release bars).
 - The status copy, on which no STATUS read after a reset of either domain alone returns a copy from before that reset (b3ed6de). The bench runs `core_reset` and `ring_reset` check this (52ccc72).
-- The top from RTL to GDS with signal wires (R3, on R2's tile). Its sign-off run passes 22 checks and has every failure on the pending list (SIGNOFF OPEN). Hold and the `ring_clk` skew across the hierarchy are met.
+- The top from RTL to GDS with signal wires (R4, on R2's tile). Its sign-off run passes 23 checks and has every failure on the pending list (SIGNOFF OPEN). Hold, the port skew, the VDD drop and the skew of both clocks across the hierarchy are met.
 - The bump grid starts half a bump from the west edge, and the floorplan rounds the die's width to it (497ab96), so a change of the tile's width moves no bump.
-- The clock trunk of the top (cc3421d), with the top's ring sinks on a return line balanced at both corners (b1864cc), and the ECO stage on the routed database (de07608, off by default).
-- Views and hand-off of the tile from R2 and of the top from R3 (`make views`), and the IR hand-off table and maps for every tile instance and the top (`doc/ir_drop.rst`).
+- The clock trunk of the top (cc3421d), with buffers at most 80 um apart, its taps balanced at both corners and the top's registers on return lines (b1864cc, 7ab8493).
+- The top's grid with an M5 pair at each tile's halo edge, so that the rows that end at a tile are fed at both ends (5252013).
+- The ECO stage on the routed database (de07608), on for the top with hold repair only (2460bb8, cbaa5b3) and off for the tile.
+- Views and hand-off of the tile from R2 and of the top from R4 (`make views`), and the IR hand-off table and maps for every tile instance and the top (`doc/ir_drop.rst`).
 - Release 1.0 (tag `v1.0`), built by run R1 with `make signoff` from a clean checkout (`runs/runs.rst`, section R1).
 
 Open at the top:
 
-- `make signoff` has not run as one command on the current RTL and flow. R2 built the tile and R3 the top on R2's tile, each with its steps started by hand (`runs/runs.rst`, sections R2 and R3). No ECO script or metal patch is kept for an earlier layout; the ECO stage of the flow is off for the top (`TOP_ECO = 0`).
-- The top's VDD drop at the virus power, 2.12% against the sign-off's 2% (R3). R3 has the bump pattern with which R1 met the limit, and its worst point lies 17 um from a VDD bump at the east edge of the west block, so the drop sits in the grid below the bumps. It has not been traced through the grid's layers.
-- The west block does not route, and with it LVS, IR on VSS, DRC and the routed setup and slew stay open. Four attempts have not made it route: a wider block (P12), the scoreboard as row slices (P13b, a tenth less wire), padding in a wider block (P13c) and a lower placement density (P15a to P15c). The router's second iteration removes 27% of the top's violations (R3), where in the tile it removes 78% (T7). The block carries about 43 um of placed wire per um2 where its cells stand (P13b), against 19.6 in the tile (T7). The next step is an architecture change that lowers the fan-out of the scoreboard's table bits and column selects.
+- `make signoff` has not run as one command on the current RTL and flow. R4 built both levels from an empty build folder with `make tile`, `make top`, the sign-off targets and the checks, each started by hand (`runs/runs.rst`, section R4). No ECO script or metal patch is kept for an earlier layout. The only ECO is the flow's ECO stage, which `make top` runs.
+- The west block does not route, and with it LVS, IR on VSS, DRC and the routed setup and slew stay open. Four attempts have not made it route: a wider block (P12), the scoreboard as row slices (P13b, a tenth less wire), padding in a wider block (P13c) and a lower placement density (P15a to P15c). The router's second iteration removes 28% of the top's violations (R4), where in the tile it removes 78% (T7). The block carries about 43 um of placed wire per um2 where its cells stand (P13b), against 19.6 in the tile (T7). The next step is an architecture change that lowers the fan-out of the scoreboard's table bits and column selects.
+- Against the release (R1), R4's router violations (61,892 against 57,743), routing markers, LVS shorts, judged DRC markers (5,173 against 4,611), worst slew (628 against 481 ps) and VSS drop (39.2% against 26.9%) stay worse, all in the west block's unfinished route. Which change costs them is not found. Placement and global routing repeat exactly at 8 threads, so the thread count (12 since R3) can act only in the detailed router, and a detailed route at 8 threads has not been run (`runs/runs.rst`, section R4).
 - D1 (review row 18), the long spine paths (take registers to the far tiles, the core reset to the east bank) and the issue payload of tile 0 to the east pins.
-- Skew of `clk` across the hierarchy, 105.0 ps at SS and 135.2 ps at FF, and port skew at the `tag_out_*` registers, 87.2 ps at FF against 55.6 ps (R3). The trunk nets to the east half are routed as ordinary nets and in R3 carry 20 to 40% more load than in R2, so tiles 4 to 7 and the east bank arrive late; the tree is balanced on the placement estimate. A routing rule for the trunk and a balance of the port banks at the mean port arrival have not been tried.
