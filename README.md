@@ -89,7 +89,7 @@ Done:
 - The bump grid starts half a bump from the west edge, and the floorplan rounds the die's width to it (497ab96), so a change of the tile's width moves no bump.
 - The clock trunk of the top (cc3421d), with buffers at most 80 um apart, its taps balanced at both corners and the top's registers on return lines (b1864cc, 7ab8493).
 - The top's grid with an M5 pair at each tile's halo edge, so that the rows that end at a tile are fed at both ends (5252013).
-- The ECO stage on the routed database (de07608), on for the top with hold repair only (2460bb8, cbaa5b3) and off for the tile.
+- The ECO stage on the routed database (de07608), on for the top with hold repair only (5cafedb, cbaa5b3) and off for the tile.
 - Views and hand-off of the tile from R2 and of the top from R4 (`make views`), and the IR hand-off table and maps for every tile instance and the top (`doc/ir_drop.rst`).
 - Release 1.0 (tag `v1.0`), built by run R1 with `make signoff` from a clean checkout (`runs/runs.rst`, section R1).
 
