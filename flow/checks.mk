@@ -27,6 +27,34 @@ check-floorplan-fault: $(TILE_BUILD)/3_place.odb
 
 check-floorplan: check-floorplan-tile check-floorplan-fault
 
+# METAL GAPS AT EVERY EDGE
+# The sign-off's drc check runs signoff/rules/metal_gaps.drc on each whole GDS (decks.own).
+# Here the deck must pass the case's shapes kept 18 nm apart and report each of its three
+# gaps under 18 nm (tests/cases/metal_gaps.py).
+METAL_GAPS_BUILD = $(CHECK_BUILD)/metal_gaps
+METAL_GAPS_RULES = M1.S.1 M2.S.1 M3.S.1
+.PHONY: metal-gaps-fault
+metal-gaps-fault:
+	@mkdir -p $(METAL_GAPS_BUILD)
+	@for part in good bad; do \
+	  $(KLAYOUT) -r tests/cases/metal_gaps.py -rd out=$(METAL_GAPS_BUILD)/$$part.gds -rd part=$$part \
+	    > $(METAL_GAPS_BUILD)/$$part.log 2>&1 || { cat $(METAL_GAPS_BUILD)/$$part.log; exit 1; }; \
+	  $(KLAYOUT) -r signoff/rules/metal_gaps.drc -rd input=$(METAL_GAPS_BUILD)/$$part.gds \
+	    -rd top_cell=metal_gaps_case -rd report=$(METAL_GAPS_BUILD)/$$part.lyrdb -rd threads=1 \
+	    >> $(METAL_GAPS_BUILD)/$$part.log 2>&1 || { cat $(METAL_GAPS_BUILD)/$$part.log; exit 1; }; \
+	  grep -q 'METAL GAPS FINISHED' $(METAL_GAPS_BUILD)/$$part.log \
+	    || { cat $(METAL_GAPS_BUILD)/$$part.log; exit 1; }; \
+	done
+	@python3 scripts/metal_gaps_count.py $(METAL_GAPS_BUILD)/good.lyrdb metal_gaps_case \
+	  $(foreach rule,$(METAL_GAPS_RULES),$(rule)=0)
+	@if python3 scripts/metal_gaps_count.py $(METAL_GAPS_BUILD)/bad.lyrdb metal_gaps_case \
+	  $(foreach rule,$(METAL_GAPS_RULES),$(rule)=0) > $(METAL_GAPS_BUILD)/bad.txt; then \
+	  cat $(METAL_GAPS_BUILD)/bad.txt; echo "metal gap deck passed gaps under 18 nm"; exit 1; fi
+	@cat $(METAL_GAPS_BUILD)/bad.txt
+	@test "$$(grep -c '^FAIL M[123]\.S\.1: [1-9][0-9]* markers' $(METAL_GAPS_BUILD)/bad.txt)" = 3 \
+	  || { echo "metal gap deck missed a gap of the case"; exit 1; }
+	@echo "metal gap deck reports the gap on each of M1, M2 and M3, and passes them at 18 nm, as it must"
+
 # CONTINUOUS INTEGRATION
 # The steps run at most three at a time on the CI machine's 15 cores. The top's function
 # gets nine, because the sign-off command builds its bench, coverage and mutant simulators
@@ -37,7 +65,7 @@ CI_CORES_LAYOUT = 3
 CI_CORES_OTHER = 3
 CI_RESULTS = $(CHECK_BUILD)/ci.txt
 CI_STEPS = ci-top-function ci-tile-placement ci-tile-bench ci-top-synthesis \
-  ci-tile-early ci-floorplan ci-top-early
+  ci-tile-early ci-floorplan ci-top-early ci-metal-gaps
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -66,6 +94,10 @@ ci-tile-early: ci-tile-placement
 ci-floorplan: ci-tile-placement
 	@sh scripts/ci_step.sh $(CI_RESULTS) "floorplan and scan rules" \
 	  $(MAKE) --no-print-directory THREADS=$(CI_CORES_OTHER) check-floorplan
+
+ci-metal-gaps:
+	@sh scripts/ci_step.sh $(CI_RESULTS) "metal gap deck" \
+	  $(MAKE) --no-print-directory metal-gaps-fault
 
 ci-top-synthesis: kit
 	@sh scripts/ci_step.sh $(CI_RESULTS) "top synthesis" \

@@ -8,6 +8,13 @@ synth = "build/sanya_rs/1_synth.v"
 odb = "build/sanya_rs/6_final.odb"
 gds = "build/sanya_rs/6_final.gds"
 
+# METAL GAPS AT EVERY EDGE
+# The kit's deck as the drc check runs it keeps an M1-M3 spacing marker only where no short
+# edge touches it, and reads some windows of a large die; this deck of the project measures
+# every gap under 18 nm on M1 to M3 over the whole GDS (signoff/rules/metal_gaps.drc).
+[decks]
+own = ["signoff/rules/metal_gaps.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sanya_rs.func.sdc"]

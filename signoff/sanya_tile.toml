@@ -9,6 +9,13 @@ synth = "$tile/1_synth.v"
 odb = "$tile/6_final.odb"
 gds = "$tile/6_final.gds"
 
+# METAL GAPS AT EVERY EDGE
+# The kit's deck as the drc check runs it keeps an M1-M3 spacing marker only where no short
+# edge touches it, and reads some windows of a large die; this deck of the project measures
+# every gap under 18 nm on M1 to M3 over the whole GDS (signoff/rules/metal_gaps.drc).
+[decks]
+own = ["signoff/rules/metal_gaps.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sanya_tile.func.sdc"]
