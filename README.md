@@ -4,7 +4,7 @@ Sanya-RS is the distributed micro-op scheduler of an x86-class server core. Rena
 
 ![Top level, M4, M6 and M7, run R4](runs/sanya_rs.png)
 
-**The block is not signed off.** The tile is signed off, but the top's west block, which holds the scoreboard and the steering, does not route. The top's routing, LVS, IR on VSS, DRC, setup and slew therefore stay open, and so do the flat timing and the IR of the top's own cells on VSS. The current release is 1.0 (tag `v1.0`). The tile's figures below come from run R2 and the top's from run R4. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`.
+**The block is not signed off.** The tile is signed off, but the top's west block, which holds the scoreboard and the steering, does not route. The top's routing, LVS, IR on VSS, DRC, setup and slew therefore stay open, and so do the flat timing and the IR of the top's own cells on VSS. The current release is 1.0 (tag `v1.0`). The tile's figures below come from run R2 and the top's from run R4, which run R5 repeated with the same figures and the project's metal gap deck added to the DRC check. The open items and their figures are in `signoff/pending`, and every run is recorded in `runs/runs.rst`.
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog and KLayout. Nothing else is installed by the flow.
 
@@ -25,7 +25,7 @@ Tile figures come from run R2 and top figures from run R4, which laid out the to
 | top setup, SS | >= 0 ps | -234.3 ps (dispatch pins into the scoreboard's read registers, 1,976 endpoints); output setup -22.5 ps (tile 0's `issue_src1_tag`, 6 endpoints) | R4 top sign-off |
 | top hold, FF | >= 0 ps | met in both modes at every corner, after the ECO stage's hold repair | R4 top sign-off |
 | top detailed routing | no violations | 61,892 after the ECO stage's route (62,104 after the route stage's second iteration, 86,608 after its first); the sign-off check lists 50,188 markers, 49,585 of them in the west block, and LVS 629 shorts | R4 top sign-off |
-| top DRC | no class beyond a stock block's | 5,173 judged markers; 4,213 of the 4,241 in the rules that the check lists lie in the west block | R4 top sign-off |
+| top DRC | no class beyond a stock block's, and no gap under 18 nm on M1 to M3 | kit deck: 5,173 judged markers; 4,213 of the 4,241 in the rules that the check lists lie in the west block. Metal gap deck: 5,578 gaps under 18 nm (M1 126, M2 1,596, M3 3,856), 5,439 of them in the west block, every one at a violation that the detailed router reports in its unfinished route | R4 top sign-off; R5 top sign-off and `scripts/metal_gaps_count.py` |
 | top slew | <= 320 ps | 912 pins over, worst 628 ps, nothing repaired on routed wires but hold | R4 top sign-off |
 | skew across the hierarchy | <= 100 ps | `clk` 78.8 ps at SS and 64.7 ps at FF, `ring_clk` 26.6 ps at SS and 28.3 ps at FF | R4, `make clock-skew` |
 | port skew at the `clk` port registers | <= 55.6 ps | 26.8 ps at SS, 34.1 ps at TT, 40.8 ps at FF. `ring_clk` port skew 8.3 ps at SS | R4 top sign-off |
@@ -68,6 +68,7 @@ Tile figures come from run R2 and top figures from run R4, which laid out the to
 | `make pictures`, `make top-pictures` | the layout pictures in `runs/` |
 | `make tile-grid-tracks`, `make tile-power-groups` | the tile's M3 and M4 tracks cut by its supply grid, and its virus power by kind of cell, from its final database and sign-off run |
 | `make ci` | the checks that run on every landing |
+| `make metal-gaps-fault` | the project's metal gap deck on its case (`tests/cases/metal_gaps.py`): it must pass shapes 18 nm apart and report the gap under 18 nm on each of M1, M2 and M3; `python3 scripts/metal_gaps_count.py REPORT.lyrdb TOP --router ROUTER.rpt X` places a sign-off run's markers (`drc/own0.lyrdb`) against the router's violation report |
 | `make check-sim-tile`, `make check-sim-top` | scan shift through every chain and the four-state reset check on the final netlists, with their bad-input cases |
 | `make checks-levels`, `make checks-levels-fault` | flat timing, clock skew, SLVT share, tile utilization and IR per tile instance from the sign-off runs of both levels, and the same checks on bad inputs (`LEVELS_DESIGN=sanya_tile` for the tile alone) |
 
@@ -75,7 +76,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the testbench, coverage and mutants at the top, the testbench of the tile, the tile through placement with its early sign-off, the floorplan and scan rules (and their check on a bad input), and the top's synthesis with its early sign-off. The steps run side by side, at most three at a time, and a step that reads another's database or netlist starts after it. Their core counts in `flow/checks.mk` fill the 15 cores of the CI machine, so a smaller machine needs lower ones, for example `make ci CI_CORES_FUNCTION=4 CI_CORES_LAYOUT=1 CI_CORES_OTHER=1`. Each step's output is printed when the step ends. The run ends with a line `ci: N passed, N failed`, in which a step that could not start counts as failed.
+It runs the testbench, coverage and mutants at the top, the testbench of the tile, the tile through placement with its early sign-off, the floorplan and scan rules (and their check on a bad input), the top's synthesis with its early sign-off, and the project's metal gap deck on its case (`make metal-gaps-fault`). The steps run side by side, at most three at a time, and a step that reads another's database or netlist starts after it. Their core counts in `flow/checks.mk` fill the 15 cores of the CI machine, so a smaller machine needs lower ones, for example `make ci CI_CORES_FUNCTION=4 CI_CORES_LAYOUT=1 CI_CORES_OTHER=1`. Each step's output is printed when the step ends. The run ends with a line `ci: N passed, N failed`, in which a step that could not start counts as failed.
 
 ## Status
 
@@ -91,6 +92,7 @@ Done:
 - The top's grid with an M5 pair at each tile's halo edge, so that the rows that end at a tile are fed at both ends (5252013).
 - The ECO stage on the routed database (de07608), on for the top with hold repair only (5cafedb, cbaa5b3) and off for the tile.
 - Views and hand-off of the tile from R2 and of the top from R4 (`make views`), and the IR hand-off table and maps for every tile instance and the top (`doc/ir_drop.rst`).
+- The project's metal gap deck (`signoff/rules/metal_gaps.drc`), which the sign-off's DRC check of both levels runs on the whole GDS (`decks.own`): two M1, M2 or M3 shapes closer than 18 nm, at edges of any length. It finds nothing in the tile (R5) and on the stock cells alone, and fails on its case (`make metal-gaps-fault`, a CI step).
 - Release 1.0 (tag `v1.0`), built by run R1 with `make signoff` from a clean checkout (`runs/runs.rst`, section R1).
 
 Open at the top:
@@ -98,4 +100,5 @@ Open at the top:
 - `make signoff` has not run as one command on the current RTL and flow. R4 built both levels from an empty build folder with `make tile`, `make top`, the sign-off targets and the checks, each started by hand (`runs/runs.rst`, section R4). No ECO script or metal patch is kept for an earlier layout. The only ECO is the flow's ECO stage, which `make top` runs.
 - The west block does not route, and with it LVS, IR on VSS, DRC and the routed setup and slew stay open. Four attempts have not made it route: a wider block (P12), the scoreboard as row slices (P13b, a tenth less wire), padding in a wider block (P13c) and a lower placement density (P15a to P15c). The router's second iteration removes 28% of the top's violations (R4), where in the tile it removes 78% (T7). The block carries about 43 um of placed wire per um2 where its cells stand (P13b), against 19.6 in the tile (T7). The next step is an architecture change that lowers the fan-out of the scoreboard's table bits and column selects.
 - Against the release (R1), R4's router violations (61,892 against 57,743), routing markers, LVS shorts, judged DRC markers (5,173 against 4,611), worst slew (628 against 481 ps) and VSS drop (39.2% against 26.9%) stay worse, all in the west block's unfinished route. Which change costs them is not found. Placement and global routing repeat exactly at 8 threads, so the thread count (12 since R3) can act only in the detailed router, and a detailed route at 8 threads has not been run (`runs/runs.rst`, section R4).
+- The kit's DRC deck, as the sign-off's DRC check runs it for ASAP7, keeps an M1 to M3 spacing marker only where no edge of 36 nm or less touches it, and keeps a tip-to-side marker only where no edge over 36 nm does; it also reads some 10 um windows of a large die only (36 of the tile's 90). A line end closer than 18 nm to another shape is therefore reported by no rule of that deck. The project's metal gap deck stands in for the 18 nm floor over the whole die. It does not measure the longer rules at short edges of the ASAP7 design rule manual (section 3.12: tip to side 25 nm, tip to tip 27 and 31 nm, corner to corner 20 nm). The kit's technology LEF gives the router no 25 nm tip-to-side rule on M1 to M3, and a rough probe on R5's tile (each edge of 36 nm or less against each longer edge, projected, under 25 nm) found 4,633 such markers on M1, not sorted into line ends and jogs. These stay unmeasured by any check of the project.
 - D1 (review row 18), the long spine paths (take registers to the far tiles, the core reset to the east bank) and the issue payload of tile 0 to the east pins.
