@@ -31,7 +31,7 @@ check-floorplan: check-floorplan-tile check-floorplan-fault
 # The sign-off's drc check runs signoff/rules/metal_gaps.drc on each whole GDS (decks.own).
 # Here the deck must pass the case's shapes kept 18 nm apart and report each of its three
 # gaps under 18 nm (tests/cases/metal_gaps.py).
-METAL_GAPS_BUILD = $(CHECK_BUILD)/metal_gaps
+METAL_GAPS_BUILD = $(abspath $(CHECK_BUILD))/metal_gaps
 METAL_GAPS_RULES = M1.S.1 M2.S.1 M3.S.1
 .PHONY: metal-gaps-fault
 metal-gaps-fault:
