@@ -406,4 +406,4 @@ The views are built under ``build/`` and are not committed. ``make views`` build
 
 The flow writes one SPEF per level from a single extraction with the PDK rules, and it serves both corners. The views of the top come from a database whose detailed route is unfinished (R4), and they hold its timing, not a signed-off one.
 
-The kit's DRC deck, as the sign-off runs it for ASAP7, reports no M1 to M3 gap at a line end or beside a jog: it drops each spacing marker that an edge of 36 nm or less touches. The project's metal gap deck (``signoff/rules/metal_gaps.drc``) measures gaps under 18 nm at edges of any length on the whole GDS, and the sign-off of both levels runs it. It finds none in the tile's GDS (run R5). The top's GDS holds 5,578, each at a spacing violation of its unfinished route (run R5, ``runs/runs.rst``). A chip-level check that runs the kit's deck should add the same measure, since the tile's abstract and the kit's deck together would not show such a gap where chip wires meet the tile's pins. Neither deck measures the manual's longer tip-to-side (25 nm), tip-to-tip (27 and 31 nm) and corner (20 nm) rules at short edges.
+The kit's DRC deck, as the sign-off runs it for ASAP7, reports no M1 to M3 gap at a line end or beside a jog: it drops each spacing marker that an edge of 36 nm or less touches. The project's metal gap deck (``signoff/rules/metal_gaps.drc``) measures gaps under 18 nm at edges of any length on the whole GDS, and the sign-off of both levels runs it. It finds none in the tile's GDS (run R5). The top's GDS holds 5,578, each at a spacing violation of its unfinished route (run R5, ``runs/runs.rst``). A chip-level DRC that runs the kit's deck misses the same gaps unless it adds this measure. Neither deck measures the manual's longer tip-to-side (25 nm), tip-to-tip (27 and 31 nm) and corner (20 nm) rules at short edges.
