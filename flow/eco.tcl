@@ -76,12 +76,11 @@ if {"hold" in $repairs} {
 }
 
 # LAST HOLD MISSES AT SCAN INPUTS
-# On R4's route the repair left one scan input, d0_opcode[14]/SI, at -4.6 ps and put no
-# buffer on it, also with setup violations allowed. Its driver, a flip-flop output of the
-# first column's register tap, drives a functional path as well. A scan input carries only
-# the chain, so a buffer (ECO_HOLD_BUFFER) goes in front of that pin alone, up to three per
-# pin, until its hold slack at every corner is at least 0. Other endpoints are left to the
-# sign-off.
+# repair_timing can leave a hold miss at a scan input whose driver also drives a
+# functional path, where a buffer on the shared net would cost that path setup. A scan
+# input carries only the chain, so a buffer (ECO_HOLD_BUFFER) goes in front of that pin
+# alone, up to three per pin, until its hold slack at every corner is at least 0. Other
+# endpoints are left to the sign-off.
 if {"hold" in $repairs && [info exists ::env(ECO_HOLD_BUFFER)]} {
   set dbu [$block getDbUnitsPerMicron]
   set scan_buffers 0
@@ -164,8 +163,9 @@ report_stage eco_repaired
 
 # ROUTING OF CHANGED NETS
 # Where the route stage allows congestion (ROUTE_ALLOW_CONGESTION, the top), the
-# incremental global route does too, and the detailed router places the new wires. On R4's
-# routed top it ended with overflow (GRT-0116), where the stage's global route had none.
+# incremental global route does too, since the unfinished detailed route it starts from
+# can leave overflow that the stage's own global route did not have (GRT-0116). The
+# detailed router then places the new wires.
 set congestion {}
 if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
   set congestion -allow_congestion

@@ -118,29 +118,16 @@ TOP_CTS_ARGS =
 # pin along the middle of the spine into a binary tree whose leaves carry the tile columns'
 # clock pins. The west block and the spine registers get taps with a tree from the tree
 # builder, each delayed to the tiles' flip-flops, and the ring clock gets the same trunk.
-# The trunk is that of trial C5 (buffers every 160 um, balanced at the slow corner), which on
-# run P13b's placement cut the skew across the hierarchy from 160.0 to 41.4 ps at SS against
-# the stock tree (C0), and the slew at the tiles' ring clock pins from 291 to 60.6 ps. Its
-# spacing, its balance and the return lines have changed since (below).
 TOP_CLOCK_TRUNK = 1
 TOP_CLOCK_TCL = $(if $(filter 1,$(TOP_CLOCK_TRUNK)),flow/sanya_rs/clock.tcl)
 # The trunk buffers stand at most 80 um apart, so that buffers make most of the trunk's
-# delay and the routed wire less of it. At 160 um each trunk wire carried about 30 fF, and
-# in R3 the stage of clock_spinee_1 took 147.5 ps at SS against R2's 105.7 ps on the same
-# buffers and nearly the same load (34.8 against 28.7 fF), which puts the difference in the
-# routed wire's resistance (M4 has 1.6 times M6's; the layers were not read); tiles 4 and 5
-# came 77 ps later in all. An 80 um wire has a quarter of a 160 um wire's RC. The clk taps
-# are balanced on the sum of both corners, as the ring clock's are. Tree-stage trials on
-# R3's placement, read on the placement estimate: with 160 um and the west block on a return
-# line (trial T1), taps and tiles lay within 679.3 to 751.7 ps at SS and 439.8 to 483.5 ps at
-# FF; with 80 um (T2) within 690.9 to 750.5 ps and 433.9 to 467.3 ps; with 80 um and the
-# first column's registers on the return line as well (T3, taken) within 687.5 to 738.4 ps
-# and 438.4 to 465.6 ps. R3's tree stage had 664.7 to 719.5 ps and 411.4 to 477.2 ps.
+# delay and the routed wire less of it: the trunk is routed as ordinary signal wires, whose
+# detours differ from one route to the next, and an 80 um wire has a quarter of a 160 um
+# wire's RC. The clk taps are balanced on the sum of both corners, as the ring clock's are.
 TOP_CLOCK_TRUNK_SPACING = 80
 TOP_CLOCK_BALANCE_CORNERS = slow fast
-# The taps on the return lines need few delay buffers (0 to 7 in trial T3, against 17 each
-# for the west block and the first column's registers near the root in R3), so a balance on
-# both corners costs them little and holds them near the tiles at FF too.
+# The taps on the return lines need few delay buffers, so a balance on both corners costs
+# them little and holds them near the tiles at FF too.
 TOP_RING_BALANCE_CORNERS = slow fast
 TOP_CLOCK_BALANCE_ROUNDS = 3
 # A tap takes delay buffers only when it is this much (ps) early.
@@ -201,13 +188,11 @@ TOP_REPAIR_SETUP = 0
 
 # ECO ON EXTRACTED WIRES
 # The ECO stage as the tile's (see flow/sanya_tile.mk), with hold repair only. Hold is
-# repaired ahead of global routing on the estimate, and on R4's extracted route 43
-# endpoints still missed it at FF (worst -12.6 ps, the same before and after the SLVT
-# swaps), between the first column's register tap and the west block's, whose routed
-# clock wires came later than the estimate. The setup and slew misses of the top lie on
-# the west block's unfinished route, where P11's repair on global routes found no site for
-# its buffers, so the ECO leaves them. Its detailed route takes TOP_DRT_END_ITER as the
-# route stage does.
+# repaired ahead of global routing on the placement estimate, and the routed clock wires of
+# the register taps can come later than the estimate, so hold is repaired again on the
+# extracted route. The setup and slew misses of the top lie on the west block's unfinished
+# route, where repair on the global routes finds no site for its buffers, so the ECO leaves
+# them. Its detailed route takes TOP_DRT_END_ITER as the route stage does.
 TOP_ECO = 1
 TOP_ECO_REPAIRS = hold
 # the buffer that flow/eco.tcl puts in front of a scan input that still misses hold
@@ -228,9 +213,10 @@ TOP_TEST_MODE_STATIC = 1
 TOP_IDEAL_LATENCY_TCL = flow/sanya_rs/latency.tcl
 
 # STAGE SETTINGS
-# The top's stages run at a fixed thread count, since placement and routing repeat exactly
-# only at the same count. Runs P1 to P8 ran at 4 threads, P9 at 6, P10 to R2 at 8, and R3
-# and later at 12, so that `make signoff` repeats the run of record.
+# The thread count sets the run time only. Placement and global routing wrote the same logs
+# apart from run times at 8 and 12 threads (run R4), the tree stage at 4 and 12, and the
+# detailed router's first iteration gave the same violation counts at every progress line
+# at 8 and 12 (run R5b).
 TOP_THREADS ?= 12
 TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 top_env = env $(foreach name,$(1),$(name)='$(TOP_$(name))')

@@ -217,10 +217,9 @@ proc return_line {name prefix sinks} {
 
 # The registers of the west block and of the westernmost tile column hang on a return line
 # of the clk trunk, as the ring clock's registers do below, so that their clock runs through
-# about as much wire as the tiles' and differs from it in buffers only. Hung near the root
-# (run R3) their taps took 17 delay buffers each, whose delay falls at FF by more than the
-# trunk's wire does, and came 45 to 65 ps ahead of the tiles' flip-flops at FF on the
-# placement estimate.
+# about as much wire as the tiles' and differs from it in buffers only. Taps hung near the
+# root would need long chains of delay buffers, whose delay falls further at FF than the
+# trunk wire's does, and would run ahead of the tiles' flip-flops at FF.
 set taps {}
 set tap_nets {}
 set clock_return [return_line clock_return clock_spine [dict get $groups west_block]]
@@ -246,9 +245,8 @@ dict for {name sinks} $groups {
 # The top's own ring sinks hang on a return line that leaves the trunk where the wire still
 # ahead of the tiles' westernmost ring pins equals the wire back to the synchronizer. Their
 # clock then runs through as much wire as the tiles' does and differs from it in buffers
-# only, so that the two keep step at every corner. Taps on the root (run R2) took 21 delay
-# buffers, whose delay falls at FF by more than the trunk's wire does, and left the top's
-# ring registers 60 to 90 ps ahead of the tiles' at FF after routing.
+# only, so that the two keep step at every corner, where taps on the root would need long
+# chains of delay buffers and run ahead of the tiles at FF.
 set ring_port [$block findBTerm ring_clk]
 set ring_net [$ring_port getNet]
 set ring_sinks {}
