@@ -99,6 +99,6 @@ Open at the top:
 
 - `make signoff` has not run as one command on the current RTL and flow. R4 built both levels from an empty build folder with `make tile`, `make top`, the sign-off targets and the checks, each started by hand (`runs/runs.rst`, section R4). No ECO script or metal patch is kept for an earlier layout. The only ECO is the flow's ECO stage, which `make top` runs.
 - The west block does not route, and with it LVS, IR on VSS, DRC and the routed setup and slew stay open. Four attempts have not made it route: a wider block (P12), the scoreboard as row slices (P13b, a tenth less wire), padding in a wider block (P13c) and a lower placement density (P15a to P15c). The router's second iteration removes 28% of the top's violations (R4), where in the tile it removes 78% (T7). The block carries about 43 um of placed wire per um2 where its cells stand (P13b), against 19.6 in the tile (T7). The next step is an architecture change that lowers the fan-out of the scoreboard's table bits and column selects.
-- Against the release (R1), R4's router violations (61,892 against 57,743), routing markers, LVS shorts, judged DRC markers (5,173 against 4,611), worst slew (628 against 481 ps) and VSS drop (39.2% against 26.9%) stay worse, all in the west block's unfinished route. No change since the release raises them for every placement (`runs/runs.rst`, section R5b to R5e): the detailed router gives the same counts at 8 and 12 threads, R2's and R4's trees move its first iteration by 0.2%, and placements that differ only outside the west block (a die 0.432 um wider, R2's die, R1's tile) give that iteration 81,163 to 86,811 violations, with R1 at the low end. These figures follow the west block's route and are mended with it.
+- Against the release (R1), R4's router violations (61,892 against 57,743), routing markers, LVS shorts, judged DRC markers (5,173 against 4,611), worst slew (628 against 481 ps) and VSS drop (39.2% against 26.9%) stay worse, all in the west block's unfinished route. No change since the release raises them for every placement (`runs/runs.rst`, section R5b to R5e): the detailed router gives the same counts at 8 and 12 threads, R2's and R4's trees move its first iteration by 0.2%, and placements that differ only outside the west block (a die 0.432 um wider, R2's die) give that iteration 83,103 to 86,811 violations, where R1 gave 81,163. These figures follow the west block's route and are mended with it.
 - The kit's DRC deck, as the sign-off's DRC check runs it for ASAP7, keeps an M1 to M3 spacing marker only where no edge of 36 nm or less touches it, and keeps a tip-to-side marker only where no edge over 36 nm does; it also reads some 10 um windows of a large die only (36 of the tile's 90). A line end closer than 18 nm to another shape is therefore reported by no rule of that deck. The project's metal gap deck stands in for the 18 nm floor over the whole die. It does not measure the longer rules at short edges of the ASAP7 design rule manual (section 3.12: tip to side 25 nm, tip to tip 27 and 31 nm, corner to corner 20 nm). The kit's technology LEF gives the router no 25 nm tip-to-side rule on M1 to M3, and a rough probe on R5's tile (each edge of 36 nm or less against each longer edge, projected, under 25 nm) found 4,633 such markers on M1, not sorted into line ends and jogs. These stay unmeasured by any check of the project.
 - D1 (review row 18), the long spine paths (take registers to the far tiles, the core reset to the east bank) and the issue payload of tile 0 to the east pins.
